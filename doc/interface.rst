@@ -1,0 +1,641 @@
+======================
+Helenium-DPD interface
+======================
+
+Helenium-DPD is seen from outside through three sample streams in and two out
+on ``core_clk``, an AHB-Lite slave with an interrupt on ``fabric_clk``, two
+clocks with their resets, and the scan ports. Every functional output comes
+from a register. This description covers what can be observed at those ports
+and in the register map. How the units work inside is in the specification.
+
+
+Ports
+=====
+
+Inputs and outputs on the core clock are sampled and launched at the rising
+edge of ``core_clk``, and those on the fabric clock at the rising edge of
+``fabric_clk``. Sample data is two's complement. The reset column gives the
+value of an output while its domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 9 10 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 120 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     -
+     - AHB clock, 60 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     -
+     - AHB reset, active low, released on ``fabric_clk``
+   * - ``chan0_valid``, ``chan0_i``, ``chan0_q``
+     - in
+     - 1, 12, 12
+     - core
+     -
+     - channel 0 (analog TV) samples, valid-only
+   * - ``chan1_valid``, ``chan1_i``, ``chan1_q``
+     - in
+     - 1, 12, 12
+     - core
+     -
+     - channel 1 (digital) samples, valid-only
+   * - ``fb_valid``, ``fb_i``, ``fb_q``
+     - in
+     - 1, 12, 12
+     - core
+     -
+     - observation receiver, one sample every other cycle
+   * - ``dac_valid``, ``dac_i``, ``dac_q``
+     - out
+     - 1, 14, 14
+     - core
+     - 0
+     - precorrected samples for the DAC, one per sample slot
+   * - ``mon_in_valid``, ``mon_in_data``
+     - in
+     - 1, 64
+     - core
+     -
+     - monitor bus into the pass-through
+   * - ``mon_out_valid``, ``mon_out_data``
+     - out
+     - 1, 64
+     - core
+     - 0 (valid)
+     - monitor bus out, two cycles after ``mon_in_*``
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 16, 2, 1, 3, 32, 1
+     - fabric
+     -
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - 1
+     - AHB-Lite ready
+   * - ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 32
+     - fabric
+     - 0
+     - AHB-Lite response and read data
+   * - ``irq``
+     - out
+     - 1
+     - fabric
+     - 0
+     - interrupt, level, high while an enabled sticky bit is set
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     -
+     - scan shift enable and test mode, both 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     -
+     - scan chain outputs, driven by the last flop of each chain once the
+       chains are stitched
+
+``mon_out_data`` is the exception to the reset column. Its registers carry
+no reset, so it is defined only in cycles with ``mon_out_valid`` high.
+
+
+Reset behaviour
+===============
+
+The exact end of each reset (core cycle 0 for the core, and the cycle in which
+``fabric_rst_n`` rises for the fabric) and the minimum asserted length are
+given in the specification, section Resets. Neither reset changes the other
+domain's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - While the core is in reset
+     - While the fabric is in reset
+   * - ``chan*``, ``fb*``, ``mon_in*``
+     - every valid is dropped. The first accepted valid is the one sampled
+       at the edge ending core cycle 0.
+     - no effect
+   * - ``dac*``, ``mon_out_valid``
+     - 0
+     - no effect
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - every transfer to the block ends with ERROR, including one pending
+       when the reset arrives
+     - ``ahb_hreadyout`` is 1, no transfer is accepted, and the other
+       outputs are 0
+   * - ``irq``
+     - falls, since the sticky bits clear, after the synchronizer delay of
+       section Bridge timing
+     - 0, and it follows the enabled sticky bits again after the same
+       delay once the reset ends
+
+After a core reset the precorrector is in bypass until the adaptation engine
+has written both table copies (STATUS bit 3), and ``dac_valid`` pulses once
+per slot from the start of the pipeline on, with zeros until the first
+channel samples arrive.
+
+
+Sample streams
+==============
+
+Channel inputs
+--------------
+
+``chan0_*`` and ``chan1_*`` are valid-only streams at 7.5 MS/s, one sample per
+16-cycle input slot on average. ``chan*_i`` and ``chan*_q`` are taken in the
+cycle in which ``chan*_valid`` is high. A valid may come in any cycle,
+consecutive cycles included, because each channel has a port register and a
+four-entry elastic buffer. The buffer's rules (priming, underflow, the debt
+that restores the delay, overflow) are in the specification, section Delay
+unit. Each underflow and each overflow sets a sticky bit. The source's
+average rate must equal one sample per input slot, so it must be derived from
+``core_clk``.
+
+Feedback input
+--------------
+
+``fb_valid`` is high every other cycle, with ``fb_i`` and ``fb_q`` taken in the
+same cycle. The block aligns its sample phase so that ``fb_valid`` falls in the
+cycle before each sample strobe, by the slip rule of the specification, section
+Sample timing. After one slip at most (one slot of three cycles), the alignment
+holds until the next core reset.
+
+DAC output
+----------
+
+``dac_valid`` pulses for one cycle in every sample slot, which is every two
+cycles and every three in a slipped slot. ``dac_i`` and ``dac_q`` are 14-bit
+and are meaningful only in that cycle. Their cycle relation to ``fb_valid``
+and their latency from the channel input strobe are given in the
+specification, section Figures.
+
+Pass-through
+------------
+
+``mon_out_valid`` and ``mon_out_data`` in cycle t + 2 equal ``mon_in_valid``
+and ``mon_in_data`` in cycle t. The first valid that passes is the one
+sampled at the edge ending core cycle 0, which leaves in core cycle 2.
+
+
+AHB-Lite slave
+==============
+
+Transfers
+---------
+
+The slave accepts a transfer at a ``fabric_clk`` edge at which ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are all high. NONSEQ and SEQ transfers
+are treated alike, and every transfer stands alone. IDLE and BUSY transfers,
+and cycles without ``ahb_hsel``, get OKAY with no wait. Only 32-bit aligned
+word accesses are served. Write data is taken in the first cycle of the data
+phase.
+
+A transfer that passes the local checks (size, alignment and the core's
+reset) crosses to the core. The slave holds ``ahb_hreadyout`` low until the
+core's answer has come back, and then ends the transfer with OKAY (and the
+read data on a read) or ERROR. A transfer that fails a local check gets ERROR
+at once, without crossing. ERROR is the usual two-cycle response, with
+``ahb_hresp`` high and ``ahb_hreadyout`` low in the first cycle and both high
+in the second. ``ahb_hrdata`` carries no meaning with ERROR or on a write.
+
+ERROR cases
+-----------
+
+A transfer that ends with ERROR changes no state. Every other transfer ends
+with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Condition
+     - Decided in
+   * - 1
+     - ``ahb_hsize`` other than 2 (word)
+     - fabric, no crossing
+   * - 2
+     - ``ahb_haddr[1:0]`` other than 0
+     - fabric, no crossing
+   * - 3
+     - any access while the fabric sees the core in reset, and a pending
+       transfer when the flag arrives (this ERROR wins over a completion in
+       the same cycle)
+     - fabric, no crossing
+   * - 4
+     - read or write of an unmapped address
+     - core
+   * - 5
+     - write to a read-only register or window (ID, STATUS, UPDATE_COUNT,
+       TERM_FLAGS, TABLE, CAPTURE_REF, CAPTURE_FB)
+     - core
+   * - 6
+     - read or write of COEF, TABLE, CAPTURE_REF or CAPTURE_FB while the
+       capture or the engine is busy
+     - core
+   * - 7
+     - write to COMMAND of a command other than STOP while the capture or
+       the engine is busy
+     - core
+   * - 8
+     - write to COMMAND with more than one command bit set and STOP not among
+       them
+     - core
+   * - 9
+     - write to CH0_FREQUENCY or CH1_FREQUENCY of a signed value whose
+       magnitude exceeds 0x6666_6666
+     - core
+
+A read of COMMAND is OKAY and returns 0. A write of 0 to COMMAND is OKAY and
+does nothing. A write to COMMAND with STOP and other bits set is OKAY, and
+only STOP is carried out. Reserved bits read 0 and ignore writes, and that
+includes the command bits above bit 5.
+
+Bridge timing
+-------------
+
+These figures follow from the bridge's synchronizers and depend on the phase
+of the two clocks, so each is a range. The range measured on the RTL is
+entered in the same row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Rule
+   * - wait cycles of a transfer served by the core
+     - the request passes four ``core_clk`` stages, the core performs the
+       access, and the acknowledge passes four ``fabric_clk`` stages before
+       the slave ends the transfer
+   * - wait cycles of a transfer that fails a local check
+     - none beyond the two-cycle ERROR response
+   * - window after core cycle 0 in which transfers still get ERROR
+     - until the core's reset flag, released at core cycle 0, has passed
+       the two fabric stages
+   * - delay from a sticky bit set (or cleared) in the core to ``irq``
+     - the two fabric synchronizer stages and the ``irq`` register
+
+Register writes and reads
+-------------------------
+
+The core performs a served access between the end of its address phase and the
+end of the transfer. A written value reaches the datapath in the core cycle
+after the core-side write, so a sample processed within the transfer may use
+the old or the new value, and every sample after the transfer's end uses the
+new one. The NCO takes its frequency word per sample, as held in the cycle of
+that sample's ``in_valid``. A delay unit applies a new delay from the input
+slot in which the core-side write lands or from the next one (the order is
+free), and the channel output jumps by the difference at once. A read returns
+the value held at the core-side read.
+
+
+Register map
+============
+
+Byte addresses are ``ahb_haddr[15:0]``. Every access is a 32-bit word. TT in
+the ID is the value of TAPS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 14 36
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4844_01TT
+     - [31:16] 0x4844, [15:8] 0x01, [7:0] TAPS
+   * - 0x0004
+     - STATUS
+     - RO
+     - see below
+     - [4:0], below
+   * - 0x0008
+     - COMMAND
+     - WO, reads 0
+     -
+     - [5:0], below
+   * - 0x000C
+     - STICKY
+     - RW1C
+     - 0
+     - [8:0], below
+   * - 0x0010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [8:0], one bit per STICKY bit
+   * - 0x0014
+     - UPDATE_COUNT
+     - RO
+     - 0
+     - [31:0] completed updates
+   * - 0x0018
+     - TERM_FLAGS
+     - RO
+     - 0
+     - [11:0], bit t set when term t was below the floor at the last update
+   * - 0x0020
+     - CH0_DELAY
+     - RW
+     - 0
+     - [8:0] delay of channel 0 in samples
+   * - 0x0024
+     - CH1_DELAY
+     - RW
+     - 0
+     - [8:0] delay of channel 1 in samples
+   * - 0x0028
+     - CH0_FREQUENCY
+     - RW
+     - 0
+     - [31:0] signed frequency word of channel 0, 60 MHz / 2^32 per LSB
+   * - 0x002C
+     - CH1_FREQUENCY
+     - RW
+     - 0
+     - [31:0] as CH0_FREQUENCY, for channel 1
+   * - 0x0030
+     - FB_OFFSET
+     - RW
+     - 0
+     - [7:0] feedback samples skipped at the start of a capture
+   * - 0x0034
+     - FB_GAIN
+     - RW
+     - 0x4000_0000
+     - [31:16] I, [15:0] Q, signed Q3.12 (0x4000 is 4.0)
+   * - 0x0038
+     - STEP
+     - RW
+     - 0x0000_0800
+     - [15:0] step size times 65536 (0x0800 is 1/32)
+   * - 0x003C
+     - POWER_FLOOR
+     - RW
+     - 0x0000_0001
+     - [31:0] floor on a term's power, compared with power >> 10
+   * - 0x0100 + 8t + 4c
+     - COEF t part c
+     - RW, idle only
+     - identity
+     - [17:0] signed Q3.14, sign-extended on read
+   * - 0x1000 + 0x200m + 8w + 4h
+     - TABLE m word w
+     - RO, idle only
+     -
+     - half h of table word w of tap m
+   * - 0x2000 + 4k
+     - CAPTURE_REF k
+     - RO, idle only
+     -
+     - [31:16] I, [15:0] Q of reference sample k
+   * - 0x3000 + 4k
+     - CAPTURE_FB k
+     - RO, idle only
+     -
+     - [31:16] I, [15:0] Q of feedback sample k
+
+Every other address is unmapped, among them 0x001C, COEF with t of 3 x TAPS
+or more, and TABLE with m of TAPS or more. "Idle" means that STATUS bits 0
+and 1 are both clear.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - capture busy
+     - a capture is running
+   * - 1
+     - engine busy
+     - the engine is running a command or the sequence after reset
+   * - 2
+     - continuous
+     - CONTINUOUS is in force
+   * - 3
+     - tables ready
+     - both table copies have been written since the core reset, and the
+       precorrector uses the tables instead of bypass
+   * - 4
+     - active copy
+     - the table copy in use (0 after reset, so the sequence after reset
+       leaves copy 1 active)
+
+After a core reset STATUS reads 0x02 while the engine writes the first
+identity copy, 0x12 after the first swap, and 0x18 once both copies are
+written.
+
+COMMAND
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Command
+     - Effect
+   * - 0
+     - UPDATE
+     - capture, fit, update the coefficients, rebuild the shadow copy, swap,
+       increment UPDATE_COUNT and set STICKY bit 6
+   * - 1
+     - CONTINUOUS
+     - repeat UPDATE until STOP, with STATUS bit 2 set
+   * - 2
+     - STOP
+     - end the running command as described in section Where requests meet
+   * - 3
+     - INITIALIZE
+     - load the identity coefficients and rebuild both copies
+   * - 4
+     - REBUILD
+     - rebuild the shadow copy from the coefficients and swap
+   * - 5
+     - CAPTURE
+     - capture only
+
+A command other than STOP is carried out only when the capture and the engine
+are idle. The adaptation commands and their arithmetic are in the
+specification, section Adaptation. FB_OFFSET, FB_GAIN, STEP and POWER_FLOOR
+are taken at the start of each capture or update.
+
+STICKY
+------
+
+Each bit is set by a one-cycle event in the core and cleared by writing 1 to
+it. Writing 0 leaves it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - ch0 underflow
+     - channel 0 buffer empty at an input strobe once primed
+   * - 1
+     - ch0 overflow
+     - channel 0 sample dropped on a full buffer
+   * - 2
+     - ch1 underflow
+     - as bit 0, channel 1
+   * - 3
+     - ch1 overflow
+     - as bit 1, channel 1
+   * - 4
+     - combiner saturation
+     - either component of the channel sum clipped to 16 bits
+   * - 5
+     - output saturation
+     - either component of the DAC sample clipped to 14 bits
+   * - 6
+     - update done
+     - an update completed with its swap
+   * - 7
+     - low-power term
+     - an update found a term below the power floor
+   * - 8
+     - update stopped
+     - STOP found the engine busy, raised when the engine goes idle
+
+Windows
+-------
+
+*COEF.* Term t = 3m + o is the coefficient of tap m and order o (0, 1, 2 for
+orders 1, 3 and 5), and part c is 0 for I and 1 for Q. After reset and
+INITIALIZE, COEF 0 part 0 holds 16384 and every other part 0. A write changes
+the coefficient only. The tables follow at the next REBUILD or update.
+
+*TABLE.* Word w = {copy, entry} selects the copy by bit 5, whichever copy is
+active. Half h = 0 returns bits 63:32 of the word (G_I in 31:16, G_Q in
+15:0) and h = 1 returns bits 31:0 (S_I, S_Q).
+
+*CAPTURE_REF and CAPTURE_FB.* Word k holds sample k of the last capture, I and
+Q sign-extended to 16 bits. Samples that a stopped capture did not reach keep
+their earlier value, and a word that no capture has written since the core
+reset reads 0.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - datapath read and a table request on one tap's SRAM
+     - never in the same cycle. The datapath reads in one cycle of each
+       slot, and a held table request (engine write or bus read) is served in
+       the other cycle of a slot. The datapath never waits.
+   * - engine table write and a datapath read of the same entry
+     - the write goes to the shadow copy and the read to the active copy
+   * - engine table write and a bus table read
+     - cannot meet, because a bus table read while the engine is busy gets
+       ERROR (case 6)
+   * - swap and datapath reads
+     - every tap of one output sample reads the same copy. The toggle falls
+       between two samples, every sample before it uses the old copy and
+       every sample after it the new one. The same holds for the step out of
+       bypass when STATUS bit 3 rises.
+   * - bus access to COEF, TABLE or the capture windows and a running capture
+       or update
+     - ERROR, nothing changes (case 6). A command other than STOP gets ERROR
+       too (case 7). Since only a bus command or a core reset starts the
+       engine, an access that found the block idle cannot be overtaken by a
+       start.
+   * - bus write to FB_OFFSET, FB_GAIN, STEP or POWER_FLOOR during a capture
+       or update
+     - OKAY. The running capture or update keeps the values it took at its
+       start, and the next one takes the new values.
+   * - STOP with the engine idle
+     - OKAY, nothing changes, no sticky bit
+   * - STOP during a capture (CAPTURE, or the capture of an update)
+     - the capture aborts, the coefficients and tables stay as they were, no
+       swap, STICKY bit 8 set, engine idle
+   * - STOP during the fit
+     - as during a capture
+   * - STOP once the coefficient update has begun (update, rebuild, swap)
+     - the update completes with its rebuild and swap, UPDATE_COUNT and
+       STICKY bit 6 follow as usual, then the engine stops and sets STICKY
+       bit 8
+   * - STOP in CONTINUOUS mode
+     - STATUS bit 2 clears at once, and the running update ends by the rows
+       above
+   * - STOP during the rebuild of reset, INITIALIZE or REBUILD
+     - the rebuild and its swaps complete, then STICKY bit 8 is set
+   * - core reset and a pending bus transfer
+     - a transfer whose acknowledge reaches the fabric before the reset flag
+       completes normally. A transfer still pending when the flag arrives
+       ends with ERROR, even if the core had served it, and any write it made
+       is undone by the reset.
+   * - fabric reset and a pending bus transfer
+     - the transfer is abandoned with the master. A write that had already
+       crossed is performed exactly once or not at all (the order is free),
+       and a read has no effect. After the reset the core performs no access
+       that was not presented after it.
+   * - both resets together
+     - as for each alone. After the fabric reset ends, transfers get ERROR
+       until the fabric sees the core out of reset.
+   * - sticky set and a write of 1 to the same bit in one cycle
+     - the set wins and the bit stays 1. Bits that are not set in that cycle
+       clear as written.
+   * - engine and bus reads of the capture
+     - the engine has priority, and the two cannot meet in practice since the
+       bus reads only while idle

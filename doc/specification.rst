@@ -1,0 +1,1060 @@
+==========================
+Helenium-DPD specification
+==========================
+
+Helenium-DPD is the exciter core of a two-channel simulcast TV transmitter.
+Two baseband channels, analog TV and digital, come in from the modulator on the
+west edge. Each is delayed for network timing, interpolated from 7.5 to 60 MS/s
+and moved to its place within ±24 MHz, and the two are summed. The sum passes
+through an adaptive memory-polynomial precorrector and leaves on the east edge
+as 14-bit I/Q for the DAC. A capture unit records what was sent and what the
+observation receiver saw, and an adaptation engine fits new precorrection
+tables from those records. A 64-bit monitor bus passes straight through from
+west to east in two register stages.
+
+The block is one flat level, ``helenium_dpd``, in IHP SG13G2 with the kit's
+standard cells and SRAMs. At about 33,000 cells and nine SRAMs a hierarchy
+would add abstracts, antenna work at partition edges and a split IR budget
+without shortening any run. The customer's requirements hold wherever this
+specification differs from them.
+
+::
+
+   chan0 --> u_chan0_delay --> u_chan0_interp --> u_chan0_nco --+
+                                                                 +--> u_combiner --> u_precorrector --> dac
+   chan1 --> u_chan1_delay --> u_chan1_interp --> u_chan1_nco --+                         |    ^
+                                                                                     ref  |    | tables
+   fb ----------------------------------------------------------------> u_capture <-------+    |
+                                                                            ^  |               |
+                                                                            |  v               |
+                                                                          u_adapt -------------+
+   ahb --> u_ahb_slave --> u_cdc_bridge --> u_regs       (fabric_clk | core_clk)
+   mon_in --> u_passthrough (west stage, east stage) --> mon_out
+
+The ports, the register map and the bus protocol are in the interface
+description. The chip-facing rules are in the integration notes.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - the sample paths, the register file, capture, adaptation and the
+       pass-through
+   * - ``fabric_clk``
+     - 16.666 ns (60 MHz)
+     - AHB-Lite slave, the fabric half of the bridge and ``irq``,
+       asynchronous to ``core_clk``
+
+Every 60 MS/s unit runs on ``core_clk`` with a sample strobe that is high
+every other cycle. The strobe comes from one phase register (section Sample
+timing), so all units agree on which cycle of the pair carries a sample.
+There are no divided clocks.
+
+Resets
+------
+
+Each domain has its own active-low reset, and neither reset clears a flop of
+the other domain.
+
+``core_rst_n`` is asserted asynchronously and released through the two-flop
+reset synchronizer ``u_core_reset_sync`` (``dpd_reset_sync``). The core is out
+of reset from the cycle that starts at the second rising edge of ``core_clk``
+after ``core_rst_n`` rises. We call that cycle core cycle 0 and count core
+cycles from it everywhere in these documents. A valid on the channel, feedback
+or monitor inputs that is sampled at the edge ending core cycle 0 is the first
+one accepted, and valids sampled earlier are dropped. With ``test_mode`` at
+1 the synchronizer is bypassed and the core reset follows the pin.
+
+``fabric_rst_n`` is the AHB reset. As AMBA defines it, the chip releases it
+synchronously to ``fabric_clk``, and it resets the fabric flops directly
+(asserted asynchronously). It therefore rises just after a ``fabric_clk``
+edge, and the next edge already samples an address phase. A transfer presented
+in the cycle in which ``fabric_rst_n`` rises is accepted and served.
+
+Each side of the bridge learns that the other side is in reset from a flag
+that crosses in a two-stage synchronizer (``dpd_sync``). All other
+cross-domain status crosses the same way.
+
+The minimum asserted length follows from the bridge, because both resets clear
+their pipelines at once through the asynchronous resets and need no clock
+for that. The longest sequence that a reset must outlast is the following.
+A core reset clears the core's acknowledge toggle. The flag reaches the fabric
+within 3 fabric cycles (two stages plus the sampling uncertainty), the fabric
+clears its request toggle one cycle later, and that cleared toggle must pass
+the core's four-stage chain (up to 5 core cycles, 2.5 fabric cycles) before
+the core leaves reset. Meanwhile the cleared acknowledge needs up to 5 fabric
+cycles through the fabric's four stages, which ends within the same window.
+That is about 6.5 fabric cycles, of which the synchronizer's release already
+covers one. A fabric reset needs less, because the core side runs twice as
+fast. We take more than twice the longer figure. Either reset, alone or
+together with the other, must be held asserted for at least **16 fabric_clk
+cycles (266.7 ns, 32 core_clk cycles)**. The same length applies in
+``scan_shift``.
+
+Modes
+-----
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
+``scan_shift`` one 25 MHz tester clock (40 ns) drives both clock ports, and
+``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the core reset
+synchronizer and forces the clock gates on. It is static in functional
+operation (integration notes, section Clocks and resets).
+
+
+Sample timing
+=============
+
+The slot timer ``u_slot_timer`` holds a register ``phase`` that resets to 0 and
+toggles every cycle. ``sample_strobe`` is high when ``phase`` is 1. In core
+cycle 0 ``phase`` is 0, so strobes fall on the odd cycles 1, 3, 5 and so on.
+A sample slot is the strobe cycle together with the phase-0 cycle or cycles
+before it.
+
+``slot_index`` resets to 0 and counts modulo 8 at the end of each strobe
+cycle. ``input_strobe`` is ``sample_strobe`` while ``slot_index`` is 7, which
+puts the input strobes on cycles 15, 31, 47 and so on, once every 16 cycles.
+That is the input slot of the channel path, one 7.5 MS/s sample per eight
+60 MS/s slots.
+
+The observation receiver's ``fb_valid`` must fall in phase-0 cycles, the cycle
+before a strobe. The timer aligns itself to it. When ``fb_valid`` is seen in a
+phase-1 cycle, the next phase-0 cycle is doubled (``phase`` stays 0 for two
+cycles), so one slot lasts three cycles and the later ``fb_valid`` pulses fall
+in phase-0 cycles. For example, with ``fb_valid`` in cycles 1, 3, 5 and so on
+after a reset, ``phase`` is 0 in cycles 2 and 3 and the strobes move to cycles
+4, 6, 8. Every unit therefore accepts a slot of two or more cycles. With
+``fb_valid`` high in every cycle each slot slips, and strobes come every three
+cycles. They never come faster than every two.
+
+Without this rule the phase register would restart at an arbitrary parity
+against the feedback after each core reset, and the DAC samples would move by
+half a sample against the captured feedback. With it, ``dac_valid`` always has
+the same cycle parity relative to ``fb_valid``. The exact relation is one row
+of the table in section Figures.
+
+
+Channel path
+============
+
+Notation. ``sat16(v)`` clamps v to the signed 16-bit range (and ``sat14``,
+``sat18`` likewise). ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity, and ``>>`` is a logical shift of an unsigned value. Products
+and sums are exact unless a width is given.
+
+Each channel has a delay unit, an interpolator and an NCO mixer
+(``u_chan0_*`` and ``u_chan1_*``), and the two meet in the combiner. Both
+pipelines are identical, so their samples reach the combiner in the same cycle.
+
+Delay unit
+----------
+
+``dpd_chan_delay`` takes the valid-only 12-bit stream, evens it out onto the
+input slots and delays it by 0 to 511 samples in one 512x32 SRAM.
+
+*Port register and elastic buffer.* A valid sampled at the end of cycle t is
+held in the port register during cycle t+1 and pushed into a four-entry elastic
+buffer at the end of cycle t+1. It counts in the buffer's level from cycle t+2.
+A push while the level is 4 drops the new sample and pulses
+``overflow_event``, even if the buffer pops in that cycle.
+
+At each input strobe (cycle s, with the level as seen in cycle s) the buffer
+produces one stream sample by the first rule that applies:
+
+#. Not yet primed. With a level of 2 or more the buffer becomes primed and pops
+   one sample, which is the stream sample. Otherwise the stream sample is 0 and
+   no flag is raised.
+#. Primed and level 0. The stream sample is 0, ``underflow_event`` pulses and
+   the debt grows by one (saturating at 15).
+#. Primed, debt above 0 and level 2 or more. The head is discarded, the next
+   entry is the stream sample (two pops), and the debt shrinks by one.
+#. Otherwise the buffer pops one sample, which is the stream sample.
+
+Priming happens once after reset. It keeps small jitter from inserting a zero.
+Take valids sampled at the end of cycles 12, 30, 44 and 62, against input
+strobes at 15, 31, 47 and 63. A buffer that started empty would pop the first
+sample at 15, find nothing at 31 (the second sample counts only from 32),
+insert a zero and run one sample late for good. The primed buffer outputs 0 at
+15 and 31, becomes primed at 47 with three samples stored, and then holds one
+or two samples of cushion. The debt does the same after a real underflow. If
+the source stalls for three slots, three zeros go out, and once samples are
+stored again the buffer discards one late sample per slot until the delay is
+back where priming put it.
+
+*Delay.* The stream sample s[n] (n counts input strobes from reset, starting
+at 0) is written to SRAM word n mod 512 in each input slot, zeros included.
+The output is::
+
+   o[n] = s[n - delay]   if n - delay >= 0
+   o[n] = 0              otherwise
+
+A delay of 0 takes a direct path with no SRAM read. The unit counts the
+samples written since reset, saturating at 512, and a read is used only if
+``delay`` is no larger than that count. A word not written since reset or scan
+therefore never leaves the unit. The SRAM word is ``{8'b0, I[11:0], Q[11:0]}``.
+The SRAM sees one write and one read per 16-cycle input slot, not in the
+same cycle. ``out_valid`` pulses once per input slot with o[n], a fixed number
+of cycles after the input strobe (section Figures).
+
+Interpolator
+------------
+
+``dpd_interp`` is a polyphase x8 filter with a 32-tap symmetric prototype, four
+taps per phase. Output m = 8n + p (p = 0 to 7) is, per component::
+
+   y[8n+p] = sat16((sum over k = 0..3 of h[8k+p] * x[n-k] + 512) >>> 10)
+
+with x the 12-bit input and x[j] = 0 for j < 0. The coefficients are
+constants:
+
+::
+
+   h[0..15]  = -71, -188, -360, -551, -691, -673, -374, 326,
+               1506, 3181, 5279, 7637, 9989, 12138, 13765, 14623
+   h[16..31] = h[15..0] in reverse order
+
+Each phase sums to 16384, so the DC gain is 16 and 12-bit full scale maps to
+16-bit full scale. The interpolator puts out one sample at each sample strobe
+from reset on, zeros before the first input, with one ``out_valid`` pulse per
+slot. The eight phases of input n leave on eight consecutive slots, and phase 0
+leaves a fixed number of cycles after the input strobe of slot n (section
+Figures). The multipliers serve both cycles of a slot.
+
+NCO mixer
+---------
+
+``dpd_nco_mixer`` turns each sample by the phase of a 32-bit accumulator. The
+accumulator resets to 0. Sample m (the m-th ``in_valid`` since reset) uses
+acc(m), and then acc(m+1) = acc(m) + frequency modulo 2^32, with the frequency
+word as held in the cycle of that ``in_valid``. The frequency is signed, and
+one LSB is 60 MHz / 2^32 (about 0.014 Hz). The register file accepts
+magnitudes up to 0x6666_6666, which is 0.4 of the sample rate (24 MHz).
+
+The phase word is acc[31:23], with quadrant q = acc[31:30] and index
+i = acc[29:23]. A quarter-wave table holds::
+
+   T[k] = round(32767 * sin(2*pi*(k + 0.5) / 512)),  k = 0..127
+
+which is 15-bit unsigned, from 201 to 32766. The sine is T[i] for q = 0,
+T[127 - i] for q = 1, -T[i] for q = 2 and -T[127 - i] for q = 3. The cosine
+uses quadrant (q + 1) mod 4 with the same i. The table is a localparam array
+written by the committed generator ``model/gen_tables.py``. The mixer is::
+
+   out_i = sat16((x_i*c - x_q*s + 2^14) >>> 15)
+   out_q = sat16((x_i*s + x_q*c + 2^14) >>> 15)
+
+Two multipliers serve both cycles of the slot, and the latency is fixed
+(section Figures).
+
+Combiner
+--------
+
+``dpd_combiner`` registers c = sat16(a + b) per component. This register is
+cycle 0 of the precorrector's budget. ``saturation_event`` pulses when either
+component clips.
+
+
+Precorrector
+============
+
+The precorrector computes a memory polynomial with odd orders 1, 3 and 5 per
+memory tap. It holds one complex gain table per tap, indexed by ``|x|^2``, and
+forms::
+
+   Y(n) = sum over m = 0..TAPS-1 of g_m(|x(n-m)|^2) * x(n-m)
+
+Each tap has one 64x64 SRAM (``dpd_sram_64x64``). Address bit 5 selects the
+copy and bits 4:0 the entry, so each SRAM holds an active and a shadow copy of
+32 entries.
+
+Arithmetic
+----------
+
+#. p = in_i^2 + in_q^2 (32-bit unsigned, at most 2^31 at I = Q = -32768).
+#. pc = min(p, 2^30 - 1). entry = pc[29:25] and frac = pc[24:0].
+   The clamp puts the full-scale circle at the top of the table, and the
+   corners that I and Q saturation allow land in entry 31 instead of wrapping.
+#. Tap m uses x(n-m) with the entry and frac of that sample. The history
+   registers reset to zero, so x(j) = 0 for j < 0.
+#. The table word is ``{G_I, G_Q, S_I, S_Q}`` (bits 63:48, 47:32, 31:16, 15:0,
+   each signed 16-bit) at address ``{copy, entry}``, with copy = active copy
+   for datapath reads.
+#. g = sat16(G + ((S * frac) >>> 25)) per component (S signed, frac unsigned).
+#. term_m = g * x(n-m) as complex numbers, so
+   I = gI*xI - gQ*xQ and Q = gI*xQ + gQ*xI. Y is the exact sum over the taps.
+#. dac = sat14((Y + 2^15) >>> 16) per component. ``saturation_event`` pulses
+   when either component clips.
+
+A gain of 16384 maps combiner full scale to DAC full scale. Unity gain is
+stored as 11585 (16384 divided by the square root of 2), so the combiner's full
+scale sits 3 dB below the DAC's and leaves room for the gain expansion that
+precorrection needs near the peaks.
+
+Bypass, copies and swap
+-----------------------
+
+After reset the precorrector is in bypass until the adaptation engine raises
+``tables_ready``. In bypass the tap 0 word is forced to ``{11585, 0, 0, 0}``
+and the other taps' to 0, which is what the identity tables hold, with the
+same latency. Leaving bypass therefore changes no output sample.
+
+All taps of one output sample read the same copy. A swap request toggles
+``active_copy`` between two samples, and ``swap_done`` pulses once the toggle
+has taken effect. Each tap's SRAM is read in one cycle of each sample slot.
+The other cycle of the slot (two cycles in a slipped slot) serves a waiting
+table request, which is either an engine write to the shadow copy or a bus
+read while the engine is idle. Requests are held until acknowledged. The
+table-write staging registers (address and data) sit behind the table-write
+clock gate and are placed near each table.
+
+Pipeline against the 10-cycle bound
+-----------------------------------
+
+The requirements allow at most 10 cycles from the combiner's output register
+to the DAC port register. We use 9. Register k holds the sample during cycle
+k, counted from the combiner register in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Cycle
+     - Held in registers
+     - Logic up to the next register
+   * - 0
+     - combiner output c
+     - I^2 and Q^2, one 16 by 16 squarer each
+   * - 1
+     - I^2, Q^2
+     - 32-bit add, clamp, entry and frac, address ``{active_copy, entry}``
+   * - 2
+     - entry, frac, SRAM address per tap
+     - wire to the SRAM pins and the SRAM's input setup
+   * - 3
+     - address latched in the SRAM
+     - SRAM clock-to-output (5.15 ns at the slow corner) into the pin
+       register
+   * - 4
+     - table word per tap
+     - S * frac (16 by 25), shift, add G, sat16
+   * - 5
+     - g per tap
+     - the four real products of g * x(n-m)
+   * - 6
+     - products
+     - complex sums, giving term_m
+   * - 7
+     - term_m per tap
+     - sum over the taps (35 bits at TAPS = 4)
+   * - 8
+     - Y
+     - add 2^15, shift by 16, sat14, saturation flag
+   * - 9
+     - DAC port register (``dac_*``)
+     -
+
+Each cycle holds at most one multiply with a short add, or one wide add, which
+is what a 16 by 16 multiplier in this kit allows at 8.333 ns. The tenth cycle
+that the bound allows is spare, kept for a register on the way between the
+tables and the multipliers if placement needs one. The address for tap m is
+known 2m cycles before tap 0's, because x(n-m) arrived m slots earlier. The
+address nets to the farthest table can therefore take an extra register without
+adding latency, which is why tap 0 reads from the table nearest the
+precorrector and the last tap from the farthest (section Floorplan).
+
+
+Capture
+=======
+
+``dpd_capture`` records 1,024 reference samples (the DAC samples) and 1,024
+feedback samples in four 512x32 SRAMs, a pair per stream (``u_ref0``,
+``u_ref1``, ``u_fb0``, ``u_fb1``). On ``start`` it takes the next 1,024
+``ref_valid`` samples after the start cycle. It counts the ``fb_valid``
+samples after the start cycle, skips the first ``offset`` (0 to 255) and
+records the next 1,024. The offset takes up the loop delay through the DAC,
+the amplifier and the observation receiver. ``done`` pulses once both streams
+are complete. ``stop`` aborts the capture, which goes idle with no ``done``.
+
+Sample k of a stream goes to SRAM k / 512 of its pair at word k mod 512, as
+``{I sign-extended to 16 bits, Q sign-extended to 16 bits}``.
+
+The read port serves the engine and, at lower priority, the bus. An engine read
+returns ref[k] and fb[k] together, from different SRAMs in the same cycle. A
+bus read selects one stream. Requests are held until acknowledged, and the
+data is valid with the acknowledge. The write logic sits behind the capture
+clock gate, which is enabled while the capture is busy.
+
+The bus reads capture words only while the capture and the engine are idle.
+A word not written since reset must not reach the bus, so the unit returns 0
+for any word that no capture has written since reset.
+
+
+Adaptation
+==========
+
+The engine ``dpd_adapt`` fits the post-inverse of the amplifier by indirect
+learning. Its only state is the coefficient set a[t], complex with 18-bit
+signed parts in Q3.14 (16384 is 1.0). Term t = 3m + o belongs to tap m and
+order o (0, 1, 2 for orders 1, 3, 5), so there are 3 x TAPS terms. The tables
+are always rebuilt from a, and nothing else writes them.
+
+Commands
+--------
+
+The register file forwards commands only when they are legal (interface
+description, section COMMAND). ``busy`` is high from the command until the
+engine is idle again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Command
+     - Action
+   * - reset
+     - a = identity (a[0] = 16384 + 0j, every other term 0). Rebuild the
+       shadow copy, swap, rebuild the new shadow copy. ``tables_ready`` rises
+       when this is complete and stays high until the next core reset.
+   * - INITIALIZE
+     - the same sequence as after reset
+   * - REBUILD
+     - rebuild the shadow copy from a, swap
+   * - CAPTURE
+     - capture only, busy until ``done``
+   * - UPDATE
+     - capture, fit, update a, rebuild the shadow copy, swap, increment
+       ``update_count`` and raise ``update_done_event``
+   * - CONTINUOUS
+     - repeat UPDATE until STOP
+   * - STOP
+     - accepted at any time (below)
+
+STOP during a capture or a fit ends the run at once, with a unchanged and no
+swap. Once the coefficient update has begun, the update completes with its
+rebuild and swap and the engine then stops. A rebuild started by reset,
+INITIALIZE or REBUILD also completes. Whenever STOP finds the engine busy,
+``stopped_event`` is raised when it goes idle, and ``continuous`` clears. STOP
+while the engine is idle changes nothing. Without this command a run whose
+feedback had stopped would wait for ever in its capture, and only a core reset
+would recover it.
+
+``fb_offset``, ``fb_gain``, ``step`` and ``power_floor`` are sampled at the
+start of each capture or update.
+
+Scale
+-----
+
+The fit and the tables use one scale, the DAC's full scale. The feedback is
+scaled into DAC units (y), the reference is already in them (z), and the
+coefficients are fitted there. The tables, however, are indexed by the
+combiner's ``|x|^2``, whose full scale is twice the DAC-scale ``|u|^2`` of the
+same sample, because unity gain sits 3 dB below DAC full scale. Entry e is
+therefore evaluated at ``|u|^2 = e/64`` (the combiner's e/32 times one half),
+and the 1/sqrt(2) of unity gain is folded into the stored gain. Evaluating the
+fitted coefficients at the combiner's scale instead would double the
+third-order correction and quadruple the fifth-order one.
+
+Fit
+---
+
+The fit runs over the 1,024 captured pairs n = 0 to 1023, with z the reference
+sample and f the feedback sample. g is ``fb_gain``, with g_I in bits 31:16 and
+g_Q in bits 15:0, signed Q3.12 (the reset value 16384 is 4.0, which maps
+12-bit to 14-bit full scale).
+
+::
+
+   y_I   = sat16((f_I*g_I - f_Q*g_Q + 2048) >>> 12)
+   y_Q   = sat16((f_I*g_Q + f_Q*g_I + 2048) >>> 12)
+   rho   = min((y_I^2 + y_Q^2) >> 13, 65535)           unsigned, Q3.13 of 8192
+   phi1  = y
+   phi3  = sat16((y * rho + 2^12) >>> 13)               per part
+   rho2  = min((rho*rho + 2^12) >> 13, 65535)
+   phi5  = sat16((y * rho2 + 2^12) >>> 13)              per part
+   phi_(o,m)(n) = phi_o(n - m), and 0 for n - m < 0
+
+   est(n)   = sum over t of a[t] * phi_t(n)             complex, exact
+   e(n)     = sat16((((z(n) <<< 14) - est(n)) + 2^13) >>> 14)   per part
+   grad[t] += e(n) * conj(phi_t(n))                     exact, 44-bit
+              (I += e_I*phi_I + e_Q*phi_Q,  Q += e_Q*phi_I - e_I*phi_Q)
+   power[t] = sum over j = 0..1023-m of (phi_o(j)_I^2 + phi_o(j)_Q^2)
+                                                        exact, 42-bit unsigned
+
+A basis unit with two real multipliers forms y, rho, phi3 and phi5 for each
+pair as it is read, and keeps the nine power sums (one per term at TAPS = 3)
+with adders, since the power of tap m is that of its order less the last m
+samples. That is 15 real products a pair, or 8 cycles on two multipliers,
+within the 12 cycles that the MAC spends on a pair even at TAPS = 2. The
+estimate and the gradient run on one pipelined complex MAC that takes one
+operation per cycle, 6 x TAPS operations a pair. The sequencer overlaps the
+error of one pair with the estimate of the next, so the MAC does not wait on
+its pipeline.
+
+Update and rebuild
+------------------
+
+For each term t, if power[t] is 0 or (power[t] >> 10) is below
+``power_floor``, a[t] is left unchanged, ``term_flags[t]`` is set and
+``low_power_event`` is raised. Otherwise, for each part c::
+
+   q   = min(floor(step * |grad_c| / (4 * power[t])), 2^17 - 1)
+   a_c = sat18(a_c + sign(grad_c) * q)
+
+``step`` is the step size times 65536, so the update moves a by the step times
+the gradient over the term's captured power. ``term_flags`` is rewritten at
+each update.
+
+The rebuild of tap m evaluates, for e = 0 to 32 and per part, with a1, a3, a5
+= a[3m], a[3m+1], a[3m+2]::
+
+   X_e = 4096*a1 + 64*e*a3 + e^2*a5
+   G_e = sat16((X_e * 23170 + 2^26) >>> 27)
+   S_e = sat16(G_(e+1) - G_e)                          e = 0..31
+
+and writes word e = ``{G_e.I, G_e.Q, S_e.I, S_e.Q}`` to address
+``{shadow copy, e}``. The identity gives G = 11585 and S = 0 in all entries.
+The engine then asks for a swap and waits for ``swap_done``.
+``update_count`` counts updates only, not the swaps of reset, INITIALIZE or
+REBUILD. The engine's datapath sits behind its clock gate, enabled while the
+engine is busy.
+
+Update cycle count
+------------------
+
+The requirements allow 32,000 cycles for one update at the planned three taps
+and let the update cycles scale with the tap count. We meet 32,000 at each
+tap count in range, so both readings hold, and the limits hold the measured
+figure to 32,000 and to 32,000 x TAPS / 3. The count runs from one swap to the
+next in continuous mode with the feedback offset at 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Phase
+     - TAPS = 2
+     - TAPS = 3
+     - TAPS = 4
+   * - capture, (1,024 + 255) feedback samples at 2 cycles each
+     - 2,558
+     - 2,558
+     - 2,558
+   * - estimate and gradient, 6 x TAPS x 1,024
+     - 12,288
+     - 18,432
+     - 24,576
+   * - pipeline fill, normalization, coefficient update (planned)
+     - about 250
+     - about 300
+     - about 350
+   * - rebuild, TAPS x 32 entries x 4 operations
+     - 256
+     - 384
+     - 512
+   * - swap at a sample boundary
+     - 2
+     - 2
+     - 2
+   * - total
+     - about 15,350
+     - about 21,700
+     - about 28,000
+   * - limit (the smaller of 32,000 and 32,000 x TAPS / 3)
+     - 21,333
+     - 32,000
+     - 32,000
+   * - margin
+     - about 6,000
+     - about 10,300
+     - about 4,000
+
+The rebuild's table writes fit inside its share, because a word needs one free
+cycle of one slot (2 cycles), which is 64 cycles per tap against the 128
+planned. The smallest margin, 4,000 cycles at TAPS = 4, would still hold if
+the normalization took ten times its planned share. Before the basis unit was
+split off, a pair took 25 to 32 MAC operations, and TAPS = 3 needed about
+35,900 cycles. The measured count at the chosen tap count is the workload
+run's ``update_cycles`` figure, entered in section Figures.
+
+
+Registers and the bridge
+========================
+
+The AHB-Lite slave ``u_ahb_slave`` runs on ``fabric_clk``. The register file
+``u_regs``, the table window and the capture window live in the core domain.
+Between them the bridge ``u_cdc_bridge`` carries one transfer at a time with a
+request toggle and an acknowledge toggle.
+
+The slave answers size and alignment errors itself. For any other transfer it
+loads the address, the direction and (in the data phase) the write data into
+holding registers, flips the request toggle and holds ``ahb_hreadyout`` low.
+The core side performs the access when the toggle arrives, loads the read data
+and the response into a holding register, and flips the acknowledge toggle. The
+slave ends the transfer when that toggle returns. Read data stays stable in the
+core domain until the acknowledge has crossed.
+
+Each side learns that the other is in reset from a flag synchronized into its
+clock domain in two stages. Each synchronized toggle passes two more stages
+than that flag (four in all) and is acted on only while the flag is clear. A
+reset on one side cannot then look like an acknowledge or a new request on the
+other, because the flag always arrives first. On the flag, a side clears its
+half of the handshake (its toggle and its seen-register), and a pending fabric
+transfer ends with ERROR, with priority over a completion in the same cycle.
+The address, data, direction and read-data holding registers have no reset and
+load only out of reset, so a reset on one side does not change a value that the
+other side may be sampling.
+
+``irq`` is a ``fabric_clk`` register fed through ``u_irq_sync`` from the
+level OR(STICKY AND IRQ_ENABLE), computed in the core domain.
+
+
+Clock gates and scan
+====================
+
+Three ``dpd_clock_gate`` instances, each wrapping ``sg13g2_slgcp_1``, gate the
+capture write logic, the adaptation engine's datapath and the table-write
+staging registers. Their enables come from registers in the same domain, and
+``test_enable`` (``scan_en`` or ``test_mode``) opens them in test.
+
+Every flip-flop is a scan flop on one of eight chains, stitched by location
+after the first global placement and balanced to within one flop. Where a
+chain passes from one clock tree to the other, a lock-up latch
+(``sg13g2_dllrq_1``) is inserted. No chain ends on a synchronizer's first
+stage. The scan order is frozen for the ECO. The RTL declares the scan ports
+and ties ``scan_out`` low until the chains are stitched.
+
+
+Sizing
+======
+
+``TAPS`` (memory taps) is the one sizing parameter, with 3 planned and 2 to 4
+accepted. It sets the number of gain tables and the number of terms. This kit
+has no full-adder cell, so a 16 by 16 multiplier costs about 1,200 cells, and
+the multipliers dominate the count. Every 60 MS/s unit has two cycles per
+sample and uses its multipliers in both wherever the latency allows. The
+estimates below are synthesized cells without buffers and ties, at
+TAPS = 3, and are uncertain by a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Unit
+     - Cells
+     - Function
+   * - ``dpd_chan_delay`` (2)
+     - 500 each
+     - port register, elastic buffer, delay SRAM control
+   * - ``dpd_interp`` (2)
+     - 5,000 each
+     - polyphase x8 filter
+   * - ``dpd_nco_mixer`` (2)
+     - 3,500 each
+     - accumulator, sine and cosine, complex mixer
+   * - ``dpd_combiner``
+     - 400
+     - sum and saturate
+   * - ``dpd_precorrector``
+     - 13,000
+     - \|x\|^2, table reads, interpolation, complex multiply, tap sum
+   * - ``dpd_capture``
+     - 1,000
+     - two streams, feedback offset
+   * - ``dpd_adapt``
+     - 9,000
+     - basis unit, complex MAC, normalization, rebuild
+   * - ``dpd_ahb_slave``, ``dpd_cdc_bridge``, ``dpd_regs``
+     - 2,500
+     - bus slave, handshake, register file
+   * - ``dpd_passthrough``
+     - 150
+     - two 65-bit register stages
+
+That is about 44,000 cells at TAPS = 3, about 38,000 at 2 and about 49,000
+at 4. The first synthesis counts the cells at TAPS = 3, and TAPS is then set
+to the value in range whose count lies nearest 33,000. If that count is still
+far from 33,000, the planned size in this section is corrected. No logic is
+added to reach a size and none is cut. The chosen TAPS and the first
+synthesis count are recorded in runs/ and entered as the last row of the table
+in section Figures.
+
+
+Figures
+=======
+
+The latencies below are fixed by the design. Where the pipeline of a unit
+sets a figure, the row gives the rule, and the figure measured on the RTL is
+entered in the same row. The same holds for the measured update count and the
+size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Figure
+     - Cycles of ``core_clk``, or rule
+   * - input strobe to the delay unit's ``out_valid``
+     - fixed by the delay unit's pipeline, at most 6
+   * - input strobe of slot n to phase 0 of input n at the interpolator
+       output
+     - fixed by the delay unit's and the interpolator's pipelines
+   * - NCO mixer, ``in_valid`` to ``out_valid``
+     - fixed by the mixer's pipeline
+   * - mixer output to combiner output register
+     - 1 (the combiner register is cycle 0 of the precorrector)
+   * - combiner output register to DAC port register
+     - 9
+   * - input strobe of slot n to the DAC sample of phase 0 of input n
+     - the sum of the interpolator, mixer, combiner and precorrector rows
+   * - ``mon_in_*`` to ``mon_out_*``
+     - 2
+   * - ``dac_valid`` relative to ``fb_valid`` after alignment
+     - a fixed offset, the same after each core reset (section Sample
+       timing)
+   * - update, swap to swap, continuous, offset 255, at the chosen TAPS
+     - measured by the workload run, limit as in section Update cycle count
+   * - chosen TAPS and first synthesis count
+     - rule of section Sizing
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 2:1 rectangle with its long side west to east. Utilization means
+standard-cell and macro area over core area, and the outline is sized so that
+it comes to 52%. The SRAMs at TAPS = 3 take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 30
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um^2)
+   * - 512x32 (delay, capture)
+     - 416.64 x 191.34
+     - 6
+     - 478,320
+   * - 64x64 (gain tables)
+     - 784.48 x 64.36
+     - 3
+     - 151,470
+   * - total
+     -
+     - 9
+     - 629,800
+
+With about 720,000 um^2 of cells after scan insertion, the clock tree and
+repair, the core needs (720,000 + 629,800) / 0.52 = 2.596 mm^2. A 2:1 die
+with 20 um on each side for the ring then solves to about 2,339 by 1,169 um.
+We take a die of 2,330 by 1,165 um, which gives a core of 2,290 by 1,125 um
+(2.576 mm^2). That core holds 52.0% with 709,900 um^2 of cells and 52.4% with
+the full estimate, a difference far inside the estimate's uncertainty. The
+floorplan script snaps the core to the row and site grid. The outline is
+recomputed from the cell area of the first full pass, and frozen at RTL
+freeze.
+
+Macros
+------
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs west to east, so a signal
+can cross an SRAM only west to east on Metal5 and never north to south. Each
+SRAM has its signal pins on Metal2 along one long edge (the south edge in R0),
+and that edge faces the logic that uses them. Macros sit flush with the core
+edge where they touch it, which leaves no slivers of unusable rows. Two SRAMs
+never abut, because their Metal1 to Metal4 shapes reach within 0.06 um of
+their outlines, so SRAMs side by side or back to back keep 2 um between them.
+Every SRAM has a 10 um keep-out halo for standard cells. Places are given in
+core coordinates (origin at the south-west corner of the core) for the
+planning outline at TAPS = 3, before the floorplan script snaps them to the
+row and site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Macro (wrapper instance, the macro inside is ``u_macro``)
+     - Lower-left corner (um)
+     - Orientation
+     - Place and reason
+   * - ``u_chan0_delay/u_sram``
+     - (0, 933.66)
+     - R0
+     - north-west corner, pins south toward channel 0's logic
+   * - ``u_chan1_delay/u_sram``
+     - (0, 0)
+     - MX
+     - south-west corner, pins north toward channel 1's logic
+   * - gain table of the last tap
+     - (1505.52, 1060.64)
+     - R0
+     - north-east, on the north edge, pins into the 80 um channel below it
+   * - gain table of tap 0
+     - (1505.52, 916.28)
+     - R0
+     - north-east, below that channel, pins south into the precorrector band
+   * - gain table of tap 1
+     - (1505.52, 504.68)
+     - MX
+     - on the reference capture row, back to back with it, pins north into
+       the precorrector band
+   * - ``u_capture/u_fb0``, ``u_capture/u_fb1``
+     - (1454.72, 0), (1873.36, 0)
+     - MX
+     - south-east, bottom row on the south edge, pins north into the capture
+       channel
+   * - ``u_capture/u_ref0``, ``u_capture/u_ref1``
+     - (1454.72, 311.34), (1873.36, 311.34)
+     - R0
+     - south-east, second row above the 120 um capture channel, pins south
+
+The tables sit inside ``u_precorrector``, one ``u_table`` wrapper per tap,
+under the generate block names that the RTL gives. The first half of each
+capture stream (samples 0 to 511) sits at the west end of its row, nearer the
+adaptation engine. At TAPS = 2 the table on the reference capture row is left
+out and tap 1 is the last tap. At TAPS = 4 tap 2 is placed beside the last
+tap's table on the north edge, to its west, if the outline allows, and the
+floorplan is redrawn otherwise.
+
+The precorrector band, between the tap 1 and tap 0 tables, therefore has table
+pins on both its north and south sides. Counting upward on the east side, the
+heights add up to the core height, 191.34 (feedback row) + 120 (channel) +
+191.34 (reference row) + 2 (gap) + 64.36 (tap 1) + 347.24 (band) + 64.36 (tap
+0) + 80 (channel) + 64.36 (last tap) = 1,125 um.
+
+Channels
+--------
+
+A channel that carries an SRAM's nets out at one end must be at least 80 um
+wide. Each table has about 143 nets, and a 40 um channel gives 154 tracks on
+Metal3 and Metal5 before the grid and about 100 after global-route derating,
+so 40 um would overflow by about 40 nets at its mouth. The 80 um channel
+between the last tap's table and tap 0's gives about 200 usable tracks and
+opens to the west.
+
+The capture channel is 120 um wide. All four capture SRAMs face it, with 77
+nets each (9 address, 32 data in, 32 data out, clock, enable, write and read),
+and it also holds their pin registers. Its 571 tracks on Metal3 and Metal5
+give about 370 after derating, for the 308 macro nets and the nets that leave
+westward to the adaptation engine.
+
+Logic placement
+---------------
+
+The logic follows the data. The channel paths run west to east, channel 0 in
+the north half and channel 1 in the south half. The combiner sits at the
+centre. The precorrector, the DAC registers and the second pass-through stage
+sit in the east-centre band between the table stack and the capture rows. The
+AHB slave and the register file sit at the north centre by their pins, and the
+adaptation engine sits in the south centre beside the capture rows. The first
+pass-through stage (``u_passthrough/stage_west_*``) is placed at the west edge
+by its pins and the second (``u_passthrough/stage_east_*``) at the east edge
+by its pins, by script, so the bus crosses the die in one full cycle between
+them. The floorplan script finds these objects by query on the
+instance names above.
+
+Pin edges
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Edge
+     - Free span (planning outline)
+     - Ports
+     - Pitch available
+   * - west
+     - between the two delay SRAMs, 742 um
+     - 115
+     - 6.4 um
+   * - east
+     - between the tap 1 and tap 0 tables, 347 um
+     - 94
+     - 3.7 um
+   * - north
+     - between the channel 0 SRAM and the last tap's table, 1,089 um
+     - 95
+     - 11.5 um
+   * - south
+     - between the channel 1 SRAM and the capture rows, 1,038 um
+     - 43
+     - 24 um
+
+The spans are measured between macro edges, and the pins keep 15 um from each
+end of a span. The edges follow the requirements. The order and the layers of
+the pins are in the integration notes.
+
+
+Power grid
+==========
+
+Signals use Metal1 to Metal5. The block's grid uses:
+
+* Metal1 rails along each standard-cell row (0.44 um, from the cells).
+* TopMetal1 straps running north to south over the whole core, VDD and VSS
+  alternately, 2.2 um wide, with one strap of each net every 75.6 um. Via
+  stacks join each Metal1 rail to the TopMetal1 straps of its net where they
+  cross.
+* Metal5 straps over the SRAMs only, running west to east, 2 um wide with one
+  strap of each net every 16 um. They join each SRAM's ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins on Metal4 and carry them up to the
+  TopMetal1 straps. ``VDDARRAY!`` joins VDD. At that pitch every SRAM gets
+  straps across both its periphery band along the pin edge (``VDD!``, the
+  lowest 38.8 um in R0) and its array (``VDDARRAY!``), and three quarters of
+  the Metal5 tracks over the SRAM stay free for the signals that cross it.
+
+Metal5 over the logic is left to signals. The TopMetal1 straps are the block's
+supply pins. TopMetal2 belongs to the chip and holds no shape of this block.
+The chip feeds the block only where its TopMetal2 straps cross the block's
+TopMetal1 straps (integration notes, section Power). The core sits 20 um
+inside the die on every side, the margin kept for a core ring. The grid as
+built needs no ring, since every strap is fed from the chip's crossings along
+its length.
+
+IR budget
+---------
+
+The limit is a static drop of 2% of the 1.2 V supply (24 mV) on each of VDD
+and VSS, measured from the chip's crossings. Since Metal5 runs parallel to the
+Metal1 rails, the TopMetal1 pitch and the via stacks set the standard cells'
+drop. For a current density J in the logic (in A/um^2), with the chip's
+crossings 100 um apart along each strap, the three parts are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Part
+     - Drop
+   * - Metal1 rail between two stacks 75.6 um apart
+     - each rail feeds two rows (7.56 um) at 0.307 ohm/um, so
+       7.56 J x 0.307 x 75.6^2 / 8 = 1,660 J
+   * - via stack (Via1 to TopVia1, about four cuts a level under a 2.2 um
+       strap)
+     - about 22 ohm carrying 7.56 J x 75.6 = 572 J, so 12,600 J
+   * - TopMetal1 strap between crossings 100 um apart
+     - 75.6 J per um of strap at 0.0095 ohm/um, so
+       75.6 J x 0.0095 x 100^2 / 8 = 900 J
+
+The sum, about 15,100 J, reaches 24 mV at J = 1.6 A/mm^2, which over the
+2.58 mm^2 core is about 4 A. The block draws far less than that, so the grid
+holds the budget by a wide margin, and the via stacks (not the strap width)
+are the term to watch. The sign-off IR run measures the real figure with the
+workload's activity and with its sources at the crossings only.
+
+
+Timing plan
+===========
+
+Closure runs at the slow corner (1.08 V, 125 C) with scan flops, the clock
+gates, 5% OCV and the 250 ps setup uncertainty from the first placement. Hold
+is checked at the slow and fast corners with 40 ps uncertainty. The limits are
+a transition of 1.0 ns (0.4 ns on clock nets). Constraints are written per mode
+(``func`` and ``scan_shift``) and per clock and interface, with the port
+budgets of the integration notes (section Port timing). The two clocks are
+asynchronous. Every path between them ends in a synchronizer or on a holding
+register that the handshake keeps stable. These paths are bounded to one
+``core_clk`` period (8.333 ns, clock latency ignored) instead of being cut, so
+that held data has settled long before the toggle that qualifies it has passed
+its four stages, and they have no hold check. The path from ``core_rst_n`` into
+its synchronizer is bounded the same way. In ``scan_shift`` one 40 ns clock
+times every chain, the lock-up latches included.
+
+SRAM paths
+----------
+
+At the slow corner the SRAMs' clock-to-output is 6.45 ns (512x32) and 5.15 ns
+(64x64). Every SRAM output is therefore registered at its pins with no logic
+in between. The SRAM clock pins are fed from an earlier point of the clock
+tree than the registers, about 0.5 to 0.8 ns ahead of the mean register
+arrival. This gives the read paths more time, and it takes most of the hold
+buffering off the 483 SRAM inputs, whose hold requirement at the slow corner
+is up to 0.9 ns (512x32) and 1.05 ns (64x64) at sharp input slews.
+
+Margins
+-------
+
+The margins below use a register clock-to-output of 0.4 ns and a scan-flop
+setup of 0.35 ns at the slow corner, with 5% OCV on the data path, and they
+assume balanced clocks unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Derivation (ns)
+     - Margin (ns)
+   * - 512x32 read into its pin register
+     - 8.333 - 0.25 - 6.45 x 1.05 - 0.35 - 0.1 (wire)
+     - 0.86, and 1.4 to 1.7 with the early SRAM clock
+   * - 64x64 read into its pin register
+     - 8.333 - 0.25 - 5.15 x 1.05 - 0.35 - 0.1
+     - 2.2, and 2.7 to 3.0 with the early SRAM clock
+   * - register into an SRAM input, early clock taken off
+     - 8.333 - 0.25 - 0.8 - 0.4 x 1.05 - 0.97 (worst setup of the control
+       pins)
+     - 5.9 for the wire
+   * - hold into an SRAM input
+     - 1.05 + 0.04 - 0.5 (early clock) against 0.3 to 0.4 of
+       clock-to-output
+     - about 0.2 of delay still to add at worst, far less on most pins
+   * - channel input to its port register
+     - 8.333 - 3.3 - 0.25 - 0.35
+     - 4.4 for the input wire
+   * - feedback input to its port register
+     - 8.333 - 4.2 - 0.25 - 0.35
+     - 3.5
+   * - pass-through input to the west stage
+     - 8.333 - 4.6 - 0.25 - 0.35
+     - 3.1
+   * - DAC port register to its pin
+     - 8.333 - 3.8 - 0.25 - 0.4 x 1.05 - 0.2 (wire)
+     - 3.7 for the clock insertion delay
+   * - east stage to the pass-through output pin
+     - 8.333 - 4.2 - 0.25 - 0.42 - 0.2
+     - 3.3 for the clock insertion delay
+   * - west stage to east stage
+     - 8.333 - 0.25 - 0.42 - 0.35
+     - 7.3 for about 2.3 mm of buffered wire
+   * - AHB input to its register
+     - 16.666 - 8.3 - 0.25 - 0.35
+     - 7.8
+   * - AHB output register to its pin
+     - 16.666 - 8.3 - 0.25
+     - 8.1 for insertion, clock-to-output and wire
+
+Port registers sit near their pins, and the clock tree holds them within the
+sign-off window of the mean arrival. With 0 ns minimum input delays, every
+input path must be longer than the port register's clock insertion delay plus
+its hold time and uncertainty. Those short paths, the SRAM inputs and the
+pass-through stages are where hold buffers land. Hold buffers must stay under
+8% of cell area. Coefficient and table-write nets are registered near each
+table rather than fanned out from one place. ``scan_en`` gets a buffer tree,
+because the kit's Liberty limits fanout to 8.
+
+ECO
+---
+
+The ECO raises the hold uncertainty to 60 ps and lowers the transition limit
+to 0.6 ns after netlist freeze. The clock tree, macros, pins, grid and scan
+order stay frozen, at most 3% of instances may be added or moved, setup must
+still pass, and the result is proved equivalent to the unchanged RTL. The
+base layout therefore leaves placement room beside the SRAM inputs and the
+pass-through registers, where the ECO's buffers will go.
