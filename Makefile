@@ -1,0 +1,349 @@
+# Helenium-DPD build, from RTL to the sign-off run
+
+DESIGN := helenium_dpd
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+TAPS ?=
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+STDCELL_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+
+# Sources and constraints
+RTL_FILE_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e '/^\s*+/d' -e '/^\s*-/d' $(RTL_FILE_LIST) 2>/dev/null)
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SCAN_SDC := constraints/$(DESIGN).scan_shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Synthesis maps every flop to a plain one with a reset, which the scan swap
+# replaces by its twin. Delay cells are left for hold repair in the layout.
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
+	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
+export DESIGN THREADS TAPS PLATFORM_DIR STDCELL_LIB SRAM_LIBS TECH_LEF STDCELL_LEF SRAM_LEFS
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILE_LIST
+export RESULTS_DIR := $(BUILD)
+export SDC_FILE := $(FUNC_SDC)
+export SCAN_SDC_FILE := $(SCAN_SDC)
+
+.PHONY: all test synth floorplan place early equiv ci-flow check-placed check-floorplan signoff clean FORCE
+all: place
+
+define newline
+
+
+endef
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is written again only when
+# that hash changes, so a stage is redone when the content of its inputs
+# changes, not their dates. $(1) are files, $(2) settings.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+# Testbench
+# Every run of the testbench that design.json lists runs twice: in Verilator,
+# built as the sign-off bench check builds it, and in the simulator with
+# four-state values. A run passes when its last line is BENCH PASS and it printed
+# no BENCH FAIL. Lines that begin with "- " are the simulators' own reports at
+# the end of a run and are passed over.
+TEST_DIR := build/test
+DESIGN_JSON ?= design.json
+bench_field = python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); b=d["bench"]; print($(1))'
+BENCH_TOP = $(shell $(call bench_field,b["top"]))
+PERIOD_NS = $(shell $(call bench_field,d["clocks"][0]["period_ns"]))
+BENCH_LIST = "\n".join(d["files"] + b["files"] + ["+incdir+" + i for i in d["inc"] + b["inc"]] \
+	+ ["+define+" + m for m in d.get("defines", []) + b.get("defines", [])] \
+	+ (["--timescale " + b["timescale"]] if b.get("timescale") else []))
+
+# The sign-off build reads the kit's SRAM models in their functional form,
+# starts every variable at a drawn value and defaults the time scale.
+VERILATOR_OPTIONS := -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+define bench_verdict
+if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
+then echo "PASS $(1) $$plusargs"; else echo "FAIL $(1) $$plusargs ($$log)"; failed=1; fi
+endef
+
+test:
+	@mkdir -p $(TEST_DIR)
+	@$(call bench_field,$(BENCH_LIST)) > $(TEST_DIR)/files.f
+	@$(call bench_field,"\n".join(b["plusargs"] or [""])) > $(TEST_DIR)/runs.txt
+	verilator --binary --timing $(VERILATOR_OPTIONS) -j $(THREADS) --top-module $(BENCH_TOP) \
+		-Mdir $(TEST_DIR)/verilator -o bench -f $(TEST_DIR)/files.f > $(TEST_DIR)/verilator.log 2>&1 \
+		|| { tail -30 $(TEST_DIR)/verilator.log; exit 1; }
+	@failed=0; number=0; \
+	while IFS= read -r plusargs; do \
+		number=$$((number + 1)); \
+		log=$(TEST_DIR)/run$$number.verilator.log; \
+		$(TEST_DIR)/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		$(call bench_verdict,verilator); \
+		log=$(TEST_DIR)/run$$number.four_state.log; \
+		$(call simulate_command,$(TEST_DIR)/files.f,$$plusargs +period_ns=$(PERIOD_NS)) > $$log 2>&1; \
+		status=$$?; \
+		$(call bench_verdict,simulator); \
+	done < $(TEST_DIR)/runs.txt; \
+	exit $$failed
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+export SYNTH_DIR
+export SYNTH_SDC := $(FUNC_SDC)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export DONT_USE_CELLS := $(SYNTH_DONT_USE)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),\
+		TAPS=$(TAPS) $(STDCELL_LIB) $(SRAM_LIBS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@echo "== synthesis"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $@
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_LOG_FILTER) $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages
+# Each stage is one script of flow/ run by the router from the project root.
+# It reads the checkpoint of the stage before it from RESULTS_DIR and writes
+# its own there. Files of flow/ that no stage names are settings, which every
+# stage reads.
+# name : script : checkpoint : stage before : files the script sources
+LAYOUT_STAGES := \
+	floorplan:floorplan:1_floorplan.odb:synth \
+	scan_swap:scan_swap:1_scan.odb:floorplan \
+	pdn:pdn:2_pdn.odb:scan_swap \
+	place:place:3_place.odb:pdn:scan_stitch \
+	cts:cts:4_cts.odb:place \
+	route:route:5_route.odb:cts \
+	finish:finish:final/helenium_dpd.odb:route
+
+stage_field = $(subst +, ,$(word $(2),$(subst :, ,$(1))))
+STAGE_FILES := $(foreach entry,$(LAYOUT_STAGES),$(foreach name,$(call stage_field,$(entry),2) $(call stage_field,$(entry),5),flow/$(name).tcl))
+FLOW_SETTINGS = $(filter-out $(STAGE_FILES),$(wildcard flow/*.tcl))
+synth_CHECKPOINT := $(SYNTH_NETLIST)
+
+define layout_stage
+$(1)_CHECKPOINT := $(BUILD)/$(3)
+
+$(STAMPS)/$(1).sha: $$($(4)_CHECKPOINT) FORCE
+	$$(call stamp,$$($(4)_CHECKPOINT) flow/$(2).tcl $(foreach name,$(5),flow/$(name).tcl) $$(FLOW_SETTINGS) $(FUNC_SDC) $(SCAN_SDC))
+
+$(BUILD)/$(3): $(STAMPS)/$(1).sha
+	@echo "== $(1)"
+	@mkdir -p $(LOGS)
+	@rm -f $$@
+	$$(call router_command,flow/$(2).tcl,$(LOGS)/$(1).log) > /dev/null \
+		|| { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@test -f $$@ || { echo "flow/$(2).tcl wrote no $$@"; exit 1; }
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(3)
+endef
+
+$(foreach entry,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call stage_field,$(entry),1),$(call stage_field,$(entry),2),$(call stage_field,$(entry),3),$(call stage_field,$(entry),4),$(call stage_field,$(entry),5))))
+
+PLACED_DEF := $(BUILD)/3_place.def
+PLACED_NETLIST := $(BUILD)/3_place.v
+
+floorplan: scan_swap
+place: $(PLACED_NETLIST)
+
+# Recipes write their Tcl with $(file), which make expands before the first
+# line runs, so folders are made by $(shell) in the same expansion.
+make_folders = $(shell mkdir -p $(1))
+
+# The placement writes its DEF, and the netlist for equivalence is written
+# from its checkpoint.
+$(PLACED_DEF): $(place_CHECKPOINT)
+	@test -f $@ || { echo "flow/place.tcl wrote no $@"; exit 1; }
+
+$(PLACED_NETLIST): $(place_CHECKPOINT)
+	$(call make_folders,$(BUILD)/exports $(LOGS))$(file > $(BUILD)/exports/place.tcl,read_db $<$(newline)write_verilog $@)
+	$(call router_command,$(BUILD)/exports/place.tcl,$(LOGS)/place_netlist.log) > /dev/null
+
+# Checks of a placed design
+# The flow fails on an unconstrained endpoint, a constraint that matches
+# nothing, a macro off the core, off the grid or on another, and a supply pin
+# left open or off the grid. Each mode is read in a session of its own: $(1) is the
+# checkpoint, $(2) the SDC.
+define check_tcl
+read_liberty $(STDCELL_LIB)
+$(foreach lib,$(SRAM_LIBS),read_liberty $(lib)
+)read_db $(1)
+set failures {}
+
+set block [ord::get_db_block]
+set core [$$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$$block getInsts] {
+    if {![[$$inst getMaster] isBlock]} continue
+    set box [$$inst getBBox]
+    set name [$$inst getName]
+    if {[$$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro $$name is not fixed"
+    }
+    if {[$$box xMin] < [$$core xMin] || [$$box yMin] < [$$core yMin]
+        || [$$box xMax] > [$$core xMax] || [$$box yMax] > [$$core yMax]} {
+        lappend failures "macro $$name lies outside the core"
+    }
+    if {[$$box xMin] % $$grid || [$$box yMin] % $$grid} {
+        lappend failures "macro $$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $$macros {
+        if {[$$box xMin] < [$$other_box xMax] && [$$other_box xMin] < [$$box xMax]
+            && [$$box yMin] < [$$other_box yMax] && [$$other_box yMin] < [$$box yMax]} {
+            lappend failures "macros $$name and $$other overlap"
+        }
+    }
+    lappend macros $$name $$box
+}
+
+set open_supplies {}
+foreach inst [$$block getInsts] {
+    foreach iterm [$$inst getITerms] {
+        if {[[$$iterm getMTerm] getSigType] in {POWER GROUND} && [$$iterm getNet] eq "NULL"} {
+            lappend open_supplies [$$inst getName]/[[$$iterm getMTerm] getName]
+        }
+    }
+}
+if {$$open_supplies ne {}} {
+    lappend failures "[llength $$open_supplies] supply pins are not connected, such as [lrange $$open_supplies 0 5]"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $$net} result]} {
+        lappend failures "grid of $$net: $$result"
+    }
+}
+
+read_sdc $(2)
+check_setup -verbose -unconstrained_endpoints
+
+foreach failure $$failures {
+    puts "CHECK FAIL $$failure"
+}
+puts "CHECK [expr {[llength $$failures] ? "FAIL" : "PASS"}]"
+endef
+
+# The log is searched for the timer's warnings of unconstrained endpoints, of
+# names that match nothing and of exceptions left empty.
+TIMER_WARNING_PATTERN := unconstrained endpoint|\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
+
+CHECK_MODES := func scan_shift
+
+check-placed: $(foreach mode,$(CHECK_MODES),check-placed-$(mode))
+
+check-placed-%: $(place_CHECKPOINT) FORCE
+	$(call make_folders,$(BUILD)/checks)$(file > $(BUILD)/checks/placed.$*.tcl,$(call check_tcl,$(place_CHECKPOINT),constraints/$(DESIGN).$*.sdc))
+	$(call router_command,$(BUILD)/checks/placed.$*.tcl,$(BUILD)/checks/placed.$*.log) > /dev/null
+	@grep "^CHECK FAIL" $(BUILD)/checks/placed.$*.log || true
+	@! grep -E -A20 '$(TIMER_WARNING_PATTERN)' $(BUILD)/checks/placed.$*.log
+	@grep -qx "CHECK PASS" $(BUILD)/checks/placed.$*.log
+
+# Floorplan and scan targets, held by the script of the layout
+check-floorplan: $(place_CHECKPOINT)
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	test -n "$$script" || { echo "scripts/check_floorplan.* is missing"; exit 1; }; \
+	case $$script in \
+		*.tcl) $(call router_command,$$script,$(LOGS)/check_floorplan.log) ;; \
+		*.py) python3 $$script ;; \
+		*) $$script ;; \
+	esac
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+$(EQUIV_DIR)/reference.v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(call reference_command,$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+
+equiv: $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST)
+	$(EQUIV_JOB) $(EQUIV_DIR)/run $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+		$(STDCELL_LIB) $(SRAM_LIBS) > /dev/null
+	$(call equiv_command,$(EQUIV_DIR)/run/job.yaml) > $(abspath $(EQUIV_DIR))/equiv.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@$(EQUIV_RESULT_FILTER) $(EQUIV_DIR)/equiv.log
+
+# Sign-off runs
+EARLY_DEF ?= $(PLACED_DEF)
+
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF)
+
+ci-flow: check-placed
+
+# Final views
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+
+$(FINAL_GDS): $(finish_CHECKPOINT) flow/merge_gds.py
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# Checks of our own beside the sign-off command
+CHECKS_DIR := $(BUILD)/checks
+CHECK_OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+.PHONY: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers project-checks
+
+reset-xcheck:
+	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_rtl $(RTL_FILE_LIST) -- $(call reset_xcheck_command,$(CHECKS_DIR)/reset_rtl/files.f)
+
+reset-xcheck-netlist: $(FINAL_GDS)
+	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_netlist $(FINAL_NETLIST) -- $(call reset_xcheck_netlist_command,$(CHECKS_DIR)/reset_netlist/files.f)
+
+scan-shift-sim: $(FINAL_GDS)
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --order $(BUILD)/scan_order.txt --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+
+clock-slew: $(FINAL_GDS)
+	CLOCK_SLEW_DEF=$(FINAL_DEF) CLOCK_SLEW_SPEF_DIR=build/signoff/$(DESIGN)/parasitics $(CHECK_OPENROAD) scripts/clock_slew.tcl
+
+tm2-spacing: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS)
+
+utilization: $(FINAL_GDS)
+	UTILIZATION_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+hold-buffers: $(FINAL_GDS)
+	HOLD_BUFFERS_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
+project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers
+
+# The sign-off run comes first, since the clock-slew check reads its parasitics.
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) -k project-checks || status=1; exit $$status
+
+clean:
+	rm -rf $(BUILD) $(TEST_DIR) build/ci

@@ -1,0 +1,143 @@
+# Placement with scan chains
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_libraries
+read_db $results_dir/2_pdn.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Pass-through stages
+# The first stage stands at the west edge by its input pins and the second at the east edge by
+# its output pins, so the bus crosses the die in one whole cycle between them. Both are placed
+# here, legal and FIRM, before the placer sees the rest.
+proc port_beside {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst] || ![[$inst getMaster] isCore]
+        || ![string match *buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {$pin ne $other && [$pin getNet] ne "NULL" && [$pin isSignal]} {
+        foreach bterm [[$pin getNet] getBTerms] {
+          return $bterm
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc place_stage {pattern edge} {
+  upvar #0 block block core core
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set pin [$inst findITerm [expr {$edge eq "west" ? "D" : "Q"}]]
+      set port [port_beside $pin]
+      if {$port eq "NULL"} {
+        puts "place_stage: [$inst getName] has no port beside it, left to the placer"
+        continue
+      }
+      set port_box [$port getBBox]
+      lappend registers [list $inst [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    }
+  }
+  if {$registers eq {}} {
+    error "no registers match $pattern"
+  }
+  set used {}
+  foreach entry [lsort -integer -index 1 $registers] {
+    lassign $entry inst port_y
+    set row_index [expr {round(($port_y - [$core yMin]) / double($row_height) - 0.5)}]
+    set y [expr {[$core yMin] + $row_index * $row_height}]
+    set width [[$inst getMaster] getWidth]
+    set taken [expr {[dict exists $used $row_index] ? [dict get $used $row_index] : 0}]
+    if {$edge eq "west"} {
+      set x [expr {[$core xMin] + $taken}]
+    } else {
+      set x [expr {[$core xMax] - $taken - $width}]
+      set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    }
+    dict set used $row_index [expr {$taken + $width + $site_width}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  puts "place_stage: [llength $registers] registers at the $edge edge"
+}
+
+place_stage $passthrough_west west
+place_stage $passthrough_east east
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair
+# The functional constraints hold scan_en at 0, and a port under case analysis keeps all its
+# loads in repair, so the case is lifted while scan_en gets its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Supplies of the cells that scan and repair added
+global_connect
+
+# Legal placement
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+
+# Picture
+# The placed DEF is drawn by OpenROAD in a session of its own, without the supply nets, which
+# would hide the cells.
+set picture_script [file normalize $results_dir/3_place_picture.tcl]
+set script [open $picture_script w]
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+  puts $script "read_lef [file normalize $lef]"
+}
+puts $script "read_def [file normalize $results_dir/3_place.def]"
+puts $script "save_image -width 1600 -display_option {Nets/Power false} \\
+  -display_option {Nets/Ground false} [file normalize $results_dir/3_place.png]"
+close $script
+set ::env(QT_QPA_PLATFORM) offscreen
+exec openroad -no_init -no_splash -exit $picture_script >@ stdout 2>@ stderr

@@ -1,0 +1,243 @@
+# Layout settings of helenium_dpd, by stage
+
+set design_name helenium_dpd
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs and results
+set results_dir [setting_from_env RESULTS_DIR build/$design_name]
+set netlist_file [setting_from_env NETLIST $results_dir/synth/$design_name.v]
+set sdc_file [setting_from_env SDC_FILE constraints/$design_name.func.sdc]
+set thread_count [setting_from_env THREADS 4]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_deep RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_wide RM_IHPSG13_1P_64x64_c2_bm_bist
+set tech_lef [setting_from_env TECH_LEF $platform_dir/lef/sg13g2_tech.lef]
+set cell_lef [setting_from_env STDCELL_LEF $platform_dir/lef/sg13g2_stdcell.lef]
+set macro_lefs [setting_from_env SRAM_LEFS [list \
+  $kit_dir/sg13g2_sram/lef/$sram_deep.lef $kit_dir/sg13g2_sram/lef/$sram_wide.lef]]
+set slow_libs [concat \
+  [setting_from_env STDCELL_LIB $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [setting_from_env SRAM_LIBS [list \
+    $kit_dir/sg13g2_sram/lib/${sram_deep}_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_wide}_slow_1p08V_125C.lib]]]
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Floorplan
+# The outline is the planning one and is recomputed from the first full pass before it is frozen.
+set die_width 2330.0
+set die_height 1165.0
+set core_margin 20.0
+set site_name CoreSite
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# The layout fills 52% of the core once the clock tree and repairs are in, so placement
+# stays a few points below that.
+set utilization_placed_band {42.0 52.0}
+
+# Macros
+# Two SRAMs never abut because their Metal1 to Metal4 shapes reach within 0.06 um of the outline.
+set macro_gap 2.0
+set macro_halo 10.0
+set table_channel 80.0
+set table_setback 20.0
+set capture_channel 120.0
+set flush_tolerance 1.0
+
+# Pins, listed north to south on the west and east edges and west to east on the north and south edges
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_clearance 15.0
+set pins_west {
+  chan0_valid chan0_i chan0_q
+  mon_in_valid mon_in_data
+  chan1_valid chan1_i chan1_q
+}
+set pins_east {
+  dac_valid dac_i dac_q
+  mon_out_valid mon_out_data
+}
+set pins_north {
+  fabric_clk fabric_rst_n
+  ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr ahb_hwdata
+  ahb_hreadyout ahb_hresp ahb_hrdata irq
+  core_rst_n core_clk
+}
+set pins_south {
+  scan_en test_mode scan_in scan_out
+  fb_valid fb_i fb_q
+}
+
+# Routing
+set signal_layer_bottom Metal2
+set signal_layer_top Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 16.0
+set sram_strap_offset 4.0
+set chip_layer TopMetal2
+
+# Placement
+set place_density 0.62
+set passthrough_west {u_passthrough*stage_west*}
+set passthrough_east {u_passthrough*stage_east*}
+
+# Scan
+set scan_chain_count 8
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_out_buffer sg13g2_buf_2
+set clock_ports {core_clk fabric_clk}
+set scan_order_file $results_dir/scan_order.txt
+
+# Clock tree, routing and finish (cts, route, finish)
+# Fast views for hold repair and the fast-corner reports; the slow ones above stay first.
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_deep}_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_wide}_fast_1p32V_m55C.lib]
+set sram_clock_pin A_CLK
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_sink_cluster_size 8
+set clock_sink_cluster_diameter 60
+# The SRAMs are clocked this far ahead of the mean register arrival at the slow corner.
+set sram_clock_lead {0.5 0.8}
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_slew 0.2
+set sram_clock_buffer_shares {0.0 0.5 0.9}
+set hold_margin 0.1
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_dir $results_dir/final
+
+proc read_corner_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc report_corner_slacks {title} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $title $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {pin clock scene} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Register arrivals, SRAM leads and clock-pin slew by corner
+# Clock gates and SRAMs are left out of the register figures.
+proc report_clock_arrivals {} {
+  foreach corner {slow fast} {
+    foreach clock {core_clk fabric_clk} {
+      set times {}
+      set slew 0.0
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+          continue
+        }
+        if {[get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"] ne ""} {
+          continue
+        }
+        lappend times [clock_arrival [get_full_name $pin] $clock $corner]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "%s %s: %d registers, arrival %.3f to %.3f ns, mean %.3f, spread %.3f, clock pin slew up to %.3f ns" \
+        $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $slew]
+      if {$clock ne "core_clk"} {
+        continue
+      }
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          set pin [$inst getName]/$::sram_clock_pin
+          puts [format "%s %s: %.3f ns ahead of the registers, slew %.3f ns" $corner $pin \
+            [expr {$mean - [clock_arrival $pin $clock $corner]}] [get_property [get_pins $pin] slew_max]]
+        }
+      }
+    }
+  }
+}
+
+# Hold buffers against the standard-cell area
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  puts [format "hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 of cells" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+}
