@@ -86,9 +86,15 @@ if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" 
 then echo "PASS $(1) $$plusargs"; else echo "FAIL $(1) $$plusargs ($$log)"; failed=1; fi
 endef
 
+# The sign-off command brings the kit's models itself. Here the SRAMs take the
+# kit's functional models where they lie, and the clock-gate cell our own.
+TEST_MODELS := $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
+	tb/models/sg13g2_slgcp_1.sv
+
 test:
 	@mkdir -p $(TEST_DIR)
-	@$(call bench_field,$(BENCH_LIST)) > $(TEST_DIR)/files.f
+	@{ echo +define+FUNCTIONAL; printf '%s\n' $(TEST_MODELS); $(call bench_field,$(BENCH_LIST)); } > $(TEST_DIR)/files.f
 	@$(call bench_field,"\n".join(b["plusargs"] or [""])) > $(TEST_DIR)/runs.txt
 	verilator --binary --timing $(VERILATOR_OPTIONS) -j $(THREADS) --top-module $(BENCH_TOP) \
 		-Mdir $(TEST_DIR)/verilator -o bench -f $(TEST_DIR)/files.f > $(TEST_DIR)/verilator.log 2>&1 \
@@ -275,6 +281,14 @@ check-floorplan: $(place_CHECKPOINT)
 		*.py) python3 $$script ;; \
 		*) $$script ;; \
 	esac
+
+# The same check must fail on a layout with one capture SRAM flipped.
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/checks
+	sed -E '/u_capture\.u_fb1\.u_macro / s/\) FS ;/) N ;/' $< > $(BUILD)/checks/flipped.def
+	@! grep -q 'u_capture\.u_fb1\.u_macro .*) FS ;' $(BUILD)/checks/flipped.def
+	! CHECK_LAYOUT=$(BUILD)/checks/flipped.def $(call router_command,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_flipped.log)
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_DIR := $(BUILD)/equiv
