@@ -4,7 +4,7 @@
 // an error. After the block each term moves by its gradient times the step over its power.
 
 module dpd_adapt #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

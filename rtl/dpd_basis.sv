@@ -5,7 +5,7 @@
 // pair 1023 - m.
 
 module dpd_basis #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -4,7 +4,7 @@
 // stage 1, and the other cycle of the slot serves one engine write or bus read. Until tables_ready
 // the identity words replace the table words, so output and latency match identity tables.
 module dpd_precorrector #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

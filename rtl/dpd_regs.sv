@@ -4,7 +4,7 @@
 // while table and capture reads are forwarded to their units and answered when
 // the unit acknowledges.
 module dpd_regs #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Helenium-DPD exciter core, top level
 module helenium_dpd #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
