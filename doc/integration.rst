@@ -194,10 +194,16 @@ The block has eight scan chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. To shift, the chip applies the ``scan_shift`` mode of the
 specification (section Modes) and holds both resets high, because the chains
 run through flops with asynchronous resets. Every flip-flop of the block is on
-a chain, and a lock-up latch sits wherever a chain passes from one clock tree
-to the other. Each chain holds an eighth of the block's flops, within one flop.
-``scan_out`` follows the last flop of its chain in every mode, so the chip must
-not rely on it in functional operation.
+a chain. At TAPS = 2 there are 6,067 flops, and each chain holds 758 or 759
+of them, so the chains are balanced within one flop. A lock-up latch
+(``sg13g2_dllrq_1``) sits wherever a chain passes from one clock tree to the
+other, which happens once on five of the chains. No chain ends on the first
+stage of a synchronizer. ``scan_out`` follows the last flop of its chain in
+every mode, so the chip must not rely on it in functional operation.
+
+The layout flow writes the scan order to ``build/helenium_dpd/scan_order.txt``
+(chain, position, instance and clock for each flop, latch and scan-out
+buffer), and the order is frozen for the ECO.
 
 
 Hand-off

@@ -204,9 +204,10 @@ DAC output
 ----------
 
 ``dac_valid`` pulses for one cycle in every sample slot, which is every two
-cycles and every three in a slipped slot. ``dac_i`` and ``dac_q`` are 14-bit
-and are meaningful only in that cycle. Their cycle relation to ``fb_valid``
-and their latency from the channel input strobe are given in the
+cycles and every three in a slipped slot. ``dac_i`` and ``dac_q`` are 14-bit.
+They take a new sample only in a ``dac_valid`` cycle and hold it until the next
+one, and they are 0 from reset until the first sample. Their cycle relation to
+``fb_valid`` and their latency from the channel input strobe are given in the
 specification, section Figures.
 
 Pass-through
@@ -296,25 +297,40 @@ Bridge timing
 
 These figures follow from the bridge's synchronizers and depend on the phase
 of the two clocks, so each is a range. The range measured on the RTL is
-entered in the same row.
+entered in the same row, in ``fabric_clk`` cycles. For the window after a
+core reset, F1 is the first rising edge of ``fabric_clk`` after the start of
+core cycle 0, and F2, F3 and F4 are the edges after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 38 34
 
    * - Figure
      - Rule
+     - Measured
    * - wait cycles of a transfer served by the core
      - the request passes four ``core_clk`` stages, the core performs the
        access, and the acknowledge passes four ``fabric_clk`` stages before
        the slave ends the transfer
+     - ``ahb_hreadyout`` low for 7 to 8 cycles. A TABLE or CAPTURE read
+       adds the unit's answer time, about 10 low cycles in all.
    * - wait cycles of a transfer that fails a local check
      - none beyond the two-cycle ERROR response
+     - none
    * - window after core cycle 0 in which transfers still get ERROR
      - until the core's reset flag, released at core cycle 0, has passed
        the two fabric stages
+     - an address phase sampled at F1 or F2 gets ERROR. The first one
+       served is sampled at F3, or at F4 if the release falls in the
+       capture window of the first synchronizer flop.
+   * - transfer in the first cycle after ``fabric_rst_n`` rises
+     - the slave is reset directly, with no synchronizer (specification,
+       section Resets)
+     - accepted and served
    * - delay from a sticky bit set (or cleared) in the core to ``irq``
-     - the two fabric synchronizer stages and the ``irq`` register
+     - the core-side level register, the two fabric synchronizer stages and
+       the ``irq`` register
+     - 3 to 4 cycles after the core-side level register
 
 Register writes and reads
 -------------------------

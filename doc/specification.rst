@@ -13,10 +13,11 @@ tables from those records. A 64-bit monitor bus passes straight through from
 west to east in two register stages.
 
 The block is one flat level, ``helenium_dpd``, in IHP SG13G2 with the kit's
-standard cells and SRAMs. At about 33,000 cells and nine SRAMs a hierarchy
-would add abstracts, antenna work at partition edges and a split IR budget
-without shortening any run. The customer's requirements hold wherever this
-specification differs from them.
+standard cells and SRAMs. The requirements planned about 33,000 cells, and
+the block as built has about 53,000 cells and eight SRAMs at TAPS = 2. At that
+size a hierarchy would add abstracts, antenna work at partition edges and a
+split IR budget without shortening any run. The customer's requirements hold
+wherever this specification differs from them.
 
 ::
 
@@ -492,8 +493,8 @@ g_Q in bits 15:0, signed Q3.12 (the reset value 16384 is 4.0, which maps
                                                         exact, 42-bit unsigned
 
 A basis unit with two real multipliers forms y, rho, phi3 and phi5 for each
-pair as it is read, and keeps the nine power sums (one per term at TAPS = 3)
-with adders, since the power of tap m is that of its order less the last m
+pair as it is read, and keeps one power sum per term (six at TAPS = 2) with
+adders, since the power of tap m is that of its order less the last m
 samples. That is 15 real products a pair, or 8 cycles on two multipliers,
 within the 12 cycles that the MAC spends on a pair even at TAPS = 2. The
 estimate and the gradient run on one pipelined complex MAC that takes one
@@ -638,13 +639,13 @@ and ties ``scan_out`` low until the chains are stitched.
 Sizing
 ======
 
-``TAPS`` (memory taps) is the one sizing parameter, with 3 planned and 2 to 4
-accepted. It sets the number of gain tables and the number of terms. This kit
-has no full-adder cell, so a 16 by 16 multiplier costs about 1,200 cells, and
-the multipliers dominate the count. Every 60 MS/s unit has two cycles per
-sample and uses its multipliers in both wherever the latency allows. The
-estimates below are synthesized cells without buffers and ties, at
-TAPS = 3, and are uncertain by a third.
+``TAPS`` (memory taps) is the one sizing parameter, with 3 planned, 2 to 4
+accepted and 2 built. It sets the number of gain tables and the number of
+terms. This kit has no full-adder cell, so a 16 by 16 multiplier costs about
+1,200 cells, and the multipliers dominate the count. Every 60 MS/s unit has
+two cycles per sample and uses its multipliers in both wherever the latency
+allows. The planning estimates below are synthesized cells without buffers
+and ties, at TAPS = 3, and were taken as uncertain by a third.
 
 .. list-table::
    :header-rows: 1
@@ -682,50 +683,81 @@ TAPS = 3, and are uncertain by a third.
      - two 65-bit register stages
 
 That is about 44,000 cells at TAPS = 3, about 38,000 at 2 and about 49,000
-at 4. The first synthesis counts the cells at TAPS = 3, and TAPS is then set
-to the value in range whose count lies nearest 33,000. If that count is still
-far from 33,000, the planned size in this section is corrected. No logic is
-added to reach a size and none is cut. The chosen TAPS and the first
-synthesis count are recorded in runs/ and entered as the last row of the table
-in section Figures.
+at 4. The rule is that the first synthesis counts the cells, TAPS is then set
+to the value in range whose count lies nearest 33,000, and the planned size
+in this section is corrected if that count is still far from 33,000. No logic
+is added to reach a size and none is cut.
+
+The first synthesis ran at the slow corner with every register kept. Its
+counts, without buffers and ties, are as follows (the run record of the first
+synthesis):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - TAPS
+     - Cells
+     - SRAMs
+   * - 2
+     - 52,743
+     - 8
+   * - 3
+     - 60,014
+     - 9
+   * - 4
+     - 67,009
+     - 10
+
+The rule therefore sets TAPS = 2. Every count is far from 33,000, so the
+planned size is corrected to about 53,000 synthesized cells at TAPS = 2. No
+logic was added or cut. Most of the gap is in the adaptation engine, which
+takes about 25,600 cells at TAPS = 3 against the 9,000 planned. Its six
+multipliers cost about 1,100 cells each, and its 3,400 or so flops mostly
+carry enables, which cost about two cells a flop because only three clock
+gates are planned.
 
 
 Figures
 =======
 
-The latencies below are fixed by the design. Where the pipeline of a unit
-sets a figure, the row gives the rule, and the figure measured on the RTL is
-entered in the same row. The same holds for the measured update count and the
-size.
+The latencies below are fixed by the design and were measured on the RTL by
+the testbench. They are counted in ``core_clk`` cycles and hold for slots
+without a slip.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 62
 
    * - Figure
-     - Cycles of ``core_clk``, or rule
+     - Value
    * - input strobe to the delay unit's ``out_valid``
-     - fixed by the delay unit's pipeline, at most 6
+     - 4
    * - input strobe of slot n to phase 0 of input n at the interpolator
        output
-     - fixed by the delay unit's and the interpolator's pipelines
+     - 10
    * - NCO mixer, ``in_valid`` to ``out_valid``
-     - fixed by the mixer's pipeline
+     - 4
    * - mixer output to combiner output register
      - 1 (the combiner register is cycle 0 of the precorrector)
    * - combiner output register to DAC port register
      - 9
    * - input strobe of slot n to the DAC sample of phase 0 of input n
-     - the sum of the interpolator, mixer, combiner and precorrector rows
+     - 24 (10 + 4 + 1 + 9)
    * - ``mon_in_*`` to ``mon_out_*``
      - 2
    * - ``dac_valid`` relative to ``fb_valid`` after alignment
-     - a fixed offset, the same after each core reset (section Sample
-       timing)
-   * - update, swap to swap, continuous, offset 255, at the chosen TAPS
-     - measured by the workload run, limit as in section Update cycle count
+     - ``dac_valid`` is high in the sample-strobe cycles, and ``fb_valid``
+       falls in the cycle before each strobe. ``dac_valid`` therefore comes
+       one cycle after each ``fb_valid``, the same after every core reset.
+       The DAC sample of a strobe leaves 18 cycles after that strobe.
+   * - update, swap to swap, continuous, offset 255, TAPS = 2
+     - 15,240 (workload run). From capture start to swap the engine takes
+       2,588 + 6,329 x TAPS cycles, which is 15,246, 21,575 and 27,905 at
+       2, 3 and 4 taps. All three are under 32,000, and the count at 2 taps
+       is also under the scaled limit of 21,333.
    * - chosen TAPS and first synthesis count
-     - rule of section Sizing
+     - TAPS = 2, 52,743 cells (section Sizing)
 
 
 Floorplan
@@ -736,7 +768,7 @@ Outline
 
 The die is a 2:1 rectangle with its long side west to east. Utilization means
 standard-cell and macro area over core area, and the outline is sized so that
-it comes to 52%. The SRAMs at TAPS = 3 take:
+it comes to 52%. The SRAMs at TAPS = 2 take:
 
 .. list-table::
    :header-rows: 1
@@ -752,22 +784,22 @@ it comes to 52%. The SRAMs at TAPS = 3 take:
      - 478,320
    * - 64x64 (gain tables)
      - 784.48 x 64.36
-     - 3
-     - 151,470
+     - 2
+     - 100,980
    * - total
      -
-     - 9
-     - 629,800
+     - 8
+     - 579,300
 
-With about 720,000 um^2 of cells after scan insertion, the clock tree and
-repair, the core needs (720,000 + 629,800) / 0.52 = 2.596 mm^2. A 2:1 die
-with 20 um on each side for the ring then solves to about 2,339 by 1,169 um.
-We take a die of 2,330 by 1,165 um, which gives a core of 2,290 by 1,125 um
-(2.576 mm^2). That core holds 52.0% with 709,900 um^2 of cells and 52.4% with
-the full estimate, a difference far inside the estimate's uncertainty. The
-floorplan script snaps the core to the row and site grid. The outline is
-recomputed from the cell area of the first full pass, and frozen at RTL
-freeze.
+The outline is recomputed from the first full pass at TAPS = 2, which had
+894,100 um^2 of standard cells after the clock tree and repair. The core then
+needs (894,100 + 579,300) / 0.52 = 2.833 mm^2. A 2:1 die with 20 um on each
+side for the ring solves to 2,440 by 1,220 um, which gives a core of 2,400 by
+1,180 um (2.832 mm^2). The floorplan script snaps the core to the row and site
+grid, which leaves 2,399.52 by 1,175.58 um. For comparison, the planning
+outline (a die of 2,330 by 1,165 um, sized from an estimate of 720,000 um^2 of
+cells at TAPS = 3) came to 57.9% after the clock tree at TAPS = 2. The
+outline is frozen at RTL freeze, which has not yet been declared.
 
 Macros
 ------
@@ -776,13 +808,13 @@ The SRAMs block Metal1 to Metal4, and Metal5 runs west to east, so a signal
 can cross an SRAM only west to east on Metal5 and never north to south. Each
 SRAM has its signal pins on Metal2 along one long edge (the south edge in R0),
 and that edge faces the logic that uses them. Macros sit flush with the core
-edge where they touch it, which leaves no slivers of unusable rows. Two SRAMs
-never abut, because their Metal1 to Metal4 shapes reach within 0.06 um of
-their outlines, so SRAMs side by side or back to back keep 2 um between them.
-Every SRAM has a 10 um keep-out halo for standard cells. Places are given in
-core coordinates (origin at the south-west corner of the core) for the
-planning outline at TAPS = 3, before the floorplan script snaps them to the
-row and site grid.
+edge where they touch it, which leaves no slivers of unusable rows, except
+the gain tables (below). Two SRAMs never abut, because their Metal1 to Metal4
+shapes reach within 0.06 um of their outlines, so SRAMs side by side or back
+to back keep 2 um between them. Every SRAM has a 10 um keep-out halo for
+standard cells. Places are given in core coordinates (origin at the
+south-west corner of the core) at TAPS = 2, as the floorplan script placed
+them on the snapped core of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -793,49 +825,52 @@ row and site grid.
      - Orientation
      - Place and reason
    * - ``u_chan0_delay/u_sram``
-     - (0, 933.66)
+     - (0, 984.24)
      - R0
      - north-west corner, pins south toward channel 0's logic
    * - ``u_chan1_delay/u_sram``
      - (0, 0)
      - MX
      - south-west corner, pins north toward channel 1's logic
-   * - gain table of the last tap
-     - (1505.52, 1060.64)
+   * - gain table of the last tap (tap 1)
+     - (1595.04, 1111.22)
      - R0
      - north-east, on the north edge, pins into the 80 um channel below it
    * - gain table of tap 0
-     - (1505.52, 916.28)
+     - (1595.04, 963.90)
      - R0
      - north-east, below that channel, pins south into the precorrector band
-   * - gain table of tap 1
-     - (1505.52, 504.68)
-     - MX
-     - on the reference capture row, back to back with it, pins north into
-       the precorrector band
    * - ``u_capture/u_fb0``, ``u_capture/u_fb1``
-     - (1454.72, 0), (1873.36, 0)
+     - (1563.84, 0), (1982.88, 0)
      - MX
      - south-east, bottom row on the south edge, pins north into the capture
        channel
    * - ``u_capture/u_ref0``, ``u_capture/u_ref1``
-     - (1454.72, 311.34), (1873.36, 311.34)
+     - (1563.84, 313.74), (1982.88, 313.74)
      - R0
      - south-east, second row above the 120 um capture channel, pins south
 
 The tables sit inside ``u_precorrector``, one ``u_table`` wrapper per tap,
 under the generate block names that the RTL gives. The first half of each
 capture stream (samples 0 to 511) sits at the west end of its row, nearer the
-adaptation engine. At TAPS = 2 the table on the reference capture row is left
-out and tap 1 is the last tap. At TAPS = 4 tap 2 is placed beside the last
-tap's table on the north edge, to its west, if the outline allows, and the
-floorplan is redrawn otherwise.
+adaptation engine. The plan for more taps keeps the last tap on the north
+edge and tap 0 below the channel. At TAPS = 3 tap 1's table is placed on the
+reference capture row, 2 um above it in MX, with its pins north into the
+precorrector band. At TAPS = 4 tap 2 is placed beside the last tap's table on
+the north edge, to its west, if the outline allows, and the floorplan is
+redrawn otherwise.
 
-The precorrector band, between the tap 1 and tap 0 tables, therefore has table
-pins on both its north and south sides. Counting upward on the east side, the
-heights add up to the core height, 191.34 (feedback row) + 120 (channel) +
-191.34 (reference row) + 2 (gap) + 64.36 (tap 1) + 347.24 (band) + 64.36 (tap
-0) + 80 (channel) + 64.36 (last tap) = 1,125 um.
+Both tables stand 20 um back from the east edge of the core, and a placement
+blockage covers that strip. With the tables flush, the nets between the last
+tap's pin registers and the precorrector could pass east of the tables only
+through the 20 um ring margin, and global routing overflowed there
+(85 tracks over 22 gcell edges at TAPS = 3).
+
+Counting upward on the east side, the heights add up to the snapped core
+height: 191.34 (feedback row) + 122.40 (capture channel) + 191.34 (reference
+row) + 458.82 (precorrector band) + 64.36 (tap 0) + 82.96 (channel) + 64.36
+(tap 1) = 1,175.58 um. The channels come out a little wider than 120 and
+80 um because their edges snap to whole rows.
 
 Channels
 --------
@@ -846,6 +881,16 @@ Metal3 and Metal5 before the grid and about 100 after global-route derating,
 so 40 um would overflow by about 40 nets at its mouth. The 80 um channel
 between the last tap's table and tap 0's gives about 200 usable tracks and
 opens to the west.
+
+The tables' nets leave by that west mouth or past the south-west corner of
+tap 0's table, and the placer packed the precorrector's cells right there, so
+global routing overflowed by one track. A soft density cap of 40% therefore
+covers a band 60 um wide along the west side of the tables, from the north
+edge of the core down to 60 um below tap 0's table. The channel itself has no
+cap, because the last tap's pin registers belong in it.
+
+Global routing reduces the capacity of Metal2 by 0.65, which keeps it light
+for pin access, of Metal3 by 0.4, and of Metal4 and Metal5 by 0.15 each.
 
 The capture channel is 120 um wide. All four capture SRAMs face it, with 77
 nets each (9 address, 32 data in, 32 data out, clock, enable, write and read),
@@ -876,35 +921,38 @@ Pin edges
    :widths: 12 48 20 20
 
    * - Edge
-     - Free span (planning outline)
+     - Free span (first full pass, TAPS = 2)
      - Ports
-     - Pitch available
+     - Pin pitch
    * - west
-     - between the two delay SRAMs, 742 um
+     - between the two delay SRAMs, 793 um
      - 115
-     - 6.4 um
+     - 6.6 um
    * - east
-     - between the tap 1 and tap 0 tables, 347 um
+     - between the reference capture row and tap 0's table, 459 um
      - 94
-     - 3.7 um
+     - 4.6 um
    * - north
-     - between the channel 0 SRAM and the last tap's table, 1,089 um
+     - between the channel 0 SRAM and the last tap's table, 1,178 um
      - 95
-     - 11.5 um
+     - 12.1 um
    * - south
-     - between the channel 1 SRAM and the capture rows, 1,038 um
+     - between the channel 1 SRAM and the capture rows, 1,147 um
      - 43
-     - 24 um
+     - 26 um
 
 The spans are measured between macro edges, and the pins keep 15 um from each
-end of a span. The edges follow the requirements. The order and the layers of
-the pins are in the integration notes.
+end of a span. The set-back tables count as standing on the east edge. The
+edges follow the requirements. The order and the layers of the pins are in
+the integration notes.
 
 
 Power grid
 ==========
 
-Signals use Metal1 to Metal5. The block's grid uses:
+Signal routing uses Metal2 to Metal5, within the Metal1 to Metal5 that the
+requirements allow, because Metal1 carries the rails and the cells' pin
+access. The block's grid uses:
 
 * Metal1 rails along each standard-cell row (0.44 um, from the cells).
 * TopMetal1 straps running north to south over the whole core, VDD and VSS
@@ -953,10 +1001,11 @@ crossings 100 um apart along each strap, the three parts are:
        75.6 J x 0.0095 x 100^2 / 8 = 900 J
 
 The sum, about 15,100 J, reaches 24 mV at J = 1.6 A/mm^2, which over the
-2.58 mm^2 core is about 4 A. The block draws far less than that, so the grid
-holds the budget by a wide margin, and the via stacks (not the strap width)
-are the term to watch. The sign-off IR run measures the real figure with the
-workload's activity and with its sources at the crossings only.
+2.83 mm^2 core is about 4.5 A. The block draws far less than that, so the
+grid holds the budget by a wide margin, and the via stacks (not the strap
+width) are the term to watch. The sign-off IR run measures the real figure
+with the workload's activity and with its sources at the crossings only. It
+has not yet been run.
 
 
 Timing plan
