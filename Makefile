@@ -322,6 +322,7 @@ FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 $(FINAL_GDS): $(finish_CHECKPOINT) flow/merge_gds.py
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+	python3 scripts/power_sources.py $(FINAL_DEF) $(FINAL_DIR)/power.toml
 
 .PHONY: gds
 gds: $(FINAL_GDS)

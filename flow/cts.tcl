@@ -77,62 +77,145 @@ while {$frontier ne {}} {
 }
 
 # SRAM clocks
-# Each SRAM gets a buffer of its own, beside the nearest tree cell whose arrival puts the SRAM
-# pin inside the lead window, on that cell's input net.
+# Each SRAM gets a buffer of its own, hung on the tree net whose arrival puts the SRAM pin inside
+# the lead window. Where no point near the SRAM is early enough, a relay buffer halfway carries
+# the clock from a farther one, and later SRAMs nearby may hang on that relay. A net takes SRAM
+# buffers only while its fanout stays within the Liberty limit.
 lassign $sram_clock_lead lead_least lead_most
+set target_lead [expr {($lead_least + $lead_most) / 2}]
+set target [expr {$register_mean - $target_lead}]
 set buffer_master [$db findMaster $sram_clock_buffer]
+array set added_loads {}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc new_clock_buffer {name} {
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return [list $buffer $net]
+}
+
+# One trial: the chain's buffers placed along the line from the tree cell to the SRAM, lead and
+# worst slew along the chain returned.
+proc try_chain {net load sram_pin buffers shares} {
+  lassign [[$load getInst] getLocation] load_x load_y
+  lassign [pin_center $sram_pin] sram_x sram_y
+  foreach buffer $buffers share $shares {
+    $buffer setLocation [expr {round($load_x + $share * ($sram_x - $load_x))}] \
+      [expr {round($load_y + $share * ($sram_y - $load_y))}]
+    $buffer setPlacementStatus PLACED
+  }
+  [[lindex $buffers 0] findITerm A] connect $net
+  estimate_parasitics -placement
+  set lead [expr {$::register_mean - [clock_arrival [pin_name $sram_pin] core_clk slow]}]
+  set slew [get_property [get_pins [pin_name $sram_pin]] slew_max]
+  foreach buffer $buffers {
+    set slew [expr {max($slew, [get_property [get_pins [$buffer getName]/A] slew_max])}]
+  }
+  [[lindex $buffers 0] findITerm A] disconnect
+  return [list $lead $slew]
+}
+
 set index 0
+set sram_clock_buffers {}
 foreach sram $srams {
   set sram_pin [$sram findITerm $sram_clock_pin]
   lassign [pin_center $sram_pin] sram_x sram_y
-  set target_lead [expr {($lead_least + $lead_most) / 2}]
-  set target [expr {$register_mean - $target_lead}]
   set candidates {}
   foreach point $tree_points {
     lassign $point net load arrival
-    if {$arrival < $target - 0.05} {
+    set room [expr {$clock_sink_cluster_size - [net_loads $net]}]
+    if {$arrival < $target - 0.05 && $room > 0} {
       lassign [pin_center $load] x y
       lappend candidates [list $net $load [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set buffer_net [odb::dbNet_create $block sram_clock_$index]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm X] connect $buffer_net
-  $sram_pin connect $buffer_net
+  set ordered [lrange [lsort -integer -index 2 $candidates] 0 39]
+
+  lassign [new_clock_buffer sram_clock_buffer_$index] near_buffer near_net
+  $sram_pin connect $near_net
   set best {}
-  foreach candidate [lrange [lsort -integer -index 2 $candidates] 0 19] {
+  set closest {}
+  foreach candidate $ordered {
     lassign $candidate net load
-    lassign [[$load getInst] getLocation] load_x load_y
     foreach share $sram_clock_buffer_shares {
-      set x [expr {round($load_x + $share * ($sram_x - $load_x))}]
-      set y [expr {round($load_y + $share * ($sram_y - $load_y))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set lead [expr {$register_mean - [clock_arrival [pin_name $sram_pin] core_clk slow]}]
+      lassign [try_chain $net $load $sram_pin [list $near_buffer] [list $share]] lead slew
       set miss [expr {abs($lead - $target_lead)}]
-      set slew [get_property [get_pins [pin_name $sram_pin]] slew_max]
       if {$lead >= $lead_least && $lead <= $lead_most && $slew <= $sram_clock_slew
           && ($best eq {} || $miss < [lindex $best 0])} {
-        set best [list $miss $net [list $x $y] $lead]
+        set best [list $miss $net $load [list $share] $lead]
       }
-      [$buffer findITerm A] disconnect
+      if {$slew <= $sram_clock_slew && ($closest eq {} || $miss < [lindex $closest 0])} {
+        set closest [list $miss $net $load [list $share] $lead 1]
+      }
     }
   }
+
+  set chain [list $near_buffer]
   if {$best eq {}} {
-    error "no point of the core_clk tree clocks [$sram getName] $lead_least to $lead_most ns early\
-      within $sram_clock_slew ns of slew"
+    lassign [new_clock_buffer sram_clock_relay_$index] relay_buffer relay_net
+    [$near_buffer findITerm A] connect $relay_net
+    set chain [list $relay_buffer $near_buffer]
+    foreach candidate $ordered {
+      lassign $candidate net load
+      foreach share $sram_clock_relay_shares {
+        set shares [list $share $sram_clock_near_share]
+        lassign [try_chain $net $load $sram_pin $chain $shares] lead slew
+        set miss [expr {abs($lead - $target_lead)}]
+        if {$lead >= $lead_least && $lead <= $lead_most && $slew <= $sram_clock_slew
+            && ($best eq {} || $miss < [lindex $best 0])} {
+          set best [list $miss $net $load $shares $lead]
+        }
+        if {$slew <= $sram_clock_slew && ($closest eq {} || $miss < [lindex $closest 0])} {
+          set closest [list $miss $net $load $shares $lead 2]
+        }
+      }
+    }
   }
-  lassign $best miss net location lead
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
-  [$buffer findITerm A] connect $net
-  puts [format "SRAM clock %s on %s, %.3f ns ahead of the registers" \
-    [$sram getName] [$net getName] $lead]
-  set_dont_touch [get_cells [$buffer getName]]
-  set_dont_touch [get_nets [$buffer_net getName]]
+
+  # An SRAM that no point clocks inside the window takes the nearest lead that keeps its slew.
+  if {$best eq {}} {
+    if {$closest eq {}} {
+      error "no point of the core_clk tree clocks [$sram getName] within $sram_clock_slew ns of slew"
+    }
+    lassign $closest miss net load shares lead stages
+    if {$stages == 1} {
+      set chain [list $near_buffer]
+      [$near_buffer findITerm A] disconnect
+      odb::dbInst_destroy $relay_buffer
+      odb::dbNet_destroy $relay_net
+    }
+    puts [format "SRAM clock %s outside the %.1f to %.1f ns window" [$sram getName] $lead_least $lead_most]
+    set best [list $miss $net $load $shares $lead]
+  }
+  lassign $best miss net load shares lead
+  try_chain $net $load $sram_pin $chain $shares
+  [[lindex $chain 0] findITerm A] connect $net
+  puts [format "SRAM clock %s on %s through %d buffers, %.3f ns ahead of the registers" \
+    [$sram getName] [$net getName] [llength $chain] $lead]
+  lappend sram_clock_buffers {*}$chain
+
+  # A relay can feed the next SRAMs nearby as well.
+  if {[llength $chain] == 2} {
+    estimate_parasitics -placement
+    set relay_load [$near_buffer findITerm A]
+    lappend tree_points [list $relay_net $relay_load [clock_arrival [pin_name $relay_load] core_clk slow]]
+  }
   incr index
+}
+foreach buffer $sram_clock_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 global_connect
 

@@ -140,6 +140,14 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set strip_south [expr {$first_y - round($macro_halo * $dbu)}]
 odb::dbBlockage_create $block [expr {$table_x + $wide_width}] $strip_south $core_ux $core_uy
 
+# Every net of the tables leaves by the west mouth of their channel or past the south-west corner
+# of tap 0's table, and the placer packed the precorrector's cells right there. A density cap
+# keeps room for the wires.
+set mouth [expr {round($table_mouth_width * $dbu)}]
+set mouth_blockage [odb::dbBlockage_create $block [expr {$table_x - $mouth}] \
+  [expr {$first_y - $mouth}] $table_x $core_uy]
+$mouth_blockage setMaxDensity $table_mouth_density
+
 # Pins
 # Each edge spreads its ports evenly over the widest stretch that no SRAM touches.
 proc free_span {edge} {

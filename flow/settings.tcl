@@ -44,9 +44,10 @@ proc read_libraries {} {
 }
 
 # Floorplan
-# The outline is the planning one and is recomputed from the first full pass before it is frozen.
-set die_width 2330.0
-set die_height 1165.0
+# A 2:1 die whose core holds the first pass's cells after the tree and repair (894,100 um2 at
+# two taps) and the eight SRAMs (579,300 um2) at 52% utilization.
+set die_width 2440.0
+set die_height 1220.0
 set core_margin 20.0
 set site_name CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -62,8 +63,11 @@ set macro_gap 2.0
 set macro_halo 10.0
 set table_channel 80.0
 set table_setback 20.0
+set table_mouth_width 60.0
+set table_mouth_density 40.0
 set capture_channel 120.0
-set flush_tolerance 1.0
+# A macro this close to an edge stands on it for the pin spans, the set-back tables included.
+set flush_tolerance [expr {$table_setback + 1.0}]
 
 # Pins, listed north to south on the west and east edges and west to east on the north and south edges
 set pin_layer_horizontal Metal3
@@ -92,7 +96,9 @@ set pins_south {
 # Routing
 set signal_layer_bottom Metal2
 set signal_layer_top Metal5
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is kept light for pin access. Metal3 stays at 0.4, because at 0.5 the only overflow left was
+# horizontal, one track deep, where the gain tables' nets leave their channel.
+set routing_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 
 # Power grid
 set power_net VDD
@@ -144,6 +150,8 @@ set sram_clock_lead {0.5 0.8}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_slew 0.2
 set sram_clock_buffer_shares {0.0 0.5 0.9}
+set sram_clock_relay_shares {0.3 0.5 0.7}
+set sram_clock_near_share 0.95
 set hold_margin 0.1
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

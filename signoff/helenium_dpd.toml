@@ -1,12 +1,17 @@
 # Sign-off configuration of helenium_dpd
 
-include = "signoff/helenium_dpd.limits.toml"
+include = ["signoff/helenium_dpd.limits.toml", "signoff/helenium_dpd.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/helenium_dpd/synth/helenium_dpd.v"
 def = "build/helenium_dpd/final/helenium_dpd.def"
 gds = "build/helenium_dpd/final/helenium_dpd.gds"
+
+# The IR run's feed points are generated from the final layout and committed.
+[[rebuilt]]
+committed = "signoff/helenium_dpd.power.toml"
+built = "build/helenium_dpd/final/power.toml"
 
 # SRAMs
 
