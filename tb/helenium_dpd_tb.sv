@@ -55,6 +55,7 @@ module helenium_dpd_tb;
   logic        scan_en = 0;
   logic        test_mode = 0;
   logic [7:0]  scan_in = '0;
+  // Defined only while shifting: the last flop of each chain in the layout, tied low in the RTL
   wire  [7:0]  scan_out;
   logic        hready_low = 0;
 
@@ -220,6 +221,10 @@ module helenium_dpd_tb;
   real amp_cos = 0.9950;
   real amp_sin = 0.0998;
   bit fb_zero = 0;
+  bit fb_repeat = 0;                 // feedback from a table that repeats every capture length
+  int fb_table_i [CAPTURE_SIZE];
+  int fb_table_q [CAPTURE_SIZE];
+  int fb_table_index = 0;
 
   bit mon_enable = 1;
   int mon_percent = 50;
@@ -229,6 +234,8 @@ module helenium_dpd_tb;
   int dac_trace_q [1024];
   int held_dac_i = 0;
   int held_dac_q = 0;
+  logic [13:0] dac_hold_i = '0;
+  logic [13:0] dac_hold_q = '0;
   bit logging = 0;
   longint dac_log_edge [$];
   int dac_log_i [$];
@@ -414,6 +421,8 @@ module helenium_dpd_tb;
     start_model();
     mon_expect_valid.delete();
     mon_expect_data.delete();
+    dac_hold_i = '0;
+    dac_hold_q = '0;
     if (fb_align != 0) fb_parity = (fb_align > 0) ? edge_count[0] : !edge_count[0];
   endfunction
 
@@ -421,7 +430,6 @@ module helenium_dpd_tb;
     if (dac_valid !== 1'b0 || dac_i !== '0 || dac_q !== '0)
       fail($sformatf("DAC port not reset: valid %b i %h q %h", dac_valid, dac_i, dac_q));
     if (mon_out_valid !== 1'b0) fail("mon_out_valid not reset");
-    if (scan_out !== '0) fail("scan_out not low");
   endfunction
 
   function automatic void check_core_cycle(longint cycle);
@@ -439,8 +447,8 @@ module helenium_dpd_tb;
       void'(mon_expect_data.pop_front());
       if (mon_out_valid !== expected_mon)
         fail($sformatf("mon_out_valid %b, expected %b in core cycle %0d", mon_out_valid, expected_mon, cycle));
-      else if (expected_mon && mon_out_data !== expected_data)
-        fail($sformatf("mon_out_data %h, expected %h", mon_out_data, expected_data));
+      if (mon_out_data !== expected_data)
+        fail($sformatf("mon_out_data %h, expected %h in core cycle %0d", mon_out_data, expected_data, cycle));
       if (expected_mon && mon_out_valid === 1'b1) begin
         mon_out_count++;
         mon_latency_seen = 2;
@@ -463,7 +471,15 @@ module helenium_dpd_tb;
     foreach (hyps[k])
       hyps[k].cycle(fb_valid === 1'b1, chan0_valid === 1'b1, chan0_i, chan0_q,
                     chan1_valid === 1'b1, chan1_i, chan1_q);
-    if (scan_out !== '0) fail("scan_out not low");
+
+    // DAC port holds its sample between valids
+    if (dac_valid === 1'b1) begin
+      dac_hold_i = dac_i;
+      dac_hold_q = dac_q;
+    end else if (dac_i !== dac_hold_i || dac_q !== dac_hold_q) begin
+      fail($sformatf("DAC port moved to %h,%h without dac_valid in core cycle %0d, holding %h,%h",
+                     dac_i, dac_q, cycle, dac_hold_i, dac_hold_q));
+    end
 
     if (calibrating && !calibrated_dac) begin
       core_model kept [$];
@@ -624,6 +640,11 @@ module helenium_dpd_tb;
                   out_i, out_q);
         fb_i = fb_zero ? 12'd0 : out_i;
         fb_q = fb_zero ? 12'd0 : out_q;
+        if (fb_repeat) begin
+          fb_i = 12'(fb_table_i[fb_table_index]);
+          fb_q = 12'(fb_table_q[fb_table_index]);
+          fb_table_index = (fb_table_index + 1) % CAPTURE_SIZE;
+        end
       end else begin
         fb_i = random32();
         fb_q = random32();
@@ -1469,18 +1490,25 @@ module helenium_dpd_tb;
     wait_core(1000);
     sticky_check(3'b000, 3'b111, data);
   endtask
-  // One update against the model: capture windows, coefficients, flags and both table copies
+  // Settings of the second update
+  localparam logic [31:0] SECOND_FB_GAIN = 32'h8000_0000;
+  localparam logic [15:0] SECOND_STEP = 16'h1B37;
+  localparam int SECOND_FB_OFFSET = 41;
+
+  // Two updates against the model: capture windows, coefficients, flags and both table copies
   task automatic run_adapt();
     coef_set start_coef = new();
     coef_set loaded = new();
     table_set identity;
     table_set next;
+    table_set second_next;
     fit_result expected;
+    fit_result second;
     logic [31:0] data;
-    int ref_i [CAPTURE_SIZE], ref_q [CAPTURE_SIZE], fb_i_window [CAPTURE_SIZE], fb_q_window [CAPTURE_SIZE];
+    int fb_i_window [CAPTURE_SIZE], fb_q_window [CAPTURE_SIZE];
     logic [31:0] power_floor_value;
-    longint command_edge, idle_edge;
-    int ref_start, fb_start;
+    logic [31:0] second_floor;
+    longint command_edge;
     int checked;
     real power_before, power_after;
 
@@ -1526,6 +1554,20 @@ module helenium_dpd_tb;
       note($sformatf("power floor %0d between order-5 power %0d and order-3 power %0d", power_floor_value, low5, high3));
     end
     reg_write(REG_POWER_FLOOR, power_floor_value);
+
+    // The second update sees feedback that repeats every 1,024 samples, so the power of term 0 is
+    // known before its capture, and its floor lies one LSB above that power.
+    begin
+      int zero [CAPTURE_SIZE];
+      fit_result probe;
+      for (int n = 0; n < CAPTURE_SIZE; n++) begin
+        zero[n] = 0;
+        fb_table_i[n] = random_range(-2047, 2047);
+        fb_table_q[n] = random_range(-2047, 2047);
+      end
+      probe = adapt_update(start_coef, model_taps, zero, zero, fb_table_i, fb_table_q, SECOND_FB_GAIN, SECOND_STEP, 32'd1);
+      second_floor = 32'(probe.power[0] >> 10) + 32'd1;
+    end
     read_coefficients(start_coef);
     compare_coefficients(identity_coefficients(), "after reset");
 
@@ -1548,17 +1590,113 @@ module helenium_dpd_tb;
     reg_read(REG_CAPTURE_FB, data, RESP_ERROR);
     reg_write(REG_CH0_DELAY, 32'd0);
     reg_expect(REG_STEP, 32'h0000_2000);
+
+    // The settings of the second update are written now, and this one must keep those it took at
+    // its start.
+    reg_write(REG_FB_OFFSET, 32'(SECOND_FB_OFFSET));
+    reg_write(REG_FB_GAIN, SECOND_FB_GAIN);
+    reg_write(REG_STEP, 32'(SECOND_STEP));
+    reg_write(REG_POWER_FLOOR, second_floor);
+    reg_expect(REG_FB_GAIN, SECOND_FB_GAIN);
+    reg_expect(REG_STEP, 32'(SECOND_STEP));
     read_status();
     if (status_value[STATUS_ENGINE_BUSY] !== 1'b1 || status_value[STATUS_CONTINUOUS] !== 1'b0)
       fail($sformatf("STATUS %h during the update", status_value));
+    refused_window_reads(100);
     wait_idle(6000);
-    idle_edge = edge_count;
 
     reg_expect(REG_UPDATE_COUNT, 32'd1);
     read_status();
     if (status_value[STATUS_ACTIVE_COPY] !== 1'b0) fail($sformatf("STATUS %h: the update did not swap", status_value));
+    check_update(start_coef, command_edge, 23, 32'h4000_0000, 16'h2000, power_floor_value, expected);
+    if (expected.term_flags == '0) fail("the power floor flagged no term; the case is not covered");
+    begin
+      logic [31:0] sticky;
+      sticky_check({1'b0, 1'b1, 1'b1}, 3'b100, sticky);
+    end
+    next = rebuild_tables(expected.coef, model_taps);
+    if (hyps[0].resolve_swap(next, checked) != 0) fail("DAC samples after the update swap differ from the new tables");
+    note($sformatf("%0d DAC samples checked against the tables of the update", checked));
+    compare_tables(next, identity, "after UPDATE");
 
-    // capture windows against what the bench sent and saw
+    // the level holds across the first swap
+    wait_core(1200);
+    power_after = dac_power(dac_log_i.size() - 512, dac_log_i.size());
+    note($sformatf("DAC power %0.1f dB before the update, %0.1f dB after",
+                   10.0 * $log10(power_before), 10.0 * $log10(power_after)));
+    if (power_after < power_before * 0.79 || power_after > power_before * 1.26)
+      fail("DAC level moved by more than 1 dB across the first swap");
+
+    // a second update from the new coefficients, with the settings written during the first
+    fb_repeat = 1;
+    wait_core(100);
+    sticky_clear(32'h0000_01C0);
+    hyps[0].expect_unknown_swap();
+    command(CMD_UPDATE);
+    command_edge = cycle0_edge + last_accept_cycle;
+    wait_idle(6000);
+    reg_expect(REG_UPDATE_COUNT, 32'd2);
+    read_status();
+    if (status_value[STATUS_ACTIVE_COPY] !== 1'b1) fail($sformatf("STATUS %h: the second update did not swap", status_value));
+    check_update(expected.coef, command_edge, SECOND_FB_OFFSET, SECOND_FB_GAIN, SECOND_STEP, second_floor, second);
+    fb_repeat = 0;
+    note($sformatf("second update: floor %0d, term flags %h", second_floor, second.term_flags));
+    if (second.term_flags[0] !== 1'b1) fail("term 0 of the second update was not just under its floor");
+    begin
+      logic [31:0] sticky;
+      sticky_check({1'b0, |second.term_flags, 1'b1}, {1'b1, ~|second.term_flags, 1'b0}, sticky);
+    end
+    second_next = rebuild_tables(second.coef, model_taps);
+    if (hyps[0].resolve_swap(second_next, checked) != 0) fail("DAC samples after the second update differ from its tables");
+    note($sformatf("%0d DAC samples checked against the tables of the second update", checked));
+    compare_tables(next, second_next, "after the second UPDATE");
+
+    // two captures whose offsets differ by one must start at the same distance from their command
+    begin
+      longint mask_even, mask_odd;
+      logging = 1;
+      capture_alignment(22, mask_even);
+      capture_alignment(23, mask_odd);
+      if (mask_even == 0 || mask_odd == 0 || (mask_even & mask_odd) == 0)
+        fail($sformatf("capture start against its command: %h with offset 22, %h with offset 23", mask_even, mask_odd));
+    end
+
+    // loaded coefficients, REBUILD into the other copy
+    for (int t = 0; t < 3 * model_taps; t++) begin
+      loaded.re[t] = random_range(-20000, 20000);
+      loaded.im[t] = random_range(-20000, 20000);
+    end
+    loaded.re[0] = 16000;
+    loaded.re[3 * model_taps - 1] = 131071;
+    loaded.im[3 * model_taps - 1] = -131072;
+    write_coefficients(loaded);
+    compare_coefficients(loaded, "loaded");
+    logging = 0;
+    hyps[0].expect_swap(rebuild_tables(loaded, model_taps));
+    command(CMD_REBUILD);
+    wait_idle();
+    if (status_value[STATUS_ACTIVE_COPY] !== 1'b0) fail("REBUILD did not toggle the active copy");
+    compare_tables(rebuild_tables(loaded, model_taps), second_next, "after REBUILD");
+    reg_expect(REG_UPDATE_COUNT, 32'd2);
+
+    // INITIALIZE
+    hyps[0].expect_swap(identity);
+    command(CMD_INITIALIZE);
+    wait_idle();
+    compare_tables(identity, identity, "after INITIALIZE");
+    compare_coefficients(identity_coefficients(), "after INITIALIZE");
+    reg_expect(REG_TERM_FLAGS, {20'd0, second.term_flags});
+    wait_core(400);
+  endtask
+
+  // Capture windows of the last update against what the bench sent and saw, then its coefficients
+  // and term flags against the model with the settings it must have taken at its start
+  task automatic check_update(coef_set start_coef, longint command_edge, int offset, logic [31:0] gain,
+                              logic [15:0] step_value, logic [31:0] floor_value, output fit_result expected);
+    logic [31:0] data;
+    int ref_i [CAPTURE_SIZE], ref_q [CAPTURE_SIZE], fb_i_window [CAPTURE_SIZE], fb_q_window [CAPTURE_SIZE];
+    int ref_start, fb_start;
+
     for (int k = 0; k < CAPTURE_SIZE; k++) begin
       reg_read(REG_CAPTURE_REF + 16'(4 * k), data);
       ref_i[k] = int'($signed(data[31:16]));
@@ -1585,71 +1723,34 @@ module helenium_dpd_tb;
       for (longint start = first_ref - 2; start < first_ref; start++) begin
         int first_fb = 0;
         while (first_fb < fb_log_edge.size() && fb_log_edge[first_fb] <= start) first_fb++;
-        fb_start = first_fb + 23;
+        fb_start = first_fb + offset;
         if (window_at(fb_log_i, fb_log_q, fb_i_window, fb_q_window, fb_start)) fb_ok = 1;
       end
-      if (!fb_ok) fail("CAPTURE_FB is not the feedback run after FB_OFFSET samples");
+      if (!fb_ok) fail($sformatf("CAPTURE_FB is not the feedback run after %0d skipped samples", offset));
     end
 
-    // coefficients, flags and tables from the model
-    expected = adapt_update(start_coef, model_taps, ref_i, ref_q, fb_i_window, fb_q_window,
-                            32'h4000_0000, 16'h2000, power_floor_value);
-    compare_coefficients(expected.coef, "after UPDATE");
+    expected = adapt_update(start_coef, model_taps, ref_i, ref_q, fb_i_window, fb_q_window, gain, step_value, floor_value);
+    compare_coefficients(expected.coef, $sformatf("after UPDATE %0d", offset));
     reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags});
-    if (expected.term_flags == '0) fail("the power floor flagged no term; the case is not covered");
-    begin
-      logic [31:0] sticky;
-      sticky_check({1'b0, 1'b1, 1'b1}, 3'b100, sticky);
+  endtask
+
+  // Window reads refused during the fit, each followed by a register read at a varied distance, so
+  // that the held window address meets the engine's capture reads at every phase
+  task automatic refused_window_reads(int count);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      read_status();
+      polls++;
+    end while (status_value[STATUS_CAPTURE_BUSY] === 1'b1 && polls < 400);
+    for (int k = 0; k < count; k++) begin
+      reg_read((k % 2 ? REG_CAPTURE_FB : REG_CAPTURE_REF) + 16'(4 * k), data, RESP_ERROR);
+      wait_fabric(k % 7);
+      reg_expect(REG_ID, ID_UPPER | 32'(model_taps));
     end
-    next = rebuild_tables(expected.coef, model_taps);
-    if (hyps[0].resolve_swap(next, checked) != 0) fail("DAC samples after the update swap differ from the new tables");
-    note($sformatf("%0d DAC samples checked against the tables of the update", checked));
-    compare_tables(next, identity, "after UPDATE");
-
-    // the level holds across the first swap
-    wait_core(1200);
-    power_after = dac_power(dac_log_i.size() - 512, dac_log_i.size());
-    note($sformatf("DAC power %0.1f dB before the update, %0.1f dB after",
-                   10.0 * $log10(power_before), 10.0 * $log10(power_after)));
-    if (power_after < power_before * 0.79 || power_after > power_before * 1.26)
-      fail("DAC level moved by more than 1 dB across the first swap");
-
-    // two captures whose offsets differ by one must start at the same distance from their command
-    begin
-      longint mask_even, mask_odd;
-      logging = 1;
-      capture_alignment(22, mask_even);
-      capture_alignment(23, mask_odd);
-      if (mask_even == 0 || mask_odd == 0 || (mask_even & mask_odd) == 0)
-        fail($sformatf("capture start against its command: %h with offset 22, %h with offset 23", mask_even, mask_odd));
-    end
-
-    // loaded coefficients, REBUILD into the other copy
-    for (int t = 0; t < 3 * model_taps; t++) begin
-      loaded.re[t] = random_range(-20000, 20000);
-      loaded.im[t] = random_range(-20000, 20000);
-    end
-    loaded.re[0] = 16000;
-    loaded.re[3 * model_taps - 1] = 131071;
-    loaded.im[3 * model_taps - 1] = -131072;
-    write_coefficients(loaded);
-    compare_coefficients(loaded, "loaded");
-    logging = 0;
-    hyps[0].expect_swap(rebuild_tables(loaded, model_taps));
-    command(CMD_REBUILD);
-    wait_idle();
-    if (status_value[STATUS_ACTIVE_COPY] !== 1'b1) fail("REBUILD did not toggle the active copy");
-    compare_tables(next, rebuild_tables(loaded, model_taps), "after REBUILD");
-    reg_expect(REG_UPDATE_COUNT, 32'd1);
-
-    // INITIALIZE
-    hyps[0].expect_swap(identity);
-    command(CMD_INITIALIZE);
-    wait_idle();
-    compare_tables(identity, identity, "after INITIALIZE");
-    compare_coefficients(identity_coefficients(), "after INITIALIZE");
-    reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags});
-    wait_core(400);
+    read_status();
+    if (status_value[STATUS_ENGINE_BUSY] !== 1'b1 || status_value[STATUS_CAPTURE_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %h: the window reads did not all fall in the fit", status_value));
   endtask
 
   // CAPTURE with an offset; the mask marks each distance from the command to the start cycle
@@ -1763,6 +1864,7 @@ module helenium_dpd_tb;
 
     // stickies, write-one-to-clear and the interrupt, while both oscillators still stand at zero
     run_sticky_irq();
+    sticky_set_and_clear();
 
     // read-write fields and reserved bits
     rw_check(REG_IRQ_ENABLE, 32'h0000_01FF);
@@ -1992,6 +2094,54 @@ module helenium_dpd_tb;
     reg_write(REG_COEF, 32'd16384);
     command(CMD_REBUILD);
     wait_idle();
+  endtask
+
+  // A sticky set in the cycle of its clear must stay set. An overflow of channel 0 is placed at each
+  // cycle around a STICKY access: the valid burst moves by one core cycle and the access by one
+  // fabric cycle. A read stops seeing the overflow at the same placement from which a clear of bit 1
+  // stops removing it, because a read and a write taken at the same edge are served in the same core
+  // cycle. The burst of five valids meets an empty buffer between two input strobes, so only its last
+  // valid overflows.
+  task automatic sticky_set_and_clear();
+    logic [31:0] data;
+    int response;
+    int missed_from = -1;
+    int kept_from = -1;
+
+    chan_mode[0] = 2;
+    for (int write = 0; write < 2; write++) begin
+      for (int placement = 0; placement < 10; placement++) begin
+        longint base;
+        wait_core(100);
+        reg_write(REG_STICKY, 32'h0000_0003);
+        reg_read(REG_STICKY, data);
+        if (data[1] !== 1'b0) fail($sformatf("STICKY %h: overflow not cleared", data));
+        do @(negedge fabric_clk); while ((edge_count - cycle0_edge) % 16 > 1);
+        base = edge_count;
+        for (int n = 0; n < 5; n++) chan_schedule[0].push_back(base + 2 + placement % 2 + n);
+        repeat (4 - placement / 2) @(negedge fabric_clk);
+        ahb_transfer(write[0], REG_STICKY, 32'h0000_0002, 3'd2, data, response, 1);
+        if (response != RESP_OKAY) fail($sformatf("STICKY access refused: %s", response_name(response)));
+        if (write) begin
+          wait_core(20);
+          reg_read(REG_STICKY, data);
+          if (data[1] === 1'b1 && kept_from < 0) kept_from = placement;
+          if (data[1] !== 1'b1 && kept_from >= 0)
+            fail($sformatf("overflow at placement %0d removed by the clear, at %0d kept", placement, kept_from));
+        end else begin
+          if (data[1] !== 1'b1 && missed_from < 0) missed_from = placement;
+          if (data[1] === 1'b1 && missed_from >= 0)
+            fail($sformatf("overflow at placement %0d seen by the read, at %0d missed", placement, missed_from));
+        end
+      end
+    end
+    note($sformatf("STICKY read misses the overflow from placement %0d on, a clear keeps it from %0d on",
+                   missed_from, kept_from));
+    if (missed_from <= 0 || kept_from <= 0) fail("overflow placements do not straddle the STICKY access");
+    else if (kept_from != missed_from) fail($sformatf("an overflow in the cycle of its clear was lost (placement %0d)", missed_from));
+    chan_mode[0] = 0;
+    wait_core(200);
+    sticky_clear(32'h0000_003F);
   endtask
 
   task automatic run_bus_protocol();
