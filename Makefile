@@ -146,8 +146,11 @@ LAYOUT_STAGES := \
 	pdn:pdn:2_pdn.odb:scan_swap \
 	place:place:3_place.odb:pdn:scan_stitch \
 	cts:cts:4_cts.odb:place \
-	route:route:5_route.odb:cts \
-	finish:finish:final/helenium_dpd.odb:route
+	scan_hold:scan_hold:4_scan_hold.odb:cts \
+	route:route:5_route.odb:scan_hold \
+	func_fix:route_fix_func:5_func_fix.odb:route:route_fix \
+	shift_fix:route_fix_shift:5_shift_fix.odb:func_fix:route_fix \
+	finish:finish:final/helenium_dpd.odb:shift_fix
 
 stage_field = $(subst +, ,$(word $(2),$(subst :, ,$(1))))
 STAGE_FILES := $(foreach entry,$(LAYOUT_STAGES),$(foreach name,$(call stage_field,$(entry),2) $(call stage_field,$(entry),5),flow/$(name).tcl))

@@ -1,9 +1,12 @@
 # Helenium-DPD scan shift mode
 
-# Clock
-# The tester drives both clock ports from one 25 MHz clock during shift, so a
-# single clock on both ports times every chain, lock-up latches included.
-create_clock -name scan_clk -period 40.0 [get_ports {core_clk fabric_clk}]
+# Clocks
+# The tester drives both clock ports from one 25 MHz clock during shift. Each
+# port gets a clock of its own with the same waveform, so the two are timed
+# together on every chain, lock-up latches included, while the ports of each
+# tree keep their budgets from that tree's own mean arrival.
+create_clock -name scan_clk -period 40.0 [get_ports core_clk]
+create_clock -name scan_fabric_clk -period 40.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
@@ -31,6 +34,7 @@ set_load 0.020 [all_outputs]
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
+set scan_fabric_reference [at_mean_arrival scan_fabric_clk]
 
 # Scan chains (south)
 set_input_delay {*}$scan_reference -max 10.0 [get_ports scan_in*]
@@ -44,9 +48,16 @@ set_output_delay {*}$scan_reference -min 0.0 [get_ports scan_out*]
 # ports, so that no port is left untimed. With test_mode high core_rst_n
 # clears the core registers directly and reaches the core reset flag of the
 # bridge, so it is timed as a tester input too.
-set functional_inputs [get_ports {chan* fb_* mon_in_* ahb_* core_rst_n fabric_rst_n} -filter "direction == input"]
-set functional_outputs [get_ports {mon_out_* dac_* ahb_* irq} -filter "direction == output"]
-set_input_delay {*}$scan_reference -max 10.0 $functional_inputs
-set_input_delay {*}$scan_reference -min 0.0 $functional_inputs
-set_output_delay {*}$scan_reference -max 10.0 $functional_outputs
-set_output_delay {*}$scan_reference -min 0.0 $functional_outputs
+set core_inputs [get_ports {chan* fb_* mon_in_* core_rst_n} -filter "direction == input"]
+set core_outputs [get_ports {mon_out_* dac_*} -filter "direction == output"]
+set_input_delay {*}$scan_reference -max 10.0 $core_inputs
+set_input_delay {*}$scan_reference -min 0.0 $core_inputs
+set_output_delay {*}$scan_reference -max 10.0 $core_outputs
+set_output_delay {*}$scan_reference -min 0.0 $core_outputs
+
+set fabric_inputs [get_ports {ahb_* fabric_rst_n} -filter "direction == input"]
+set fabric_outputs [get_ports {ahb_* irq} -filter "direction == output"]
+set_input_delay {*}$scan_fabric_reference -max 10.0 $fabric_inputs
+set_input_delay {*}$scan_fabric_reference -min 0.0 $fabric_inputs
+set_output_delay {*}$scan_fabric_reference -max 10.0 $fabric_outputs
+set_output_delay {*}$scan_fabric_reference -min 0.0 $fabric_outputs

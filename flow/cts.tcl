@@ -228,7 +228,9 @@ estimate_parasitics -placement
 report_corner_slacks "after the tree"
 
 # Setup repair
-repair_design
+release_test_ports
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+hold_test_ports
 repair_timing -setup -setup_margin 0.05
 
 # Hold repair

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 read_corner_libraries
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_shift_fix.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -36,7 +36,7 @@ write_def $final_dir/$design_name.def
 write_verilog -remove_cells $fill_cells $final_dir/$design_name.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/$design_name.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final_dir/$design_name.spef

@@ -95,19 +95,59 @@ proc place_stage {pattern edge} {
 place_stage $passthrough_west west
 place_stage $passthrough_east east
 
+# Table pin registers
+# Each gain table's address, data, enable and read-word registers are held in a band along the
+# table's pin edge. Left free, the placer put some of tap 0's on the far side of its table,
+# and their nets then ran round the table's 784 um and broke the slew limit.
+set band [expr {round($table_pin_band * [$block getDefUnits])}]
+set halo [expr {round($macro_halo * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]
+      || ![regexp {g_tap\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> tap]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [odb::dbRegion_create $block table_pins_$tap]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$box xMin] - $band}] [expr {[$box yMin] - $halo - $band}] \
+    [$box xMax] [expr {[$box yMin] - $halo}]
+  set group [odb::dbGroup_create $region table_pins_$tap]
+  set members 0
+  foreach cell [$block getInsts] {
+    set name [string map {\\ {}} [$cell getName]]
+    if {[regexp "g_tap\\\[$tap\\\]\\.u_tap\\.($table_pin_registers)" $name]} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no pin registers found for gain table $tap"
+  }
+  puts "table pins: $members registers of tap $tap in a $table_pin_band um band"
+}
+
+# Tie cells
+# Synthesis leaves one tie cell for every constant pin, the reset pins of registers without a
+# reset among them, and its net spanned the die. The timer takes a constant net as settled and
+# repairs nothing on it, so it reached 1.4 ns of slew. Each pin gets a tie cell of its own, before
+# timed placement buffers the net, and the placer puts each tie beside its pin.
+foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Repair
-# The functional constraints hold scan_en at 0, and a port under case analysis keeps all its
-# loads in repair, so the case is lifted while scan_en gets its buffer tree.
+# Port buffers and repair
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+release_test_ports
+buffer_ports -inputs -outputs
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+hold_test_ports
 
 # Supplies of the cells that scan and repair added
 global_connect

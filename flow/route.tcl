@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 read_corner_libraries
-read_db $results_dir/4_cts.odb
+read_db $results_dir/4_scan_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -44,7 +44,9 @@ report_corner_slacks "global route"
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+release_test_ports
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+hold_test_ports
 repair_timing -setup -setup_margin 0.0
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin

@@ -95,21 +95,93 @@ foreach inst [$block getInsts] {
 }
 set cell_count [llength $scan_cells]
 
+# Synchronizer pairs
+# A first stage whose output drives exactly one register of its own clock is stitched right
+# ahead of that second stage, so in the chain it still feeds nothing else.
+set cell_index {}
+foreach cell $scan_cells {
+  dict set cell_index [lindex $cell 0] $cell
+}
+set partner {}
+foreach cell $scan_cells {
+  lassign $cell name x y clock first
+  if {!$first} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[[$block findInst $name] findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    continue
+  }
+  set second [[[lindex $loads 0] getInst] getName]
+  if {[dict exists $cell_index $second] && [lindex [dict get $cell_index $second] 3] eq $clock} {
+    dict set partner $name $second
+  }
+}
+set seconds [dict values $partner]
+
+# Units of one register, or of a first stage with its second stage, in order of x
+set units {}
+foreach cell [lsort -integer -index 1 $scan_cells] {
+  set name [lindex $cell 0]
+  if {$name in $seconds} {
+    continue
+  }
+  if {[dict exists $partner $name]} {
+    lappend units [list $cell [dict get $cell_index [dict get $partner $name]]]
+  } else {
+    lappend units [list $cell]
+  }
+}
+
+# The nearest earlier register of the same clock, other than a second stage, takes the place of
+# a first stage at the end. A stretch with no such register is left as it is and reported.
+proc last_not_first_stage {cells} {
+  if {$cells eq {} || ![lindex $cells end 4]} {
+    return $cells
+  }
+  for {set index [expr {[llength $cells] - 2}]} {$index >= 0} {incr index -1} {
+    if {![lindex $cells $index 4] && [lindex $cells $index 0] ni $::seconds} {
+      return [concat [lrange $cells 0 [expr {$index - 1}]] \
+        [lrange $cells [expr {$index + 1}] end] [list [lindex $cells $index]]]
+    }
+  }
+  puts "scan_stitch: a stretch of [llength $cells] registers holds only first stages, such as [lindex $cells end 0]"
+  return $cells
+}
+
 # Chains
 # Each chain takes an equal share of the die in x, runs north up the west half of its strip
 # and back south down the east half, so both ends lie near the south edge. Registers of the
-# smaller clock tree lead the chain, which then crosses to the other tree once.
-set scan_cells [lsort -integer -index 1 $scan_cells]
+# smaller clock tree lead the chain, which then crosses to the other tree once. A pair that
+# would overrun a chain's length by one gives way to the next single register.
 set chains {}
-set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$cell_count / $scan_chain_count + ($chain < $cell_count % $scan_chain_count)}]
-  set strip [lrange $scan_cells $start [expr {$start + $length - 1}]]
-  incr start $length
-  set half [expr {($length + 1) / 2}]
-  set order [concat \
-    [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+  set strip {}
+  set count 0
+  while {$count < $length && $units ne {}} {
+    set pick 0
+    if {$count + [llength [lindex $units 0]] > $length} {
+      set pick [lsearch -exact [lmap unit $units {llength $unit}] 1]
+      if {$pick < 0} {
+        set pick 0
+      }
+    }
+    set unit [lindex $units $pick]
+    set units [lreplace $units $pick $pick]
+    lappend strip $unit
+    incr count [llength $unit]
+  }
+  set half [expr {([llength $strip] + 1) / 2}]
+  set ordered_units [concat \
+    [lsort -integer -index {0 2} [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index {0 2} [lrange $strip $half end]]]
+  set order [concat {*}$ordered_units]
 
   set clock_counts {}
   foreach cell $order {
@@ -125,19 +197,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       lappend leading $cell
     }
   }
-  set order [concat $leading $trailing]
-
-  # No chain ends on a synchronizer's first stage: the nearest earlier register takes its place.
-  if {[lindex $order end 4]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![lindex $order $index 4] && [lindex $order $index 3] eq [lindex $order end 3]} {
-        set order [concat [lrange $order 0 [expr {$index - 1}]] \
-          [lrange $order [expr {$index + 1}] end] [list [lindex $order $index]]]
-        break
-      }
-    }
-  }
+  # A synchronizer's first stage never ends a chain, nor the stretch before the lock-up latch,
+  # because it must feed nothing but its second stage.
+  set order [concat [last_not_first_stage $leading] [last_not_first_stage $trailing]]
   lappend chains $order
+}
+if {$units ne {}} {
+  error "[llength $units] scan units were left over"
 }
 
 # Stitch

@@ -13,6 +13,7 @@ proc setting_from_env {name default} {
 set results_dir [setting_from_env RESULTS_DIR build/$design_name]
 set netlist_file [setting_from_env NETLIST $results_dir/synth/$design_name.v]
 set sdc_file [setting_from_env SDC_FILE constraints/$design_name.func.sdc]
+set scan_sdc_file [setting_from_env SCAN_SDC_FILE constraints/$design_name.scan_shift.sdc]
 set thread_count [setting_from_env THREADS 4]
 
 # Kit
@@ -65,6 +66,8 @@ set table_channel 80.0
 set table_setback 20.0
 set table_mouth_width 60.0
 set table_mouth_density 40.0
+set table_pin_band 40.0
+set table_pin_registers {staged_data|word|table_address|table_write|table_enable}
 set capture_channel 120.0
 # A macro this close to an edge stands on it for the pin spans, the set-back tables included.
 set flush_tolerance [expr {$table_setback + 1.0}]
@@ -128,9 +131,25 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set test_mode_port test_mode
+
+# The functional constraints hold scan_en and test_mode at 0, and a port under case analysis is
+# passed over by port buffering and by slew repair, so repairs lift the case for as long as they run.
+proc release_test_ports {} {
+  unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
+}
+
+proc hold_test_ports {} {
+  set_case_analysis 0 [get_ports [list $::scan_enable_port $::test_mode_port]]
+}
+
+# Slew and capacitance are repaired with a margin, because the flow's wire estimates read lower
+# than the extracted layout (reset nets of 1.06 ns against the limit of 1.0).
+set repair_margin 20
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_out_buffer sg13g2_buf_2
+set tie_separation 2.0
 set clock_ports {core_clk fabric_clk}
 set scan_order_file $results_dir/scan_order.txt
 
@@ -153,6 +172,11 @@ set sram_clock_buffer_shares {0.0 0.5 0.9}
 set sram_clock_relay_shares {0.3 0.5 0.7}
 set sram_clock_near_share 0.95
 set hold_margin 0.1
+
+# Repair rounds on the routed database
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set fix_slew_margin 15
+set fix_hold_margin 0.05
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final_dir $results_dir/final

@@ -77,8 +77,10 @@ module reset_xcheck_bench;
     check("ahb_hresp", ahb_hresp);
     check("ahb_hrdata", ahb_hrdata);
     check("irq", irq);
-    check("scan_out", scan_out);
   endtask
+
+  // scan_out is left out. In the layout it carries the last flop of each chain, which may be a
+  // data register without reset, and it means something only while shifting.
 
   // Reset and run
   // Both resets are held for exactly their minimum length and released together, just after

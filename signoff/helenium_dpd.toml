@@ -3,15 +3,19 @@
 include = ["signoff/helenium_dpd.limits.toml", "signoff/helenium_dpd.power.toml"]
 design = "design.json"
 
+# The build folder can be moved for a trial run: signoff run ... -D layout=build/NAME
+[vars]
+layout = "build/helenium_dpd"
+
 [files]
-synth = "build/helenium_dpd/synth/helenium_dpd.v"
-def = "build/helenium_dpd/final/helenium_dpd.def"
-gds = "build/helenium_dpd/final/helenium_dpd.gds"
+synth = "$layout/synth/helenium_dpd.v"
+def = "$layout/final/helenium_dpd.def"
+gds = "$layout/final/helenium_dpd.gds"
 
 # The IR run's feed points are generated from the final layout and committed.
 [[rebuilt]]
 committed = "signoff/helenium_dpd.power.toml"
-built = "build/helenium_dpd/final/power.toml"
+built = "$layout/final/power.toml"
 
 # SRAMs
 
@@ -51,6 +55,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # Scan
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to the other"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -106,3 +115,10 @@ reason = "held by the slave from the request toggle until the acknowledge return
 scheme = "qualified"
 from = ["u_cdc_bridge.response_data", "u_cdc_bridge.response_error"]
 reason = "held in the core domain until the acknowledge has crossed, and read by the slave only when the synchronized acknowledge changes"
+
+# Ports
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and takes a transfer on htrans[1], so bit 0 is never read"
