@@ -296,7 +296,6 @@ foreach order $chains {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $out_net
   place_near $buffer $previous_q
-  puts $order_file "$chain $position scan_out_buffer_$chain $previous_clock"
   incr chain
 }
 close $order_file

@@ -112,8 +112,7 @@ if unmodelled:
     fail(f"no simulation model for {', '.join(unmodelled)}")
 
 # Scan order
-# Lock-up latches and the output buffers stand in the file too, but only edge-triggered cells
-# take a shift cycle.
+# Lock-up latches stand in the file too, but only edge-triggered cells take a shift cycle.
 chains = {chain: [] for chain in range(CHAIN_COUNT)}
 for number, line in enumerate(order_file.read_text().splitlines(), 1):
     if not line.strip() or line.startswith("#"):
