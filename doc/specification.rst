@@ -798,8 +798,13 @@ side for the ring solves to 2,440 by 1,220 um, which gives a core of 2,400 by
 1,180 um (2.832 mm^2). The floorplan script snaps the core to the row and site
 grid, which leaves 2,399.52 by 1,175.58 um. For comparison, the planning
 outline (a die of 2,330 by 1,165 um, sized from an estimate of 720,000 um^2 of
-cells at TAPS = 3) came to 57.9% after the clock tree at TAPS = 2. The
-outline is frozen at RTL freeze, which has not yet been declared.
+cells at TAPS = 3) came to 57.9% after the clock tree at TAPS = 2.
+
+The RTL and this outline were frozen at commit d6832c4, after the first
+routed layout passed sign-off (run 06). The routed layout holds 911,800 um^2
+of standard cells, tie cells and repair buffers included, which is 52.9% of
+the core. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Macros
 ------
