@@ -91,7 +91,9 @@ and the flow platform files in `$FLOW_HOME`.
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, most of the excess in the adaptation
   engine. The specification gives the corrected planned size. The locked
-  sign-off limits give 66,000 cells, which the size check holds to.
+  sign-off limits plan 66,000 cells, twice the requirements' figure, so the
+  sign-off size check passes where the requirements' figure would fail it.
+  This stands as a row of our own in `signoff/pending`.
 - Four mutants survive (listed in the run table): an SRAM read enable during
   capture writes that no output uses, a clock-gate test enable visible only
   with `scan_en` high and `test_mode` low, a rebuild branch whose value is
