@@ -202,8 +202,8 @@ stage of a synchronizer. ``scan_out`` follows the last flop of its chain in
 every mode, so the chip must not rely on it in functional operation.
 
 The layout flow writes the scan order to ``build/helenium_dpd/scan_order.txt``
-(chain, position, instance and clock for each flop, latch and scan-out
-buffer), and the order is frozen for the ECO.
+(chain, position, instance and clock for each flop and lock-up latch), and
+the order is frozen for the ECO.
 
 
 Hand-off
@@ -211,7 +211,9 @@ Hand-off
 
 Two revisions are handed over, the base revision for engineering samples and
 the ECO revision for production. Each comes with the views below and its run
-records.
+records. ``make views`` builds them in ``build/helenium_dpd/views/``, the
+timing model in one session for each corner, from the functional constraints
+without their driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +230,11 @@ records.
        pins, and obstructions on Metal1 to Metal5 and TopMetal1 (none on
        TopMetal2)
    * - Liberty
-     - the timing model at the slow and the fast corner
+     - the timing model at the slow, typical and fast corners
    * - SPEF
      - the extracted parasitics
    * - SDC
      - the constraints of ``func`` and of ``scan_shift``
    * - pin order
      - the order of section Pins, as a file for the chip's floorplan
+       (``doc/pin_order.txt``, generated from the final layout)

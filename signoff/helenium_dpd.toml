@@ -17,6 +17,11 @@ gds = "$layout/final/helenium_dpd.gds"
 committed = "signoff/helenium_dpd.power.toml"
 built = "$layout/final/power.toml"
 
+# The pin order handed to the chip is generated from the final layout and committed.
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "$layout/views/helenium_dpd.pin_order.txt"
+
 # SRAMs
 
 [[macro]]

@@ -64,7 +64,8 @@ in the four-state simulator. Other targets:
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching |
 | `make gds` | the rest of the flow: clock tree, shift hold, routing, two repair rounds on the routed layout, final views and the GDS |
 | `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the checks that CI runs on the placed layout |
-| `make signoff` | everything from a clean checkout, the sign-off command and our own checks |
+| `make views` | the hand-off views of the final layout |
+| `make signoff` | everything from a clean checkout, the views, the sign-off command and our own checks |
 
 `build/` is a link to a folder outside the checkout on the development
 machines and a plain folder elsewhere. Each stage is redone when the content
@@ -104,5 +105,7 @@ and the flow platform files in `$FLOW_HOME`.
   came out at 0.42 ns once, in run 04). In the layout of run 06 every SRAM
   clock is 0.54 to 0.73 ns ahead of the registers by the flow's own report.
 - The sign-off DRC run does not check density, and no fill is drawn.
-- Hand-off views (LEF, Liberty per corner) and the ECO revision are not built
-  yet.
+- The ECO revision is not built yet. `make views` builds the base
+  revision's hand-off views (GDS, netlist, SPEF, LEF abstract, Liberty for
+  the slow, typical and fast corners, SDC of both modes, scan and pin order);
+  the LEF and Liberty views have not been read back by a chip-level flow.
