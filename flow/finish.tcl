@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 source $rc_script
 
 file mkdir $final_dir
+set block [ord::get_db_block]
 set report_dir $results_dir/reports
 file mkdir $report_dir
 
@@ -43,6 +44,42 @@ foreach corner {slow fast} {
 }
 report_corner_slacks "routed"
 report_clock_arrivals
+
+# Port registers
+# The registers that take a data input or drive a data output, against the mean arrival of all
+# registers of their clock, at each corner.
+set data_inputs [get_ports {chan* fb_* mon_in_* ahb_*} -filter "direction == input"]
+set data_outputs [get_ports {dac_* mon_out_* ahb_* irq} -filter "direction == output"]
+set port_cells {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  dict set port_cells [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only] {
+  if {[$pin instance] ne ""} {
+    dict set port_cells [get_full_name [$pin instance]] 1
+  }
+}
+foreach corner {slow fast} {
+  foreach clock {core_clk fabric_clk} {
+    set all {}
+    set ports {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_full_name [$pin instance]]
+      if {[[[$block findInst $cell] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [clock_arrival [get_full_name $pin] $clock $corner]
+      lappend all $arrival
+      if {[dict exists $port_cells $cell]} {
+        lappend ports $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts [format "%s %s: %d port registers, %.3f to %+.3f ns about the mean arrival %.3f ns" \
+      $corner $clock [llength $ports] [expr {[tcl::mathfunc::min {*}$ports] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$ports] - $mean}] $mean]
+  }
+}
 report_hold_buffers
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end

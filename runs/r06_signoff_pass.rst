@@ -60,5 +60,15 @@ chains' output buffers, which repair had replaced. The order file now lists
 registers and lock-up latches only, and the simulation was run again on the
 rebuilt layout (run table).
 
+The final stage's own clock report on this layout (flow's extraction):
+
+::
+
+   slow core_clk: 5972 registers, arrival ... spread 0.203 ns
+   slow core_clk: 265 port registers, -0.059 to +0.043 ns about the mean arrival 1.394 ns
+   slow fabric_clk: 83 port registers, -0.004 to +0.003 ns about the mean arrival 0.464 ns
+   fast core_clk: 265 port registers, -0.027 to +0.026 ns about the mean arrival 0.622 ns
+   SRAM clocks 0.54 to 0.73 ns ahead of the mean register arrival at the slow corner
+
 Not checked: the DRC deck's density rules (the block has no fill of its own),
 and the inside of the kit's SRAMs.
