@@ -64,7 +64,7 @@ The final stage's own clock report on this layout (flow's extraction):
 
 ::
 
-   slow core_clk: 5972 registers, arrival ... spread 0.203 ns
+   slow core_clk: 5972 registers, arrival 1.335 to 1.458 ns, mean 1.394, spread 0.123
    slow core_clk: 265 port registers, -0.059 to +0.043 ns about the mean arrival 1.394 ns
    slow fabric_clk: 83 port registers, -0.004 to +0.003 ns about the mean arrival 0.464 ns
    fast core_clk: 265 port registers, -0.027 to +0.026 ns about the mean arrival 0.622 ns
