@@ -70,5 +70,9 @@ The final stage's own clock report on this layout (flow's extraction):
    fast core_clk: 265 port registers, -0.027 to +0.026 ns about the mean arrival 0.622 ns
    SRAM clocks 0.54 to 0.73 ns ahead of the mean register arrival at the slow corner
 
+The congestion map of the routed layout (global routing's usage, drawn by
+the final stage) is ``doc/images/congestion.png``. Global routing had no
+overflow. The SRAMs show as full because they block Metal1 to Metal4.
+
 Not checked: the DRC deck's density rules (the block has no fill of its own),
 and the inside of the kit's SRAMs.
