@@ -82,6 +82,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 911,772
+   * - r07 make signoff from a clean checkout (PASS)
+     - 6dfbd9f
+     - sign-off and our checks
+     - +0.755 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - none
+     - 0
+     - 911,772
 
 Surviving mutants of the latest mutant run (27 of 30 and 19 of 20 caught),
 each with the reason no legal test reaches it:

@@ -19,7 +19,9 @@ The picture is the routed layout drawn by `flow/finish.tcl` (scaled down).
 The base revision is signed off: run 06 of the sign-off command on the layout
 of commit cf48f8b gave `SIGNOFF PASS helenium_dpd: 30 passed; not applicable:
 frozen, levels, faults, record`, and our own checks passed on the same layout
-(the layout rebuilt at commit d6832c4 is byte-identical). The figures below
+(the layout rebuilt at commit d6832c4 is byte-identical). `make signoff` from a
+clean checkout of commit 6dfbd9f (run 07) gave the same verdict and figures,
+and all our own checks passed. The figures below
 come from that run unless a row says otherwise. RTL and outline are frozen at
 commit d6832c4 (see the specification, section Sizing and section Floorplan).
 
