@@ -21,8 +21,8 @@ of commit cf48f8b gave `SIGNOFF PASS helenium_dpd: 30 passed; not applicable:
 frozen, levels, faults, record`, and our own checks passed on the same layout
 (the layout rebuilt at commit d6832c4 is byte-identical). `make signoff` from a
 clean checkout of commit 6dfbd9f (run 07) gave the same verdict and figures,
-and all our own checks passed. The figures below
-come from that run unless a row says otherwise. RTL and outline are frozen at
+and all our own checks passed. The figures below come from run 06 unless a
+row says otherwise. RTL and outline are frozen at
 commit d6832c4 (see the specification, section Sizing and section Floorplan).
 
 The ECO revision (60 ps hold margin, 0.6 ns transition) has not been started.
