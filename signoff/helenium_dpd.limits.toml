@@ -97,3 +97,9 @@ max = 32000
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline, fixed at RTL freeze: a 2:1 die of 2,440 by 1,220 um, sized for 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 2976800
