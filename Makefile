@@ -27,6 +27,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e '/^\s*+/d' -e '/^\s*-/d' $(RTL_FILE_LIS
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SCAN_SDC := constraints/$(DESIGN).scan_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
 # Synthesis maps every flop to a plain one with a reset, which the scan swap
 # replaces by its twin. Delay cells are left for hold repair in the layout.
@@ -154,7 +155,7 @@ LAYOUT_STAGES := \
 
 stage_field = $(subst +, ,$(word $(2),$(subst :, ,$(1))))
 STAGE_FILES := $(foreach entry,$(LAYOUT_STAGES),$(foreach name,$(call stage_field,$(entry),2) $(call stage_field,$(entry),5),flow/$(name).tcl))
-FLOW_SETTINGS = $(filter-out $(STAGE_FILES),$(wildcard flow/*.tcl))
+FLOW_SETTINGS = $(filter-out $(STAGE_FILES) flow/views.tcl,$(wildcard flow/*.tcl))
 synth_CHECKPOINT := $(SYNTH_NETLIST)
 
 define layout_stage
@@ -330,41 +331,144 @@ $(FINAL_GDS): $(finish_CHECKPOINT) flow/merge_gds.py
 .PHONY: gds
 gds: $(FINAL_GDS)
 
+# ECO revision
+# The ECO starts from the base revision's final database and runs one repair round in
+# each mode, then the base revision's finish script and GDS merge. The shift round writes
+# its checkpoint under the name that the finish script reads. No RTL or test change is
+# needed, so eco/ holds no patch.
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_FUNC_SDC := eco/$(DESIGN).func.sdc
+ECO_SCAN_SDC := eco/$(DESIGN).scan_shift.sdc
+ECO_START := $(finish_CHECKPOINT)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_ENVIRONMENT = RESULTS_DIR=$(ECO_BUILD) SDC_FILE=$(ECO_FUNC_SDC) SCAN_SDC_FILE=$(ECO_SCAN_SDC)
+
+$(ECO_STAMPS)/eco_func.sha: $(ECO_START) FORCE
+	$(call stamp,$(ECO_START) eco/eco_round.tcl $(ECO_FUNC_SDC) $(FUNC_SDC) $(FLOW_SETTINGS))
+
+$(ECO_BUILD)/5_eco_func.odb: $(ECO_STAMPS)/eco_func.sha
+	@echo "== eco_func"
+	@mkdir -p $(ECO_LOGS)
+	@rm -f $@
+	$(ECO_ENVIRONMENT) ECO_MODE=func ECO_INPUT=$(ECO_START) ECO_OUTPUT=$@ \
+		$(call router_command,eco/eco_round.tcl,$(ECO_LOGS)/eco_func.log) > /dev/null \
+		|| { tail -30 $(ECO_LOGS)/eco_func.log; exit 1; }
+
+$(ECO_STAMPS)/eco_shift.sha: $(ECO_BUILD)/5_eco_func.odb FORCE
+	$(call stamp,$(ECO_BUILD)/5_eco_func.odb eco/eco_round.tcl $(ECO_SCAN_SDC) $(SCAN_SDC) $(FLOW_SETTINGS))
+
+$(ECO_BUILD)/5_shift_fix.odb: $(ECO_STAMPS)/eco_shift.sha
+	@echo "== eco_shift"
+	@rm -f $@
+	$(ECO_ENVIRONMENT) ECO_MODE=scan_shift ECO_INPUT=$(ECO_BUILD)/5_eco_func.odb ECO_OUTPUT=$@ \
+		$(call router_command,eco/eco_round.tcl,$(ECO_LOGS)/eco_shift.log) > /dev/null \
+		|| { tail -30 $(ECO_LOGS)/eco_shift.log; exit 1; }
+
+$(ECO_STAMPS)/eco_finish.sha: $(ECO_BUILD)/5_shift_fix.odb FORCE
+	$(call stamp,$(ECO_BUILD)/5_shift_fix.odb flow/finish.tcl $(ECO_FUNC_SDC) $(FLOW_SETTINGS))
+
+$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_STAMPS)/eco_finish.sha
+	@echo "== eco_finish"
+	@rm -f $@
+	$(ECO_ENVIRONMENT) $(call router_command,flow/finish.tcl,$(ECO_LOGS)/finish.log) > /dev/null \
+		|| { tail -30 $(ECO_LOGS)/finish.log; exit 1; }
+
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb flow/merge_gds.py
+	RESULTS_DIR=$(ECO_BUILD) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_LOGS)/merge_gds.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/merge_gds.log; exit 1; }
+	python3 scripts/power_sources.py $(ECO_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/power.toml
+
+.PHONY: eco
+eco: $(ECO_BUILD)/final/$(DESIGN).gds
+
 # Hand-off views
 include views.mk
 
 # Checks of our own beside the sign-off command
-CHECKS_DIR := $(BUILD)/checks
+# They judge the base revision, or the ECO revision with REVISION=eco. The RTL's reset
+# check and the build's scan order serve both, since the ECO keeps the scan order.
+REVISION ?= base
+ifeq ($(REVISION),eco)
+CHECK_BUILD := $(ECO_BUILD)
+CHECK_SIGNOFF_NAME := $(DESIGN)-eco
+CHECK_SDC_DIR := eco
+REVISION_CHECKS := eco-frozen
+else
+CHECK_BUILD := $(BUILD)
+CHECK_SIGNOFF_NAME := $(DESIGN)
+CHECK_SDC_DIR := constraints
+REVISION_CHECKS :=
+endif
+CHECK_FINAL := $(CHECK_BUILD)/final
+CHECK_GDS := $(CHECK_FINAL)/$(DESIGN).gds
+CHECK_DEF := $(CHECK_FINAL)/$(DESIGN).def
+CHECK_NETLIST := $(CHECK_FINAL)/$(DESIGN).v
+CHECKS_DIR := $(CHECK_BUILD)/checks
 CHECK_OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 .PHONY: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers project-checks
+.PHONY: eco-frozen eco-frozen-fails
 
 reset-xcheck:
-	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_rtl $(RTL_FILE_LIST) -- $(call reset_xcheck_command,$(CHECKS_DIR)/reset_rtl/files.f)
+	scripts/reset_xcheck.sh $(BUILD)/checks/reset_rtl $(RTL_FILE_LIST) -- $(call reset_xcheck_command,$(BUILD)/checks/reset_rtl/files.f)
 
-reset-xcheck-netlist: $(FINAL_GDS)
-	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_netlist $(FINAL_NETLIST) -- $(call reset_xcheck_netlist_command,$(CHECKS_DIR)/reset_netlist/files.f)
+reset-xcheck-netlist: $(CHECK_GDS)
+	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_netlist $(CHECK_NETLIST) -- $(call reset_xcheck_netlist_command,$(CHECKS_DIR)/reset_netlist/files.f)
 
-scan-shift-sim: $(FINAL_GDS)
-	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --order $(BUILD)/scan_order.txt --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+scan-shift-sim: $(CHECK_GDS)
+	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --order $(BUILD)/scan_order.txt --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
 
-clock-slew: $(FINAL_GDS)
-	CLOCK_SLEW_DEF=$(FINAL_DEF) CLOCK_SLEW_SPEF_DIR=build/signoff/$(DESIGN)/parasitics $(CHECK_OPENROAD) scripts/clock_slew.tcl
+clock-slew: $(CHECK_GDS)
+	CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics \
+		CLOCK_SLEW_SDC_DIR=$(CHECK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_slew.tcl
 
-tm2-spacing: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS)
+tm2-spacing: $(CHECK_GDS)
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_GDS)
 
-utilization: $(FINAL_GDS)
-	UTILIZATION_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl
+utilization: $(CHECK_GDS)
+	UTILIZATION_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl
 
-hold-buffers: $(FINAL_GDS)
-	HOLD_BUFFERS_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+hold-buffers: $(CHECK_GDS)
+	HOLD_BUFFERS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
-project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers
+# What the ECO keeps that the sign-off's frozen table can't express: the grid, the SRAMs'
+# places and the scan order, with the cells added or moved against the bound
+ECO_FROZEN = python3 scripts/eco_frozen.py --base-def $(FINAL_DEF) --order $(BUILD)/scan_order.txt
 
-# The sign-off run comes first, since the clock-slew check reads its parasitics.
-signoff: $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	$(MAKE) -k project-checks || status=1; exit $$status
+eco-frozen: $(ECO_BUILD)/final/$(DESIGN).gds
+	$(ECO_FROZEN) --eco-def $(ECO_BUILD)/final/$(DESIGN).def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
+
+# The same check must fail on a Metal5 strap moved, an SRAM moved, two chain elements
+# swapped and one cell in twenty moved.
+ECO_BAD := $(ECO_BUILD)/checks/bad
+eco-frozen-fails: $(ECO_BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(ECO_BAD)
+	sed -E '0,/NEW Metal5 2000 \+ SHAPE STRIPE \( ([0-9]+) /s//NEW Metal5 2000 + SHAPE STRIPE ( 1\1 /' \
+		$(ECO_BUILD)/final/$(DESIGN).def > $(ECO_BAD)/strap.def
+	! $(ECO_FROZEN) --eco-def $(ECO_BAD)/strap.def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
+	sed -E '/^ *- u_capture\.u_fb1\.u_macro RM/s/\( ([0-9]+) ([0-9]+) \)/( \1 1\2 )/' \
+		$(ECO_BUILD)/final/$(DESIGN).def > $(ECO_BAD)/sram.def
+	! $(ECO_FROZEN) --eco-def $(ECO_BAD)/sram.def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
+	awk '$$1 == 0 && $$2 == 1 { held = $$0; next } { print } $$1 == 0 && $$2 == 2 { print held }' \
+		$(BUILD)/scan_order.txt | awk '$$1 == 0 && $$2 == 2 { $$2 = 1 } $$1 == 0 && $$2 == 1 && seen++ { $$2 = 2 } { print }' \
+		> $(ECO_BAD)/scan_order.txt
+	! python3 scripts/eco_frozen.py --base-def $(FINAL_DEF) --order $(ECO_BAD)/scan_order.txt \
+		--eco-def $(ECO_BUILD)/final/$(DESIGN).def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
+	awk '/^ *- .* sg13g2_[a-eg-z]/ && ++count % 20 == 0 { sub(/PLACED \( /, "PLACED ( 1") } { print }' \
+		$(ECO_BUILD)/final/$(DESIGN).def > $(ECO_BAD)/moved.def
+	! $(ECO_FROZEN) --eco-def $(ECO_BAD)/moved.def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
+
+project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers $(REVISION_CHECKS)
+
+# Each revision's sign-off run comes ahead of its own checks, since the clock-slew check
+# reads its parasitics.
+signoff: $(FINAL_GDS) eco views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k project-checks REVISION=base || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k project-checks REVISION=eco || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(TEST_DIR) build/ci
+	rm -rf $(BUILD) $(ECO_BUILD) $(TEST_DIR) build/ci

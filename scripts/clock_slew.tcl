@@ -40,7 +40,8 @@ set corner $::env(CLOCK_SLEW_CORNER)
 set mode $::env(CLOCK_SLEW_MODE)
 lassign [dict get $corners $corner] cell_corner sram_corner
 set spef_file $spef_dir/$cell_corner.spef
-set sdc_file constraints/$design.$mode.sdc
+set sdc_dir [expr {[info exists ::env(CLOCK_SLEW_SDC_DIR)] ? $::env(CLOCK_SLEW_SDC_DIR) : "constraints"}]
+set sdc_file $sdc_dir/$design.$mode.sdc
 
 # Views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

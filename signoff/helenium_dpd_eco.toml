@@ -1,0 +1,57 @@
+# Sign-off configuration of the ECO revision of helenium_dpd
+
+include = [
+  "signoff/helenium_dpd.limits.toml",
+  "signoff/helenium_dpd.power.toml",
+  "signoff/helenium_dpd.common.toml",
+]
+name = "helenium_dpd-eco"
+design = "design.json"
+
+# The base revision is the ECO's start: signoff run ... -D eco_layout=build/NAME
+[vars]
+base_layout = "build/helenium_dpd"
+eco_layout = "build/helenium_dpd_eco"
+
+[files]
+synth = "$base_layout/synth/helenium_dpd.v"
+def = "$eco_layout/final/helenium_dpd.def"
+gds = "$eco_layout/final/helenium_dpd.gds"
+
+[[rebuilt]]
+committed = "signoff/helenium_dpd.power.toml"
+built = "$eco_layout/final/power.toml"
+
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "$eco_layout/views/helenium_dpd.pin_order.txt"
+
+# ECO limits
+# The hold margin of the ECO on every clock. Its data-net transition limit of 0.6 ns
+# is set by the ECO's constraints, whose limits the electrical check holds.
+[[timing.clock]]
+name = ["core_clk", "fabric_clk"]
+modes = ["func"]
+uncertainty_ns = [0.06, 0.25]
+
+[[timing.clock]]
+name = ["scan_clk", "scan_fabric_clk"]
+modes = ["scan_shift"]
+uncertainty_ns = [0.06, 0.25]
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["eco/helenium_dpd.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["eco/helenium_dpd.scan_shift.sdc"]
+
+# What the ECO keeps
+[frozen]
+start = "$base_layout/final/helenium_dpd.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "hold and transition repair after netlist freeze: clock tree, SRAMs, pins, grid and scan order stay as signed off"
