@@ -431,6 +431,23 @@ utilization: $(CHECK_GDS)
 hold-buffers: $(CHECK_GDS)
 	HOLD_BUFFERS_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
+# Worst setup and hold paths with their places, for the run record. They are timed on the
+# sign-off's parasitics, so the rule builds nothing and runs after the sign-off.
+.PHONY: worst-paths worst-paths-fails
+WORST_PATHS = WORST_PATHS_DEF=$(CHECK_DEF) WORST_PATHS_SDC_DIR=$(CHECK_SDC_DIR) $(CHECK_OPENROAD) scripts/worst_paths.tcl
+WORST_PATHS_BAD := $(CHECKS_DIR)/worst_paths_bad
+
+worst-paths:
+	WORST_PATHS_SPEF_DIR=build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics WORST_PATHS_OUT=$(CHECKS_DIR)/worst_paths.rst $(WORST_PATHS)
+
+# The same run must fail without parasitics and with the first net cut out of the SPEF.
+worst-paths-fails:
+	@mkdir -p $(WORST_PATHS_BAD)
+	! WORST_PATHS_SPEF_DIR=$(WORST_PATHS_BAD)/none WORST_PATHS_OUT=$(WORST_PATHS_BAD)/table.rst $(WORST_PATHS)
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+		build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef > $(WORST_PATHS_BAD)/slow_1p08V_125C.spef
+	! WORST_PATHS_SPEF_DIR=$(WORST_PATHS_BAD) WORST_PATHS_OUT=$(WORST_PATHS_BAD)/table.rst $(WORST_PATHS)
+
 # What the ECO keeps that the sign-off's frozen table can't express: the grid, the SRAMs'
 # places and the scan order, with the cells added or moved against the bound
 ECO_FROZEN = python3 scripts/eco_frozen.py --base-def $(FINAL_DEF) --order $(BUILD)/scan_order.txt
