@@ -8,7 +8,7 @@ set_thread_count $thread_count
 set corner [setting_from_env VIEW_CORNER slow]
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set view_dir $results_dir/views
+set view_dir [setting_from_env VIEW_DIR $results_dir/views]
 file mkdir $view_dir
 
 read_lef $tech_lef
@@ -22,20 +22,15 @@ foreach sram [list $sram_deep $sram_wide] {
 }
 read_db $final_dir/$design_name.odb
 
-# The model's constraints leave out the driving cells, which the chip sets for itself and which
-# would otherwise count into every arc.
-set view_sdc $view_dir/model_$corner.sdc
-set input [open $sdc_file]
-set output [open $view_sdc w]
-foreach line [split [read $input] \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $output $line
-  }
+# The model reads the functional constraints as scripts/model_sdc.py writes them, without
+# driving cells, which the chip sets for itself and which would otherwise count into every
+# arc. The mode's own SDC would bring them back, so there is no default.
+set model_sdc [setting_from_env VIEW_SDC ""]
+if {$model_sdc eq ""} {
+  error "VIEW_SDC names no model constraints"
 }
-close $input
-close $output
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $final_dir/$design_name.spef
 
