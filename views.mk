@@ -8,13 +8,14 @@ VIEW_MODES := func scan_shift
 VIEW_SCAN_ORDER := $(BUILD)/scan_order.txt
 VIEW_INPUTS := flow/views.tcl flow/settings.tcl scripts/model_sdc.py scripts/handoff_sdc.tcl scripts/pin_order.py \
 	$(wildcard constraints/*.sdc eco/*.sdc)
+VIEW_CHECK_SCRIPTS := scripts/check_views.py scripts/port_timing.tcl scripts/lef_abstract.py scripts/model_sdc.py
 
 base_BUILD = $(BUILD)
 base_CONSTRAINTS := constraints
 eco_BUILD = $(ECO_BUILD)
 eco_CONSTRAINTS := eco
 
-.PHONY: views
+.PHONY: views check-views check-views-fails
 
 # $(1) is the revision. The Liberty is written in one router session a corner, from the
 # functional constraints without their driving cells, and the SDC in one session a mode.
@@ -49,10 +50,45 @@ $$($(1)_VIEWS)/SHA256SUMS: $$($(1)_FINAL)/$(DESIGN).gds $(VIEW_INPUTS) $(VIEW_SC
 	cd $$($(1)_VIEWS) && sha256sum $(DESIGN)* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	ls $$($(1)_VIEWS)
 
-.PHONY: views-$(1)
+.PHONY: views-$(1) check-views-$(1)
 views-$(1): $$($(1)_VIEWS)/SHA256SUMS
+
+check-views-$(1): $$($(1)_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $$($(1)_BUILD)/checks/views
+	python3 scripts/check_views.py --views $$($(1)_VIEWS) --final $$($(1)_FINAL) --constraints $($(1)_CONSTRAINTS) \
+		--scan-order $(VIEW_SCAN_ORDER) --work $$($(1)_BUILD)/checks/views --threads $(THREADS) \
+		2>&1 | tee $$($(1)_BUILD)/checks/views/check.log
 endef
 
 $(foreach revision,base eco,$(eval $(call revision_views,$(revision))))
 
 views: views-base views-eco
+check-views: check-views-base check-views-eco
+
+# The read-back must fail on a slow model with one setup arc 0.5 ns longer, and on a LEF with
+# one pin 10 um off its place in the layout. Both runs skip what the bad view can't change.
+VIEW_BAD := $(BUILD)/checks/views_bad
+VIEW_BAD_LIBERTY := $(DESIGN)_slow_1p08V_125C.lib
+check-views-fails: $(base_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
+	rm -rf $(VIEW_BAD)
+	@mkdir -p $(VIEW_BAD)/liberty $(VIEW_BAD)/lef
+	for folder in liberty lef; do \
+		for file in $(abspath $(base_VIEWS))/*; do ln -s $$file $(VIEW_BAD)/$$folder/; done; \
+	done
+	rm $(VIEW_BAD)/liberty/$(VIEW_BAD_LIBERTY) $(VIEW_BAD)/lef/$(DESIGN).lef
+	awk '/pin\("chan0_valid"\)/ { inside = 1 } inside && /timing_type : setup_rising/ { armed = 1 } \
+		armed && !done && /values\(/ { match($$0, /-?[0-9.]+/); \
+			$$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 0.5) substr($$0, RSTART + RLENGTH); done = 1 } \
+		{ print }' $(base_VIEWS)/$(VIEW_BAD_LIBERTY) > $(VIEW_BAD)/liberty/$(VIEW_BAD_LIBERTY)
+	! cmp -s $(base_VIEWS)/$(VIEW_BAD_LIBERTY) $(VIEW_BAD)/liberty/$(VIEW_BAD_LIBERTY)
+	! python3 scripts/check_views.py --views $(VIEW_BAD)/liberty --final $(base_FINAL) --constraints $(base_CONSTRAINTS) \
+		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/liberty_work --corners slow --sdc-corners "" \
+		--threads $(THREADS) > $(VIEW_BAD)/liberty.log 2>&1
+	grep -F "VIEWS FAIL slow: setup at chan0_valid" $(VIEW_BAD)/liberty.log
+	awk '/^  PIN chan0_i\[3\]$$/ { inside = 1 } inside && $$1 == "RECT" && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
+		/^  END chan0_i\[3\]$$/ { inside = 0 } { print }' $(base_VIEWS)/$(DESIGN).lef > $(VIEW_BAD)/lef/$(DESIGN).lef
+	! cmp -s $(base_VIEWS)/$(DESIGN).lef $(VIEW_BAD)/lef/$(DESIGN).lef
+	! python3 scripts/check_views.py --views $(VIEW_BAD)/lef --final $(base_FINAL) --constraints $(base_CONSTRAINTS) \
+		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/lef_work --corners "" --sdc-corners "" \
+		--threads $(THREADS) > $(VIEW_BAD)/lef.log 2>&1
+	grep -F "VIEWS FAIL pin chan0_i[3]" $(VIEW_BAD)/lef.log
