@@ -15,7 +15,7 @@ base_CONSTRAINTS := constraints
 eco_BUILD = $(ECO_BUILD)
 eco_CONSTRAINTS := eco
 
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-fails check-lef-frozen check-lef-frozen-fails
 
 # $(1) is the revision. The Liberty is written in one router session a corner, from the
 # functional constraints without their driving cells, and the SDC in one session a mode.
@@ -92,3 +92,19 @@ check-views-fails: $(base_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
 		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/lef_work --corners "" --sdc-corners "" \
 		--threads $(THREADS) > $(VIEW_BAD)/lef.log 2>&1
 	grep -F "VIEWS FAIL pin chan0_i[3]" $(VIEW_BAD)/lef.log
+
+# The ECO froze outline, pins and supply pins, so both abstracts must agree on them. The
+# same check must fail on the ECO's abstract with one pin shape moved by 10 um.
+LEF_FROZEN_DIR := $(BUILD)/checks/lef_frozen
+
+check-lef-frozen: $(base_VIEWS)/SHA256SUMS $(eco_VIEWS)/SHA256SUMS scripts/check_lef_frozen.py scripts/lef_abstract.py
+	python3 scripts/check_lef_frozen.py $(base_VIEWS)/$(DESIGN).lef $(eco_VIEWS)/$(DESIGN).lef
+
+check-lef-frozen-fails: $(base_VIEWS)/SHA256SUMS $(eco_VIEWS)/SHA256SUMS scripts/check_lef_frozen.py scripts/lef_abstract.py
+	@mkdir -p $(LEF_FROZEN_DIR)
+	awk '/^  PIN chan0_i\[3\]$$/ { inside = 1 } inside && $$1 == "RECT" && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
+		/^  END chan0_i\[3\]$$/ { inside = 0 } { print }' $(eco_VIEWS)/$(DESIGN).lef > $(LEF_FROZEN_DIR)/moved.lef
+	! cmp -s $(eco_VIEWS)/$(DESIGN).lef $(LEF_FROZEN_DIR)/moved.lef
+	! python3 scripts/check_lef_frozen.py $(base_VIEWS)/$(DESIGN).lef $(LEF_FROZEN_DIR)/moved.lef \
+		> $(LEF_FROZEN_DIR)/moved.log 2>&1
+	grep -F "LEF FROZEN FAIL pin chan0_i[3]" $(LEF_FROZEN_DIR)/moved.log
