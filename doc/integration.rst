@@ -6,9 +6,10 @@ Helenium-DPD goes into the chip as one hard block, ``helenium_dpd``, with its
 modulator side on the west edge, its DAC side on the east edge, the
 observation receiver on the south edge and the fabric on the north edge. It
 takes two asynchronous clocks with a reset each, and it is powered through
-TopMetal1 straps that the chip feeds from its TopMetal2 straps. The outline is
-derived in the specification, section Floorplan, and is fixed at RTL freeze.
-The LEF of each revision carries the final outline and pin positions.
+TopMetal1 straps that the chip feeds from its TopMetal2 straps. The outline,
+2,440 x 1,220 um, is derived in the specification, section Floorplan, and is
+fixed at RTL freeze. Two revisions are handed over, and the LEF of each
+carries the same outline and pins.
 
 
 Clocks and resets
@@ -21,10 +22,12 @@ Clocks and resets
    * - Port
      - What the chip provides
    * - ``core_clk``
-     - 120 MHz (8.333 ns). In ``scan_shift`` the 25 MHz tester clock.
+     - 120 MHz (8.333 ns). The channel sources' sample rate must be derived
+       from it (section Sample streams). In ``scan_shift`` the 25 MHz (40 ns)
+       tester clock.
    * - ``fabric_clk``
-     - 60 MHz (16.666 ns), the AHB clock, with no phase relation to
-       ``core_clk``. In ``scan_shift`` the same tester clock as
+     - 60 MHz (16.666 ns), the AHB clock of the fabric, with no phase
+       relation to ``core_clk``. In ``scan_shift`` the same tester clock as
        ``core_clk``.
    * - ``core_rst_n``
      - active low, asserted and released at any time. The block synchronizes
@@ -37,12 +40,22 @@ Clocks and resets
      - 0 in functional operation. ``test_mode`` changes only while both
        resets are asserted.
 
-Each reset must be held asserted for at least the minimum length given in the
-specification, section Resets, whether it is asserted alone or together with
-the other. The same section gives the exact cycle in which each reset ends.
-Either reset may be asserted alone. A core reset leaves the AHB slave running,
-and it answers every core access with ERROR until the core is out of reset. A
-fabric reset leaves the sample path running.
+The minimum length of a reset counts the cycles in which each side of the
+bridge learns of the other's reset, so both clocks must run while a reset is
+asserted. Either reset, alone or together with the other, must be held asserted
+for at least 16 ``fabric_clk`` cycles (266.7 ns, 32 ``core_clk`` cycles), in
+``scan_shift`` too. The resets may be asserted and released in either order.
+A core reset leaves the AHB slave running, and it answers every core access
+with ERROR until the core is out of reset. A fabric reset leaves the sample
+path running.
+
+The core is out of reset from the cycle that starts at the second rising edge
+of ``core_clk`` after ``core_rst_n`` rises (core cycle 0). An AHB address
+phase sampled at the first or second ``fabric_clk`` edge after the start of
+core cycle 0 still gets ERROR, and the first one served is sampled at the
+third edge, or at the fourth if the release falls in the capture window of the
+first synchronizer flop. ``fabric_rst_n`` rises just after a ``fabric_clk``
+edge, and a transfer presented in that cycle is accepted and served.
 
 
 Sample streams
@@ -64,10 +77,12 @@ cycles.
 Port timing
 ===========
 
-The budgets are the external delays at the block's pins, relative to the
-clock named. Minimum delays are 0 ns, so the block takes no hold credit from
-outside. Inputs are assumed to be driven by ``sg13g2_buf_4`` and the clock
-ports by ``sg13g2_buf_8``, and every output drives 20 fF.
+The budgets are the external delays at the block's pins. Each counts from the
+mean clock arrival at the block's registers of the clock named, not from the
+clock's edge at the block's clock pin, so the chip sees them shifted by the
+block's clock insertion delay. Minimum delays are 0 ns, so the block takes no
+hold credit from outside. Inputs are assumed to be driven by ``sg13g2_buf_4``
+and the clock ports by ``sg13g2_buf_8``, and every output drives 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +137,45 @@ The pass-through takes two ``core_clk`` cycles, so the chip may time the
 monitor bus from modulator to converter as two register stages plus these
 budgets.
 
+In the base revision the mean arrival is 1.393 ns after the clock pin for
+``core_clk`` and 0.464 ns for ``fabric_clk`` at the slow corner, and 0.621 ns
+and 0.209 ns at the fast corner. At the slow corner, for example, channel
+data may therefore reach the pin up to 1.393 + 3.3 = 4.69 ns after the
+``core_clk`` edge at the block's clock pin.
+
+Constraints and timing model
+----------------------------
+
+The committed constraints find the mean arrival with a procedure of the
+sign-off environment, which the chip's tools don't have. The SDC handed over
+is written instead by the router from those constraints on the final layout,
+one file per mode, with every delay a plain number. Each port budget there
+counts from the clock pin of one register, named with ``-reference_pin``,
+which is the register nearest the mean arrival of its clock at both the slow
+and the fast corner. The file's header names the two registers and gives
+their arrival against the mean. A timer resolves them with the block's
+netlist and parasitics, so the file serves timing of the block on its own. The
+driving cells name no library, so the same file serves every corner.
+
+At the chip the block is timed from its Liberty model, whose arcs count from
+the clock pins and carry the block's clock insertion delay. Four points
+matter when the model is used.
+
+* The clock-to-output arcs are written without the block's 5% derates, while
+  the setup and hold arcs already hold them. The chip's cell-delay derates
+  must reach the block's instance as they reach any cell, and no check derate
+  may be set on it. With the 5% derates of the block's constraints the model
+  reads the outputs within 2 ps of the block's own timing.
+* The hold arc of ``fabric_rst_n`` reads up to 32 ps pessimistic at the slow
+  corner, which costs the chip that much hold margin on the reset release.
+* ``core_rst_n``, and in ``func`` the scan inputs whose chain starts in the
+  fabric domain (``scan_in[2]`` to ``scan_in[5]``), are bounded by
+  ``set_max_delay`` with clock latency ignored. The model can only count them
+  from the clock pin, so it reads their setup up to 1.25 ns optimistic at the
+  slow corner. The chip must keep its own bound on ``core_rst_n``, and
+  ``scan_in`` is static outside shift.
+* The model leaves out the driving cells, which the chip sets for itself.
+
 
 Pins
 ====
@@ -166,25 +220,78 @@ Power
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, which run north
 to south over the whole core and are listed in the LEF over their full length.
-The chip feeds the block only where its own TopMetal2 straps cross those
-straps of the same net, with TopVia2 at the crossings. It makes no other
+They are 2.2 um wide, with one strap of each net every 75.6 um (32 of VDD and
+34 of VSS). The chip feeds the block only where its own TopMetal2 straps cross
+those straps of the same net, with TopVia2 at the crossings. It makes no other
 supply connection.
 
 TopMetal2 over the block belongs to the chip, and the block holds no
 TopMetal2 shape. The chip's straps there follow the kit's rules, in
 particular TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um
-and they run side by side for over 50 um).
+and they run side by side for over 50 um). TopMetal1 over the block belongs to
+the block. Its LEF shows the straps as pins and obstructs only their ends, so
+the chip must keep its own TopMetal1 routing off the block's outline, for
+example with a routing blockage.
 
 The block's sign-off IR run places its sources at the crossings of TopMetal2
 straps that run west to east across the whole block, with one strap of each
-net every 100 um. The chip's pattern must cross every TopMetal1 strap at
-least that often, or the block's drop must be checked again with the chip's
-pattern.
+net every 100 um. Counted from the block's south edge, the VDD straps lie at
+50, 150, ... 1,150 um and the VSS straps at 100, 200, ... 1,100 um. The chip's
+pattern must cross every TopMetal1 strap at least that often, or the block's
+drop must be checked again with the chip's pattern.
 
-The block's share of the IR budget is 2% of the supply on each of VDD and VSS,
-measured from the crossings to its cells. The chip's own drop down to the
-crossings comes on top of it, since the two add, so the chip's budget must
-hold both.
+The block's share of the IR budget is 2% of the 1.2 V supply (24 mV) on each
+of VDD and VSS, measured from the crossings to its cells. With that pattern the
+sign-off run measured 0.08% on each at the typical corner, on the workload's
+63.3 mW. Both figures are estimates, since the SRAMs' current comes from their
+Liberty models.
+The chip's own drop down to the crossings comes on top of the block's, since
+the two add, so the chip's budget must hold both.
+
+
+Fill
+====
+
+The block carries no fill on any layer, and the kit's density rules were not
+run on it, since the sign-off DRC leaves density out. Its own densities have
+not been measured. The chip's fill and the chip's density run cover the
+block's outline together with the rest of the die. The kit's density rules ask
+for the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Whole chip
+     - Every 800 x 800 um window (stepped by 400 um)
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%, fill included
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     -
+
+The outline spans several windows, and each holds SRAMs and standard-cell
+rows. Fill may not enter an SRAM on Metal1 to Metal4, which are the SRAM's
+own, and the rows are closed with filler cells, so the windows over the block
+reach their densities mostly through the block's own shapes. The chip's
+density run on the merged layout is the check for them. Fill over the block
+must keep the kit's fill spacings to the block's shapes (0.42 um on Metal1 to
+Metal5, 3 um on TopMetal1 and TopMetal2).
+
+On TopMetal1, fill may go only between the block's straps, at least 3 um from
+each, and never over them. The straps cover about 5.6% of the outline, so the
+chip's TopMetal1 fill or its wiring elsewhere must make up the global 25%.
+Fill on Metal1 to Metal5 inside the outline adds capacitance to the block's
+wires that its SPEF and timing model leave out. Such fill is allowed only if
+the chip times the block again with the fill in place.
 
 
 Scan
@@ -192,49 +299,170 @@ Scan
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. To shift, the chip applies the ``scan_shift`` mode of the
-specification (section Modes) and holds both resets high, because the chains
-run through flops with asynchronous resets. Every flip-flop of the block is on
-a chain. At TAPS = 2 there are 6,067 flops, and each chain holds 758 or 759
-of them, so the chains are balanced within one flop. A lock-up latch
-(``sg13g2_dllrq_1``) sits wherever a chain passes from one clock tree to the
-other, which happens once on five of the chains. No chain ends on the first
-stage of a synchronizer. ``scan_out`` follows the last flop of its chain in
-every mode, so the chip must not rely on it in functional operation.
+specification (section Modes) and holds both resets released, because the
+chains run through flops with asynchronous resets.
 
-The layout flow writes the scan order to ``build/helenium_dpd/scan_order.txt``
-(chain, position, instance and clock for each flop and lock-up latch), and
-the order is frozen for the ECO.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - ``func``
+     - ``scan_shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``core_clk``, ``fabric_clk``
+     - 120 MHz and 60 MHz, asynchronous
+     - one 25 MHz tester clock on both
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - as in section Clocks and resets
+     - held high
+   * - ``scan_in[7:0]``
+     - held static
+     - chain inputs, 10 ns budget
+   * - ``scan_out[7:0]``
+     - follows the last flop of each chain, not to be used
+     - chain outputs, 10 ns budget
+
+Every flip-flop of the block is on a chain. At TAPS = 2 there are 6,067 flops,
+and each chain holds 758 or 759 of them, so the chains are balanced within one
+flop. A lock-up latch (``sg13g2_dllrq_1``) sits wherever a chain passes from
+one clock tree to the other, which happens once on five of the chains. No chain
+ends on the first stage of a synchronizer.
+
+The scan order (chain, position, instance and clock for each flop and lock-up
+latch) is handed over with the views. It is frozen for the ECO, so both
+revisions hand over the same file.
 
 
 Hand-off
 ========
 
-Two revisions are handed over, the base revision for engineering samples and
-the ECO revision for production. Each comes with the views below and its run
-records. ``make views`` builds them in ``build/helenium_dpd/views/``, the
-timing model in one session for each corner, from the functional constraints
-without their driving cells.
+The base revision is for engineering samples and the ECO revision for
+production. Each comes with the views below and its run records, in
+``build/helenium_dpd/views/`` and ``build/helenium_dpd_eco/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 36 48
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``helenium_dpd.gds``
      - the full layout with the kit's cells and SRAMs merged in
    * - netlist
+     - ``helenium_dpd.v``
      - Verilog with the scan chains stitched, proved equivalent to the RTL
-   * - LEF
-     - the abstract with the outline, the signal pins, the TopMetal1 supply
-       pins, and obstructions on Metal1 to Metal5 and TopMetal1 (none on
-       TopMetal2)
-   * - Liberty
-     - the timing model at the slow, typical and fast corners
    * - SPEF
-     - the extracted parasitics
+     - ``helenium_dpd.spef``
+     - the parasitics of the layout flow's own extraction, one for every
+       corner
+   * - LEF
+     - ``helenium_dpd.lef``
+     - the abstract with the outline, the signal pins, the TopMetal1 supply
+       pins, and obstructions on Metal1 to Metal5 and at the ends of the
+       straps on TopMetal1 (none on TopMetal2)
+   * - Liberty
+     - ``helenium_dpd_slow_1p08V_125C.lib``, ``helenium_dpd_typ_1p20V_25C.lib``,
+       ``helenium_dpd_fast_1p32V_m40C.lib``
+     - the timing model of each corner, each written in a session of its own
+       from the ``func`` constraints without their driving cells
    * - SDC
-     - the constraints of ``func`` and of ``scan_shift``
+     - ``helenium_dpd.func.sdc``, ``helenium_dpd.scan_shift.sdc``
+     - the constraints of each mode as plain SDC (section Constraints and
+       timing model)
+   * - scan order
+     - ``helenium_dpd.scan_order.txt``
+     - the base revision's scan order (section Scan)
    * - pin order
-     - the order of section Pins, as a file for the chip's floorplan
-       (``doc/pin_order.txt``, generated from the final layout)
+     - ``helenium_dpd.pin_order.txt``
+     - the order of section Pins, as a file for the chip's floorplan, also
+       committed as ``doc/pin_order.txt``
+   * - checksums
+     - ``SHA256SUMS``
+     - the SHA-256 sum of every view above
+
+The timing models and the SPEF rest on the flow's single extraction, while the
+sign-off extracts with maximum RC at the slow corner and minimum RC at the fast
+one, so the models' figures are estimates to that extent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - What it does
+   * - ``make views-base``
+     - the base revision's views, from ``build/helenium_dpd/final/``
+   * - ``make views-eco``
+     - the ECO revision's views, from ``build/helenium_dpd_eco/final/`` with
+       the ECO's constraints
+   * - ``make views``
+     - both
+   * - ``make check-views-base``, ``make check-views-eco``, ``make check-views``
+     - reads each revision's views back (below)
+   * - ``make check-views-fails``
+     - shows the read-back failing on a slow model with one setup arc 0.5 ns
+       longer and on a LEF with one pin moved by 10 um
+   * - ``make check-lef-frozen``
+     - compares the two revisions' LEF abstracts
+   * - ``make check-lef-frozen-fails``
+     - shows that comparison failing on the ECO's LEF with one pin shape moved
+
+The read-back compares the LEF's outline and pins with the final layout, and
+the pins of LEF, Liberty and netlist with each other. It instantiates the
+block from its LEF and Liberty in a top of its own, at each corner, and
+compares the worst setup and hold slack at every port with the block's own
+timing of that port (final netlist, its SPEF, the kit's Liberty of the corner
+and the ``func`` constraints). Both count the budgets from the clock pin for
+this comparison. The model may read at most 10 ps optimistic and at most
+50 ps pessimistic, since an optimistic model hides a violation at the chip and
+a pessimistic one only costs margin. The ports bounded by ``set_max_delay``
+(section Constraints and timing model) are listed as waived. The read-back
+also reads each handed-over SDC in the plain timer at the slow and fast
+corners, checks that it holds only SDC commands, and compares every port's
+slack and the worst slack of every clock with the committed constraints
+within 20 ps. The two pick their reference registers for different corners,
+and two registers equally near the mean can differ by a few ps in their early
+and late arrivals.
+
+Revisions
+---------
+
+The ECO revision repairs hold to a 60 ps uncertainty and the transition of
+data nets to 0.6 ns, on the routed base database and under constraints of its
+own (the base ones with those two values changed). It leaves the clock tree,
+the SRAMs, the pins, the power grid and the scan order as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - hold uncertainty, data transition limit
+     - 40 ps, 1.0 ns
+     - 60 ps, 0.6 ns
+   * - outline, pins and supply pins in the LEF
+     - as in the Pins and Power sections
+     - the same, as ``make check-lef-frozen`` shows
+   * - LEF obstructions and antenna figures
+     - own
+     - may differ, since the repair reroutes some nets
+   * - scan order and pin order
+     - own
+     - the same as the base revision's
+   * - GDS, netlist, SPEF, Liberty and SDC
+     - own
+     - own, to be used together
+
+**ECO figures, to be entered from the ECO revision's sign-off run:** worst
+hold and setup slack, cells added and resized, and the worst data-net
+transition.
