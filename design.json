@@ -70,7 +70,8 @@
    "+test=buffer",
    "+test=delay_unwritten",
    "+test=phase",
-   "+test=stop"
+   "+test=stop",
+   "+test=update_count"
   ]
  },
  "spec": "doc/specification.rst",

@@ -336,14 +336,49 @@ Register writes and reads
 -------------------------
 
 The core performs a served access between the end of its address phase and the
-end of the transfer. A written value reaches the datapath in the core cycle
-after the core-side write, so a sample processed within the transfer may use
+end of the transfer, a fixed number of ``core_clk`` edges after the slave
+passes it on. Call A the ``fabric_clk`` edge that samples the address phase
+of a write. The slave takes the write data and flips the request toggle at the
+next edge, A+1, which ends the first cycle of the data phase. The rising edges
+of ``core_clk`` after A+1 are counted from 1, and cycle W is the core cycle in
+which the register first holds the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Step of a register write
+     - Core cycle or edge
+   * - request toggle taken by the first synchronizer flop
+     - edge 1
+   * - core-side write
+     - the cycle that begins at edge 4
+   * - register holds the new value (cycle W)
+     - from the cycle that begins at edge 5
+   * - first DAC sample that uses a new CH0_DELAY or CH1_DELAY
+     - 24 cycles after the first input strobe in cycle W or later
+   * - first DAC sample that uses a new CH0_FREQUENCY or CH1_FREQUENCY
+     - the second ``dac_valid`` in cycle W + 14 or later
+
+Edge 1 is the first ``core_clk`` edge after A+1, unless the two edges fall
+within the capture window of the first synchronizer flop, in which case it may
+be the edge after. Seen from the bus, the latency therefore has the one-cycle
+uncertainty of every crossing, and from edge 1 on it is exact. For example,
+with A+1 falling 2 ns after a ``core_clk`` edge, edge 1 comes 6.3 ns after
+A+1 and W begins 39.7 ns after A+1.
+
+A delay unit uses the delay held in the cycle of its input strobe, so the new
+delay first sets the stream sample of the first input strobe in cycle W or
+later, and the channel output jumps by the difference at once. That sample
+leaves as phase 0 of its input 24 cycles after the strobe (specification,
+section Figures). The NCO adds the frequency word held in the cycle of a
+sample's ``in_valid`` after that sample's own phase, and ``in_valid`` leads
+the sample's ``dac_valid`` by 14 cycles. The first sample whose ``in_valid``
+falls in cycle W or later therefore still leaves with the old phase step, and
+the one after it is the first to use the new word. Cycle W comes well before
+the acknowledge returns, so a sample processed within the transfer may use
 the old or the new value, and every sample after the transfer's end uses the
-new one. The NCO takes its frequency word per sample, as held in the cycle of
-that sample's ``in_valid``. A delay unit applies a new delay from the input
-slot in which the core-side write lands or from the next one (the order is
-free), and the channel output jumps by the difference at once. A read returns
-the value held at the core-side read.
+new one. A read returns the value held at the core-side read.
 
 
 Register map

@@ -10,6 +10,12 @@ module helenium_dpd_tb;
   localparam int DAC_LATENCY = 18;
   localparam int FIRST_SLOT = (COMPOSITE_LATENCY - DAC_LATENCY + 14) / 2;
 
+  // Register write latency: a written value is held from the core cycle that begins at the fifth
+  // core_clk edge after the fabric_clk edge ending the first data-phase cycle. The NCO takes its
+  // word four cycles after the sample strobe at which the model advances it.
+  localparam int WRITE_EFFECT_EDGES = 5;
+  localparam int NCO_STROBE_OFFSET = 4;
+
   localparam bit UNMAPPED_IS_ERROR = 1;
   localparam int STICKY_SLACK = 24;
   localparam int MAX_HYPOTHESES = 96;
@@ -78,6 +84,7 @@ module helenium_dpd_tb;
   real fabric_period = 16.666;
   real fabric_offset = 2.1;
   bit fabric_locked = 1;
+  bit fabric_slip = 0;
   bit clocks_started = 0;
   longint deadline_ns = 0;
   int unsigned random_state = 32'h1234_5678;
@@ -132,14 +139,16 @@ module helenium_dpd_tb;
   end
 
   // The fabric clock runs at exactly half the core rate with a fixed phase, so register writes
-  // reach the datapath at a fixed cycle. The reset runs let the phase drift instead.
+  // reach the datapath at a fixed cycle. A slip holds it for one more core cycle, which moves its
+  // edges to the other core cycle of each pair. The reset runs let the phase drift instead.
   initial begin
     wait (clocks_started);
     if (fabric_locked) begin
       forever begin
         @(posedge core_clk);
         #(fabric_offset);
-        fabric_clk = ~fabric_clk;
+        if (fabric_slip) fabric_slip = 0;
+        else fabric_clk = ~fabric_clk;
       end
     end else begin
       #(1.0 + fabric_offset);
@@ -184,19 +193,28 @@ module helenium_dpd_tb;
   int model_first_slot = FIRST_SLOT;
   int model_dac_latency = DAC_LATENCY;
 
-  // register writes that reach the datapath, and the learnt write latency in core cycles
+  // register writes that reach the datapath
   bit flight_active = 0;
   bit flight_datapath = 0;
   logic [15:0] flight_address = '0;
   logic [31:0] flight_data = '0;
   longint flight_accept_cycle = 0;
+  longint flight_effect_cycle = 0;
+  longint flight_apply_cycle = 0;
+  bit flight_toggle_due = 0;
+  bit flight_spawned = 0;
   int flight_result = 0;
   bit flight_finished = 0;
-  bit flight_learn = 0;
-  int write_latency_low [2] = '{0, 0};     // delay, frequency
-  int write_latency_high [2] = '{400, 400};
-  int flight_class = 0;
+  int flight_class = 0;              // 0 delay, 1 frequency
   bit track_writes = 1;
+
+  // With probing on, each write also tries the cycles on either side of its figure, and the
+  // DAC samples must rule them out.
+  bit write_probe = 0;
+  bit probe_pending = 0;
+  bit probe_early_ruled_out [2] = '{0, 0};
+  bit probe_late_ruled_out [2] = '{0, 0};
+  longint input_strobe_cycle = 0;
 
   // stimulus
   int chan_mode [2] = '{0, 0};       // 0 idle, 1 jittered grid, 2 schedule, 3 every cycle
@@ -330,11 +348,14 @@ module helenium_dpd_tb;
         || address == REG_CH0_FREQUENCY || address == REG_CH1_FREQUENCY;
   endfunction
 
-  // Spawn and prune hypotheses for a register write in flight
+  // Spawn and prune hypotheses for a register write in flight. The model applies a write after the
+  // cycle given, so a delay is applied in the cycle before the effect cycle and a frequency word
+  // NCO_STROBE_OFFSET cycles earlier than that.
   function automatic void track_write(longint cycle);
     if (flight_active && flight_datapath) begin
-      longint offset = cycle - flight_accept_cycle;
-      if (offset >= write_latency_low[flight_class] && offset <= write_latency_high[flight_class]) begin
+      longint offset = cycle - flight_apply_cycle;
+      int reach = write_probe ? 1 : 0;
+      if (offset >= -reach && offset <= reach) begin
         core_model spawned [$];
         foreach (hyps[k]) begin
           if (!hyps[k].write_applied) begin
@@ -348,10 +369,13 @@ module helenium_dpd_tb;
         end
         foreach (spawned[k]) hyps.push_back(spawned[k]);
         merge_hypotheses();
+        if (offset == 0) flight_spawned = 1;
       end
     end
     if (flight_finished) begin
       core_model kept [$];
+      if (flight_datapath && flight_result == RESP_OKAY && !flight_spawned)
+        fail($sformatf("register write to %h ended before its effect cycle %0d", flight_address, flight_effect_cycle));
       foreach (hyps[k]) begin
         bit keep = (flight_result == RESP_OKAY) ? hyps[k].write_applied : !hyps[k].write_applied;
         if (flight_result == RESP_ABORTED) keep = 1;
@@ -362,22 +386,23 @@ module helenium_dpd_tb;
       foreach (hyps[k]) hyps[k].write_applied = 0;
       merge_hypotheses();
       flight_finished = 0;
-      flight_learn = (flight_result == RESP_OKAY);
+      flight_datapath = 0;
+      probe_pending = write_probe && flight_result == RESP_OKAY;
     end
     if (hyps.size() > MAX_HYPOTHESES && !calibrating) begin
       fail($sformatf("%0d model hypotheses; writes come faster than data resolves them", hyps.size()));
       while (hyps.size() > 1) void'(hyps.pop_back());
     end
-    if (flight_learn && !flight_active && hyps.size() == 1) begin
+
+    // a probed write must take effect at its figure, and counts where the data told the cycles apart
+    if (probe_pending && !flight_active && hyps.size() == 1) begin
       int low = hyps[0].write_offset_lo;
       int high = hyps[0].write_offset_hi;
-      if (low > write_latency_low[flight_class]) write_latency_low[flight_class] = low;
-      if (high < write_latency_high[flight_class]) write_latency_high[flight_class] = high;
-      if (write_latency_low[flight_class] > write_latency_high[flight_class]) begin
-        write_latency_low[flight_class] = low;
-        write_latency_high[flight_class] = high;
-      end
-      flight_learn = 0;
+      if (low > 0 || high < 0)
+        fail($sformatf("register write to %h took effect %0d cycles off its figure", flight_address, low > 0 ? low : high));
+      if (low == 0) probe_early_ruled_out[flight_class] = 1;
+      if (high == 0) probe_late_ruled_out[flight_class] = 1;
+      probe_pending = 0;
     end
   endfunction
 
@@ -471,6 +496,7 @@ module helenium_dpd_tb;
     foreach (hyps[k])
       hyps[k].cycle(fb_valid === 1'b1, chan0_valid === 1'b1, chan0_i, chan0_q,
                     chan1_valid === 1'b1, chan1_i, chan1_q);
+    if (hyps.size() > 0 && hyps[0].timer.phase && hyps[0].timer.slot_index == 7) input_strobe_cycle = cycle + 1;
 
     // DAC port holds its sample between valids
     if (dac_valid === 1'b1) begin
@@ -719,10 +745,17 @@ module helenium_dpd_tb;
     @(negedge fabric_clk);
     last_accept_cycle = core_now();
     if (write && track_writes && is_datapath_register(address) && core_active) begin
+      if (!fabric_locked) fail("a datapath register write is tracked with the fabric clock unlocked");
       flight_address = address;
       flight_data = write_data;
       flight_accept_cycle = core_cycle;
       flight_class = (address == REG_CH0_FREQUENCY || address == REG_CH1_FREQUENCY) ? 1 : 0;
+
+      // the edge ending the first data-phase cycle falls in the next core cycle
+      flight_effect_cycle = core_cycle + 1 + WRITE_EFFECT_EDGES;
+      flight_apply_cycle = flight_effect_cycle - 1 - (flight_class ? NCO_STROBE_OFFSET : 0);
+      flight_toggle_due = 1;
+      flight_spawned = 0;
       flight_datapath = 1;
       flight_active = 1;
     end
@@ -768,6 +801,16 @@ module helenium_dpd_tb;
     end
   endtask
 
+
+  // The effect cycle of a write assumes the locked phase of the two clocks
+  always @(posedge fabric_clk) begin
+    if (flight_toggle_due) begin
+      flight_toggle_due = 0;
+      if (core_cycle != flight_accept_cycle + 1)
+        fail($sformatf("write to %h: data phase ended in core cycle %0d, expected %0d", flight_address,
+                       core_cycle, flight_accept_cycle + 1));
+    end
+  end
 
   function automatic string response_name(int response);
     case (response)
@@ -1190,6 +1233,7 @@ module helenium_dpd_tb;
       "delay_unwritten": run_delay_unwritten();
       "phase": run_phase();
       "stop": run_stop();
+      "update_count": run_update_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(40);
@@ -1351,17 +1395,16 @@ module helenium_dpd_tb;
     copy_tables[1] = identity;
     active = 1;
 
-    // bypass and identity, then the write latency from a frequency change with data flowing
+    // bypass and identity with data flowing
     wait_core(800);
     write_frequency(0, 32'h6666_6666);
     settle();
-    note($sformatf("frequency writes reach the model's NCO %0d to %0d cycles after acceptance",
-                   write_latency_low[1], write_latency_high[1]));
     chan_tone(1, 2047.0, 0.05);
     chan_jittered(1, 5);
     write_frequency(1, 32'h9999_999A);
     settle();
     wait_core(1500);
+    write_latency_sweep();
 
     // delays, 0 and 511 included
     write_delay(0, random_range(1, 40));
@@ -1490,6 +1533,56 @@ module helenium_dpd_tb;
     wait_core(1000);
     sticky_check(3'b000, 3'b111, data);
   endtask
+
+  // Cycles since the last input strobe, modulo the input slot
+  function automatic int slot_position();
+    return int'(((core_cycle - input_strobe_cycle) % 16 + 16) % 16);
+  endfunction
+
+  task automatic wait_slot_position(int position);
+    int waited = 0;
+    do begin
+      @(negedge fabric_clk);
+      waited++;
+    end while (slot_position() != position && waited <= 16);
+    if (slot_position() != position) fail($sformatf("no fabric edge at slot position %0d", position));
+  endtask
+
+  // Frequency and delay writes of channel 0 started at every cycle of the input slot, on both
+  // parities of the fabric clock against the core clock. Each kind must see its effect cycle told
+  // apart from the cycle before and from the cycle after at least once.
+  task automatic write_latency_sweep();
+    logic [31:0] unused;
+    int response;
+    int position;
+
+    write_probe = 1;
+    for (int parity = 0; parity < 2; parity++) begin
+      @(negedge fabric_clk);
+      position = slot_position();
+      for (int step = 0; step < 8; step++) begin
+        int frequency = (step + 1) * 32'sh0A00_0000 * (step % 2 ? -1 : 1);
+        wait_slot_position((position + 2 * step) % 16);
+        ahb_transfer(1, REG_CH0_FREQUENCY, 32'(frequency), 3'd2, unused, response, 1);
+        if (response != RESP_OKAY) fail($sformatf("CH0_FREQUENCY write: %s", response_name(response)));
+        settle();
+        wait_slot_position((position + 2 * step) % 16);
+        ahb_transfer(1, REG_CH0_DELAY, 32'(3 + 4 * step + parity), 3'd2, unused, response, 1);
+        if (response != RESP_OKAY) fail($sformatf("CH0_DELAY write: %s", response_name(response)));
+        settle();
+      end
+      fabric_slip = 1;
+      wait (!fabric_slip);
+    end
+    write_probe = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      string name = kind ? "frequency" : "delay";
+      if (!probe_early_ruled_out[kind]) fail($sformatf("no %s write ruled out the cycle before its effect cycle", name));
+      if (!probe_late_ruled_out[kind]) fail($sformatf("no %s write ruled out the cycle after its effect cycle", name));
+    end
+  endtask
+
   // Settings of the second update
   localparam logic [31:0] SECOND_FB_GAIN = 32'h8000_0000;
   localparam logic [15:0] SECOND_STEP = 16'h1B37;
@@ -2775,6 +2868,77 @@ module helenium_dpd_tb;
       if (data != 32'd1 && data != 32'd2) fail($sformatf("UPDATE_COUNT %0d", data));
       if (status_value[STATUS_CONTINUOUS] !== 1'b0) fail("continuous set after STOP");
     end
+  endtask
+
+  // UPDATE_COUNT past bit 6, in 65 updates. The feedback is zero, so every term of every update
+  // lies under the power floor, the coefficients stay at the identity, and no swap moves the DAC
+  // output, which the model checks throughout.
+  task automatic run_update_count();
+    int target = 65;
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [31:0] count_before;
+    longint last_change;
+    coef_set identity = new();
+
+    deadline_ns = 12_000_000;
+    chan_tone(0, 1500.0, 0.07);
+    chan_jittered(0, 6);
+    fb_mode = 1;
+    fb_zero = 1;
+    power_up();
+    reg_expect(REG_UPDATE_COUNT, 32'd0);
+    sticky_clear(32'h0000_01C0);
+
+    // each read comes well within one update, so it sees the count unchanged or one higher
+    command(CMD_CONTINUOUS);
+    count = 0;
+    last_change = edge_count;
+    while (count < target) begin
+      wait_core(3000);
+      reg_read(REG_UPDATE_COUNT, data);
+      if (data == count + 1) begin
+        count = data;
+        last_change = edge_count;
+      end else if (data != count) begin
+        fail($sformatf("UPDATE_COUNT read %0d after %0d", data, count));
+        break;
+      end else if (edge_count - last_change > 40000) begin
+        fail($sformatf("UPDATE_COUNT held at %0d for 40000 cycles", count));
+        break;
+      end
+    end
+    note($sformatf("UPDATE_COUNT reached %0d", count));
+
+    // STOP lets a begun update finish and count
+    reg_read(REG_UPDATE_COUNT, count_before);
+    command(CMD_STOP);
+    wait_idle();
+    if (status_value[STATUS_CONTINUOUS] !== 1'b0) fail("continuous still set after STOP");
+    reg_read(REG_UPDATE_COUNT, count);
+    if (count != count_before && count != count_before + 1)
+      fail($sformatf("UPDATE_COUNT %0d after STOP, %0d before it", count, count_before));
+    sticky_check(3'b111, 3'b000, data);
+    reg_expect(REG_TERM_FLAGS, 32'((1 << (3 * model_taps)) - 1));
+    compare_coefficients(identity, "after the updates");
+
+    // swaps of REBUILD and INITIALIZE are not counted, an UPDATE is, and the register is read-only
+    command(CMD_REBUILD);
+    wait_idle();
+    reg_expect(REG_UPDATE_COUNT, count);
+    command(CMD_INITIALIZE);
+    wait_idle();
+    reg_expect(REG_UPDATE_COUNT, count);
+    command(CMD_UPDATE);
+    wait_idle();
+    reg_expect(REG_UPDATE_COUNT, count + 1);
+    reg_write(REG_UPDATE_COUNT, 32'd0, RESP_ERROR);
+    reg_expect(REG_UPDATE_COUNT, count + 1);
+
+    // a core reset clears it
+    core_reset_pulse(20, 0);
+    wait_ready();
+    reg_expect(REG_UPDATE_COUNT, 32'd0);
   endtask
 
 endmodule
