@@ -92,24 +92,68 @@ the last stage reached. A record of each run stands beside this table.
      - 0
      - 911,772
 
-Surviving mutants of the latest mutant run (27 of 30 and 19 of 20 caught),
-each with the reason no legal test reaches it:
+Mutants
+-------
+
+The latest mutants check (``--only bench,mutants``, 3 jobs) caught 27 of the
+30 mutants drawn over all modules and all 20 of the control draw, against bars
+of 26 and 14. ``update_count[6]`` stuck at 0 survived the run before, because
+no run made 64 updates. The run test=update_count now makes 65 in about
+960,000 core cycles and catches it. The two commands below ran on the shared
+machine under different loads, and the run's own cost (4.0 s alone in
+Verilator, once for each mutant that reaches it) is smaller than that
+difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench runs
+     - Bench check
+     - Mutants check
+     - Whole command
+     - Survivors
+   * - 10, without test=update_count
+     - 53 s
+     - 367 s
+     - 6 min 8 s
+     - 15, 22, 26, 106
+   * - 11, with test=update_count
+     - 28 s
+     - 326 s
+     - 5 min 27 s
+     - 15, 22, 26
+
+The three mutants that still survive change nothing that a legal input can
+show, so no test was added for them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - ``dpd_sram_512x32.sv:15``, read enable high during writes of ``u_fb0``
-     - changes only the SRAM's read data in capture-write cycles, which the
-       capture never takes
-   * - ``helenium_dpd.sv:170``, ``scan_en`` stuck at 0 in the adaptation gate's
-       test enable
-     - visible only with ``scan_en`` 1 and ``test_mode`` 0, which is neither
-       mode
-   * - ``dpd_table_rebuild.sv:103``, case item ``2'd0`` never taken
-     - the level it loads is loaded again from the third product before any
-       entry uses it
-   * - ``dpd_adapt.sv:204``, ``update_count[6]`` stuck at 0
-     - needs 64 updates, about 975,000 core cycles, beyond the bench's time
-       budget
+   * - 15, ``dpd_sram_512x32.sv:15``, read enable high during writes of
+       ``u_capture.u_fb0``
+     - The macro then also loads its output register with the word it
+       writes. Every word that the engine or the bus takes from ``u_fb0``
+       comes two cycles after a read of ``u_fb0`` at that word, which loads
+       the output register again, and no read runs while the capture writes
+       (the bus gets ERROR and the engine reads only after the capture).
+   * - 22, ``helenium_dpd.sv:170``, ``scan_en`` stuck at 0 in the
+       adaptation gate's test enable
+     - ``scan_en`` reaches nothing in the RTL but the test enables, and in
+       both modes it equals ``test_mode`` (both 0 in ``func``, both 1 in
+       ``scan_shift``), so ``scan_en | test_mode`` equals ``test_mode``.
+       Only ``scan_en`` 1 with ``test_mode`` 0, which is neither mode,
+       shows it.
+   * - 26, ``dpd_table_rebuild.sv:103``, case item ``2'd0`` never matched
+       in the decode of ``g_part[1].level``
+     - The first product (a5 x 23170) then falls into the default arm and
+       loads ``level``, and the third product (a1 x 23170) loads it again
+       before the first entry step reads it, since the engine sends a tap's
+       products only after the last word of the tap before has been taken.
+       The design review records the default arm as a finding for the next
+       RTL change (DR-20).
+
+The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
+test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,
+test=delay_unwritten 1, test=reset_fabric 1 and test=update_count 1.
