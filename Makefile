@@ -2,6 +2,7 @@
 
 DESIGN := helenium_dpd
 BUILD := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
 THREADS ?= 4
 TAPS ?=
 
@@ -295,7 +296,7 @@ check-floorplan-fails: $(PLACED_DEF)
 	! CHECK_LAYOUT=$(BUILD)/checks/flipped.def $(call router_command,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_flipped.log)
 
 # Equivalence of the last netlist of the flow with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 $(EQUIV_DIR)/reference.v: $(STAMPS)/synth.sha
@@ -308,6 +309,11 @@ equiv: $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST)
 	$(call equiv_command,$(EQUIV_DIR)/run/job.yaml) > $(abspath $(EQUIV_DIR))/equiv.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
 	@$(EQUIV_RESULT_FILTER) $(EQUIV_DIR)/equiv.log
+
+# The ECO revision's final netlist against the same RTL, as CI proves the placed one
+.PHONY: equiv-eco
+equiv-eco: $(ECO_BUILD)/final/$(DESIGN).gds
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v EQUIV_DIR=$(ECO_BUILD)/equiv
 
 # Sign-off runs
 EARLY_DEF ?= $(PLACED_DEF)
@@ -336,7 +342,6 @@ gds: $(FINAL_GDS)
 # each mode, then the base revision's finish script and GDS merge. The shift round writes
 # its checkpoint under the name that the finish script reads. No RTL or test change is
 # needed, so eco/ holds no patch.
-ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_FUNC_SDC := eco/$(DESIGN).func.sdc
 ECO_SCAN_SDC := eco/$(DESIGN).scan_shift.sdc
 ECO_START := $(finish_CHECKPOINT)
@@ -478,13 +483,17 @@ eco-frozen-fails: $(ECO_BUILD)/final/$(DESIGN).gds
 project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers $(REVISION_CHECKS)
 
 # Each revision's sign-off run comes ahead of its own checks, since the clock-slew check
-# reads its parasitics.
+# and the worst-path tables read its parasitics. The checks of both revisions' views, the
+# ECO's equivalence proof and each own check's failing case follow.
+FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails worst-paths-fails
+
 signoff: $(FINAL_GDS) eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k project-checks REVISION=base || status=1; \
+	$(MAKE) -k project-checks worst-paths REVISION=base || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k project-checks REVISION=eco || status=1; \
+	$(MAKE) -k project-checks worst-paths REVISION=eco || status=1; \
+	$(MAKE) -k equiv-eco check-views check-lef-frozen $(FAILING_CASES) || status=1; \
 	exit $$status
 
 clean:

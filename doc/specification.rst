@@ -1112,3 +1112,38 @@ order stay frozen, at most 3% of instances may be added or moved, setup must
 still pass, and the result is proved equivalent to the unchanged RTL. The
 base layout therefore leaves placement room beside the SRAM inputs and the
 pass-through registers, where the ECO's buffers will go.
+
+The ECO revision is built from the base revision's final database by
+``make eco``, with the ECO's own constraints for ``func`` and ``scan_shift``.
+These are the base constraints with the two new limits and nothing else
+changed. A hold-and-transition ECO needs no RTL or testbench change, and none
+was made.
+
+An instance is any cell of the base revision's final layout except a fill
+cell: standard cells of every kind (logic, registers, clock and hold buffers,
+tie cells) and the eight SRAMs. The base revision has 63,506 of them, so the
+ECO may add or move at most 1,905. A cell is added when its name is new, and
+moved when it keeps its name but not its origin or orientation. A cell
+resized in place counts as neither and is listed on its own.
+
+The frozen items are held as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held by
+   * - Clock tree
+     - the sign-off's frozen table (``clock_tree``); the ECO marks every clock net and its driver as untouchable
+   * - SRAMs
+     - our own ECO check (place and orientation of each SRAM)
+   * - Pins
+     - the sign-off's frozen table (``ports``, ``pins``, ``pin_order``, ``outline``)
+   * - Grid
+     - the sign-off's frozen table for TopMetal1 and its vias; our own ECO check for every special wire, the Metal5 straps included, which share Metal5 with the ECO's signal routing
+   * - Scan order
+     - our own ECO check, which traces every chain of the ECO netlist from its scan output back to its scan input
+   * - Logic
+     - the sign-off's frozen table (``logic``: only sizes and buffers may differ) and its equivalence checks
+   * - 3% bound
+     - our own ECO check, and a goal of the ECO's sign-off configuration

@@ -55,3 +55,15 @@ start = "$base_layout/final/helenium_dpd.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "hold and transition repair after netlist freeze: clock tree, SRAMs, pins, grid and scan order stay as signed off"
+
+# ECO targets
+# An instance is any cell of the base revision but fill, the eight SRAMs included
+# (specification, section ECO). The base count is taken back from the ECO's own figures.
+[[goal]]
+figure = "eco_added_or_moved_pct"
+value = "(cells_added + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed + 8)"
+max = 3.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
