@@ -463,6 +463,9 @@ the SRAMs, the pins, the power grid and the scan order as they are.
      - own
      - own, to be used together
 
-**ECO figures, to be entered from the ECO revision's sign-off run:** worst
-hold and setup slack, cells added and resized, and the worst data-net
-transition.
+The ECO revision's sign-off (run 08 in the run records) gave a worst setup
+slack of +0.761 ns (functional mode, slow corner) and a worst hold slack of
++0.073 ns at 60 ps of uncertainty (fast corner, both modes), against +0.755
+and +0.093 ns at 40 ps in the base revision. Its worst data-net transition is
+0.525 ns at the slow corner. It adds 69 cells (60 buffers for transition, 9
+for hold), resizes 51 and moves 17 of the base revision's 63,506 instances.

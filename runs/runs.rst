@@ -91,6 +91,24 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 911,772
+   * - r08 base layout under the ECO's constraints
+     - 6e89d44
+     - sign-off timing and electrical
+     - +0.755 (sign-off)
+     - 0
+     - +0.073 (sign-off, 60 ps)
+     - none
+     - 0
+     - 911,772 (55 pins over 0.6 ns)
+   * - r08 ECO revision, whole sign-off run
+     - 6e89d44
+     - sign-off (layout checks all passed)
+     - +0.761 (sign-off)
+     - 0
+     - +0.073 (sign-off, 60 ps)
+     - none
+     - 0
+     - 912,440
 
 Mutants
 -------
