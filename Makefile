@@ -387,6 +387,11 @@ $(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb flow/merge_gd
 .PHONY: eco
 eco: $(ECO_BUILD)/final/$(DESIGN).gds
 
+# The README's picture: the ECO revision's final layout, scaled down
+.PHONY: picture
+picture: $(ECO_BUILD)/final/$(DESIGN).gds
+	magick $(ECO_BUILD)/reports/6_final.png -strip -resize 640x -colors 256 doc/images/layout.png
+
 # Hand-off views
 include views.mk
 
@@ -486,12 +491,13 @@ project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-
 # and the worst-path tables read its parasitics. The checks of both revisions' views, the
 # ECO's equivalence proof and each own check's failing case follow.
 FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails worst-paths-fails
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths REVISION=base || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths REVISION=eco || status=1; \
 	$(MAKE) -k equiv-eco check-views check-lef-frozen $(FAILING_CASES) || status=1; \
 	exit $$status
