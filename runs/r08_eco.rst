@@ -85,7 +85,7 @@ revision under the ECO's constraints:
      - 281
    * - hold buffers (own check)
      - 0.75% of cell area
-     - see below
+     - 0.75% (629 buffers)
    * - utilization
      - 52.86%
      - 52.88%
@@ -125,7 +125,11 @@ run repeats the whole sign-off from a clean checkout.
 
 The ECO netlist was also proved equal to the RTL by the equivalence checker
 as CI proves the placed netlist (``make equiv-eco``: EQUIVALENT, 2 min 52 s).
-Our ECO check (``make eco-frozen``) found the grid's 53,856 lines of special
+Our own checks on the ECO layout (``make project-checks REVISION=eco``) all
+passed: the four-state reset check on the final netlist, the scan-shift
+simulation through all eight chains, clock-tree slew (0.231 ns worst, slow
+corner, both modes, against 0.4), TopMetal2 (no shape), utilization (52.88%)
+and hold buffers (0.75% of cell area). Our ECO check (``make eco-frozen``) found the grid's 53,856 lines of special
 wires, the eight SRAM places and all eight scan chains unchanged, and counted
 69 cells added and 17 moved. ``make eco-frozen-fails`` shows it failing on a
 moved Metal5 strap, a moved SRAM, two swapped chain elements and one cell in
