@@ -403,7 +403,7 @@ ifeq ($(REVISION),eco)
 CHECK_BUILD := $(ECO_BUILD)
 CHECK_SIGNOFF_NAME := $(DESIGN)-eco
 CHECK_SDC_DIR := eco
-REVISION_CHECKS := eco-frozen
+REVISION_CHECKS := eco-frozen eco-limits
 else
 CHECK_BUILD := $(BUILD)
 CHECK_SIGNOFF_NAME := $(DESIGN)
@@ -417,7 +417,7 @@ CHECK_NETLIST := $(CHECK_FINAL)/$(DESIGN).v
 CHECKS_DIR := $(CHECK_BUILD)/checks
 CHECK_OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 .PHONY: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers project-checks
-.PHONY: eco-frozen eco-frozen-fails
+.PHONY: eco-frozen eco-frozen-fails eco-limits eco-limits-fails
 
 reset-xcheck:
 	scripts/reset_xcheck.sh $(BUILD)/checks/reset_rtl $(RTL_FILE_LIST) -- $(call reset_xcheck_command,$(BUILD)/checks/reset_rtl/files.f)
@@ -485,12 +485,21 @@ eco-frozen-fails: $(ECO_BUILD)/final/$(DESIGN).gds
 		$(ECO_BUILD)/final/$(DESIGN).def > $(ECO_BAD)/moved.def
 	! $(ECO_FROZEN) --eco-def $(ECO_BAD)/moved.def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
 
+# The ECO's hold uncertainty and transition limit, read from its constraints as handed
+# off, since the sign-off configuration can't tighten the locked values. The base
+# revision's constraints must fail it.
+eco-limits: $(eco_VIEWS)/SHA256SUMS
+	python3 scripts/eco_limits.py $(foreach mode,$(VIEW_MODES),$(eco_VIEWS)/$(DESIGN).$(mode).sdc)
+
+eco-limits-fails: $(base_VIEWS)/SHA256SUMS
+	! python3 scripts/eco_limits.py $(foreach mode,$(VIEW_MODES),$(base_VIEWS)/$(DESIGN).$(mode).sdc)
+
 project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers $(REVISION_CHECKS)
 
 # Each revision's sign-off run comes ahead of its own checks, since the clock-slew check
 # and the worst-path tables read its parasitics. The checks of both revisions' views, the
 # ECO's equivalence proof and each own check's failing case follow.
-FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails worst-paths-fails
+FAILING_CASES := eco-frozen-fails eco-limits-fails check-views-fails check-lef-frozen-fails worst-paths-fails
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) eco views

@@ -27,17 +27,11 @@ committed = "doc/pin_order.txt"
 built = "$eco_layout/views/helenium_dpd.pin_order.txt"
 
 # ECO limits
-# The hold margin of the ECO on every clock. Its data-net transition limit of 0.6 ns
-# is set by the ECO's constraints, whose limits the electrical check holds.
-[[timing.clock]]
-name = ["core_clk", "fabric_clk"]
-modes = ["func"]
-uncertainty_ns = [0.06, 0.25]
-
-[[timing.clock]]
-name = ["scan_clk", "scan_fabric_clk"]
-modes = ["scan_shift"]
-uncertainty_ns = [0.06, 0.25]
+# The ECO's constraints set its 60 ps hold uncertainty and 0.6 ns transition limit, and
+# the slack and electrical checks judge the layout against them. The locked limits
+# already set each clock's uncertainty and max_slew_ns, and this configuration can't
+# tighten them (signoff/pending, eco_limits), so make eco-limits reads the values from
+# the ECO's constraints instead.
 
 # Modes
 
