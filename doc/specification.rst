@@ -1147,3 +1147,5 @@ The frozen items are held as follows.
      - the sign-off's frozen table (``logic``: only sizes and buffers may differ) and its equivalence checks
    * - 3% bound
      - our own ECO check, and a goal of the ECO's sign-off configuration
+   * - 60 ps hold uncertainty, 0.6 ns transition
+     - the ECO's constraints, against which the sign-off times the layout; our own check reads the values from the handed-off constraints, since the sign-off configuration can't tighten the locked limits
