@@ -109,6 +109,24 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 912,440
+   * - r09 release 1.0, make signoff from a clean checkout, base (PASS)
+     - 8930482
+     - sign-off and our checks
+     - +0.755 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - none
+     - 0
+     - 911,772
+   * - r09 release 1.0, make signoff from a clean checkout, ECO (PASS)
+     - 8930482
+     - sign-off and our checks
+     - +0.761 (sign-off)
+     - 0
+     - +0.073 (sign-off, 60 ps)
+     - none
+     - 0
+     - 912,440
 
 Mutants
 -------
