@@ -99,7 +99,8 @@ report_classes before
 report_thin_paths before
 
 # Start state
-# Cells are counted against the base revision, whatever round this is.
+# Cells are counted against this round's input. The bound over both rounds, against the
+# base revision, is held by the ECO check and the sign-off goal.
 set start {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -136,7 +137,8 @@ if {$eco_mode eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Only new and resized cells move: the rest are locked while they are legalized.
+# Legalizing and routing again follow the base revision's repair round, which stays as
+# it is. Only new and resized cells move: the rest are locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -156,6 +156,19 @@ went from +0.114 to +0.082 ns, 12 ps beyond the uncertainty. It starts in the
 capture channel where most slew repairs went, but which change made it faster
 was not traced. It stays 9 ps above the worst path.
 
+ECO limits in the sign-off configuration
+----------------------------------------
+
+Two trial runs of the sign-off's constraint check (``--only sdc``) on a
+scratch copy of the project, whose ECO functional constraints had 50 ps of
+hold uncertainty instead of 60 ps, both passed (``uncertainty/func: holds at 3
+corners``): once with clock entries of 60 ps in the ECO configuration after
+the locked limits, once with them in a file included before the locked
+limits. A second ``max_slew_ns`` is refused when the configuration is read. So
+the configuration can't hold the ECO's two limits. The entries were dropped,
+``make eco-limits`` reads both values from the ECO's handed-off constraints,
+and the item stands as a ``tool:`` row in ``signoff/pending``.
+
 Not checked
 -----------
 

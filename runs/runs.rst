@@ -109,6 +109,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 912,440
+   * - r08 trial of the ECO limits in the sign-off configuration (two runs)
+     - 247c560 (scratch copy)
+     - sign-off constraint check only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run (passed with 50 ps, so the limit is not held)
    * - r09 release 1.0, make signoff from a clean checkout, base (PASS)
      - 8930482
      - sign-off and our checks

@@ -27,7 +27,8 @@ checkout of it (run 09, 84 minutes) gave `SIGNOFF PASS helenium_dpd: 32
 passed` and `SIGNOFF PASS helenium_dpd-eco: 33 passed`, and every check of
 our own passed on both revisions. `signoff run --release` then passed on
 both configurations (run 09, section Release bars). Both revisions are signed
-off. Later commits change only documents, run records and CI.
+off. Later commits change only documents, run records, CI and two comments
+of the ECO script, which rebuilds the same ECO database.
 
 The figures below come from run 09. Its layouts equal byte for byte those of
 run 06 (base, first signed off on commit cf48f8b) and run 08 (ECO). RTL and
@@ -78,6 +79,7 @@ again in the four-state simulator. Other targets:
 | `make eco` | the ECO revision from the base revision's final database: one repair round a mode, final views and the GDS |
 | `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the checks that CI runs on the placed layout |
 | `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`) |
+| `make picture` | the README's picture, from the ECO revision's final layout |
 | `make signoff` | everything from a clean checkout: both revisions, their views, the sign-off command on each and our own checks |
 
 `build/` is a link to a folder outside the checkout on the development
