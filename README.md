@@ -41,7 +41,7 @@ Floorplan).
 | Hold, slow and fast, both modes | 40 ps uncertainty (ECO: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | sign-off, slack |
 | Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | sign-off, slack, crossings |
 | Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | sign-off; `make scan-shift-sim` |
-| Max transition (data) | 1.0 ns (ECO: 0.6 ns) | 0.816 ns worst, slow corner | 0.525 ns worst | sign-off, electrical |
+| Max transition (data) | 1.0 ns (ECO: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | sign-off, electrical |
 | Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | `make clock-slew` |
 | Hold buffers | < 8% of cell area | 0.75% | 0.75% | `make hold-buffers` |
 | Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | sign-off, sdc and slack |
