@@ -104,3 +104,10 @@ max = 32000
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline, frozen at the derivative's RTL-and-outline freeze: 2:1, 2,610 x 1,305 um, sized
+# for 52% utilization after the clock tree (specification, section Derivative).
+
+[[goal]]
+figure = "die_area_um2"
+max = 3406050

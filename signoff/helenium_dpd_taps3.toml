@@ -36,10 +36,3 @@ sdc = ["constraints/helenium_dpd_taps3/helenium_dpd.func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/helenium_dpd_taps3/helenium_dpd.scan_shift.sdc"]
-
-# Outline, frozen after the first pass at three taps: a 2:1 die of 2,610 by 1,305 um, sized
-# for 52% utilization after the clock tree (specification, section Derivative). The locked
-# limits carry no outline goal for the derivative, so this configuration holds it.
-[[goal]]
-figure = "die_area_um2"
-max = 3406050
