@@ -67,7 +67,13 @@ set_keep_registers
 # Constraints
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# Every build writes its operator choices, and a build of changed RTL can take an earlier
+# build's (SYNTH_LIKE), so that a proof against that build's layout pairs the same operators.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    lappend like_options -like $::env(SYNTH_LIKE)
+}
+synthesize -stages $out/stages {*}$like_options
 
 # Reports
 report_results > $out/results.txt
@@ -80,6 +86,7 @@ foreach clock {core_clk fabric_clk} {
 report_check_types > $out/electrical.txt
 
 write_netlist $out/$top.v
+report_choices > $out/choices.txt
 write_register_record $out/registers.tsv
 
 # Summary

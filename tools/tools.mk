@@ -28,6 +28,9 @@ EQUIV_RESULT_FILTER = grep -o 'Verdict: [A-Z ]*([^)]*)'
 reset_xcheck_command = poppy sim --threads 1 -f $(1) --top reset_xcheck_bench --seed 1
 reset_xcheck_netlist_command = poppy sim --threads 1 -nospecify -f $(1) --top reset_xcheck_bench --seed 1
 
+# One testbench run on a routed netlist: $(1) is the file list that scripts/gate_bench.sh writes
+gate_bench_command = poppy sim --threads 1 -nospecify -f $(1) --top helenium_dpd_tb --seed 1
+
 # Clock tree
 # A bound on skew, so that the tree builder spends none of it on timing
 export CTS_ARGS := -max_skew 0.15
