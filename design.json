@@ -67,6 +67,7 @@
    "+test=registers",
    "+test=reset_core",
    "+test=reset_fabric",
+   "+test=reset_rule",
    "+test=buffer",
    "+test=delay_unwritten",
    "+test=phase",

@@ -126,7 +126,7 @@ module helenium_dpd_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     show_latency = $test$plusargs("show_latency");
     fabric_period = 2.0 * core_period;
-    fabric_locked = !(test_name == "reset_core" || test_name == "reset_fabric");
+    fabric_locked = !(test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_rule");
     clocks_started = 1;
 
     // Both resets fall before the first clock edge, so asynchronous resets act from a random start
@@ -1258,6 +1258,7 @@ module helenium_dpd_tb;
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
+      "reset_rule": run_reset_rule();
       "buffer": run_buffer();
       "delay_unwritten": run_delay_unwritten();
       "phase": run_phase();
@@ -2742,6 +2743,124 @@ module helenium_dpd_tb;
       $display("FIGURE both_resets_error_edges_min %0d", window_low);
       $display("FIGURE both_resets_error_edges_max %0d", window_high);
     end
+  endtask
+
+  // Software rule: fabric_clk edges after both resets before the first transfer
+  localparam int RULE_WAIT_EDGES = 4;
+
+  task automatic rule_transfer(bit write, logic [15:0] address, logic [31:0] value, bit now, string label);
+    logic [31:0] data;
+    int response;
+    ahb_transfer(write, address, value, 3'd2, data, response, now);
+    if (response != RESP_OKAY)
+      fail($sformatf("%s %h after the reset wait, %s: %s", write ? "write" : "read", address, label,
+                     response_name(response)));
+    else if (!write && data !== value)
+      fail($sformatf("read %h after the reset wait, %s: %h, expected %h", address, label, data, value));
+  endtask
+
+  task automatic run_reset_rule();
+    logic [31:0] data;
+    int response;
+    logic [15:0] mapped [6] = '{REG_ID, REG_STATUS, REG_STICKY, REG_FB_GAIN, REG_STEP, REG_UPDATE_COUNT};
+    string order_name [3] = '{"core reset first", "fabric reset first", "both together"};
+    real slip;
+    real bin_width;
+    int phase_count;
+    int releases = 0;
+
+    deadline_ns = 20_000_000;
+    track_writes = 0;
+    start_traffic();
+    power_up();
+    wait_core(600);
+    slip = fabric_rise_period - 2 * core_rise_period;
+    if (slip < 0) slip = -slip;
+    if (slip < 0.01) fail($sformatf("no slip between the clocks for the reset rule (%0.3f ns)", slip));
+    bin_width = slip / 2;
+    phase_count = int'($ceil(core_period / bin_width));
+
+    for (int order = 0; order < 3; order++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        bit visited [] = new[phase_count];
+        for (int count = 0; count < phase_count; count++) begin
+          real offset = pass == 0 ? core_period / 2 : 0.2 + (fabric_period - 0.4) * (random32() % 1000) / 1000.0;
+          real lead = order == 2 ? 0.0 : 4 * fabric_period * (random32() % 1000 + 1) / 1000.0;
+          int ahead = order == 2 ? 0 : int'($ceil(lead / fabric_period)) + 1;
+          real phase = 0;
+          real start = 0;
+          int waited = 0;
+          string label;
+          logic [31:0] value = 32'h0000_B000 + 32'(releases);
+
+          // random traffic, the last transfer cut by both resets
+          repeat (random_range(0, 3)) begin
+            if (random32() % 3 == 0) reg_write(PROBE_REGISTER, random32());
+            else reg_read(mapped[random_range(0, 5)], data);
+          end
+          fork
+            begin
+              bit write = random32() % 2;
+              @(negedge fabric_clk);
+              ahb_transfer(write, write ? PROBE_REGISTER : mapped[random_range(0, 5)], random32(), 3'd2,
+                           data, response, 1);
+            end
+            begin
+              @(negedge fabric_clk);
+              repeat (random_range(0, 24)) @(posedge core_clk);
+              #(random_range(1, 15) * 0.5);
+              core_rst_n = 0;
+              fabric_rst_n = 0;
+            end
+          join
+
+          // minimum length, then a core phase not yet taken
+          wait_fabric(16);
+          forever begin
+            realtime later;
+            realtime next_core;
+            int phase_bin;
+            @(posedge fabric_clk);
+            later = $realtime + ahead * fabric_rise_period + offset;
+            next_core = core_rise_time;
+            while (next_core <= later) next_core += core_rise_period;
+            phase = next_core - later;
+            phase_bin = int'($floor(phase / bin_width));
+            if (phase_bin >= phase_count) phase_bin = phase_count - 1;
+            if (!visited[phase_bin]) begin
+              visited[phase_bin] = 1;
+              start = later - lead - $realtime;
+              break;
+            end
+            if (++waited > 8 * phase_count) begin
+              fail($sformatf("%s: no release at a new core phase", order_name[order]));
+              break;
+            end
+          end
+
+          // releases
+          #(start);
+          if (order == 0) core_rst_n = 1;
+          if (order == 1) fabric_rst_n = 1;
+          if (lead > 0) #(lead);
+          core_rst_n = 1;
+          fabric_rst_n = 1;
+          releases++;
+          label = $sformatf("%s, lead %0.3f ns, core phase %0.3f ns", order_name[order], lead, phase);
+
+          // the wait, then transfers with their own data
+          repeat (RULE_WAIT_EDGES) @(posedge fabric_clk);
+          if (fabric_clk !== 1'b0) @(negedge fabric_clk);
+          rule_transfer(0, REG_ID, expected_id(), 1, label);
+          rule_transfer(1, PROBE_REGISTER, value, 0, label);
+          rule_transfer(0, PROBE_REGISTER, value, 0, label);
+          rule_transfer(0, REG_ID, expected_id(), 0, label);
+        end
+      end
+    end
+    wait_ready();
+    note($sformatf("reset rule: %0d releases, wait %0d fabric edges, phase step %0.3f ns", releases,
+                   RULE_WAIT_EDGES, bin_width));
   endtask
 
   // Elastic buffer: consecutive valids, jitter, overflow, underflow and recovery
