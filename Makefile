@@ -8,22 +8,35 @@ THREADS ?= 4
 # starts from its layout. The three-tap derivative sets three taps and revision 2 by the
 # RTL's macros, and has its own constraints, design description and
 # sign-off configuration, and the layout scripts look its outline up by CONFIG.
+# Revision 2 of the two-tap part is a patch on the ECO revision's layout, under the ECO's
+# constraints. It is synthesized only as the reference of its proofs, with release 1.0's
+# operator choices, and its layout scripts run under release 1.0's name.
 CONFIG ?= $(DESIGN)
 ifeq ($(CONFIG),$(DESIGN))
 TAPS :=
 CONSTRAINTS_DIR := constraints
 DESIGN_JSON := design.json
 RTL_DEFINES :=
+SIGNOFF_NAME := $(DESIGN)
 else ifeq ($(CONFIG),$(DESIGN)_taps3)
 TAPS := 3
 CONSTRAINTS_DIR := constraints/$(CONFIG)
 DESIGN_JSON := designs/$(CONFIG).json
 RTL_DEFINES := HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=2
+SIGNOFF_NAME := $(CONFIG)
+else ifeq ($(CONFIG),$(DESIGN)_rev2)
+TAPS :=
+CONSTRAINTS_DIR := eco
+DESIGN_JSON := designs/$(CONFIG).json
+RTL_DEFINES := HELENIUM_DPD_REVISION=2
+SIGNOFF_NAME := $(DESIGN)-rev2
 else
-$(error CONFIG is $(CONFIG), expected $(DESIGN) or $(DESIGN)_taps3)
+$(error CONFIG is $(CONFIG), expected $(DESIGN), $(DESIGN)_taps3 or $(DESIGN)_rev2)
 endif
 BUILD := build/$(CONFIG)
 ECO_BUILD := build/$(DESIGN)_eco
+LAYOUT_CONFIG := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),$(DESIGN),$(CONFIG))
+SCAN_ORDER := build/$(LAYOUT_CONFIG)/scan_order.txt
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -88,7 +101,7 @@ LOGS := $(BUILD)/logs
 # four-state values. A run passes when its last line is BENCH PASS and it printed
 # no BENCH FAIL. Lines that begin with "- " are the simulators' own reports at
 # the end of a run and are passed over.
-TEST_DIR := $(if $(TAPS),$(BUILD)/test,build/test)
+TEST_DIR := $(if $(filter $(DESIGN),$(CONFIG)),build/test,$(BUILD)/test)
 bench_field = python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); b=d["bench"]; print($(1))'
 BENCH_TOP = $(shell $(call bench_field,b["top"]))
 PERIOD_NS = $(shell $(call bench_field,d["clocks"][0]["period_ns"]))
@@ -144,8 +157,19 @@ export SYNTH_SDC := constraints/$(DESIGN).func.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 export DONT_USE_CELLS := $(SYNTH_DONT_USE)
 
-$(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),\
+# Revision 2 of the two-tap part takes release 1.0's operator choices, so that its proofs
+# against the layout pair the same operators.
+ifeq ($(CONFIG),$(DESIGN)_rev2)
+export SYNTH_LIKE := build/$(DESIGN)/synth/choices.txt
+
+$(SYNTH_LIKE): FORCE
+	$(MAKE) synth CONFIG=$(DESIGN)
+else
+export SYNTH_LIKE :=
+endif
+
+$(STAMPS)/synth.sha: $(SYNTH_LIKE) FORCE
+	$(call stamp,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(SYNTH_LIKE),\
 		RTL_DEFINES=$(RTL_DEFINES) $(STDCELL_LIB) $(SRAM_LIBS) $(SYNTH_DONT_USE))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -198,7 +222,9 @@ $(BUILD)/$(3): $(STAMPS)/$(1).sha
 $(1): $(BUILD)/$(3)
 endef
 
+ifneq ($(CONFIG),$(DESIGN)_rev2)
 $(foreach entry,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call stage_field,$(entry),1),$(call stage_field,$(entry),2),$(call stage_field,$(entry),3),$(call stage_field,$(entry),4),$(call stage_field,$(entry),5))))
+endif
 
 PLACED_DEF := $(BUILD)/3_place.def
 PLACED_NETLIST := $(BUILD)/3_place.v
@@ -361,63 +387,100 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 
+ifneq ($(CONFIG),$(DESIGN)_rev2)
 $(FINAL_GDS): $(finish_CHECKPOINT) flow/merge_gds.py
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
 	python3 scripts/power_sources.py $(FINAL_DEF) $(FINAL_DIR)/power.toml
+endif
 
 .PHONY: gds
 gds: $(FINAL_GDS)
 
-# ECO revision
-# The ECO starts from the base revision's final database and runs one repair round in
-# each mode, then the base revision's finish script and GDS merge. The shift round writes
-# its checkpoint under the name that the finish script reads. No RTL or test change is
-# needed, so eco/ holds no patch.
+# ECO rounds
+# One repair round in each mode on a routed database, then the base revision's finish script
+# and GDS merge. The shift round writes its checkpoint under the name that the finish script
+# reads. $(1) is the build folder, $(2) the database that the rounds start from.
 ECO_FUNC_SDC := eco/$(DESIGN).func.sdc
 ECO_SCAN_SDC := eco/$(DESIGN).scan_shift.sdc
-ECO_START := $(finish_CHECKPOINT)
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_ENVIRONMENT = RESULTS_DIR=$(ECO_BUILD) SDC_FILE=$(ECO_FUNC_SDC) SCAN_SDC_FILE=$(ECO_SCAN_SDC)
 
-$(ECO_STAMPS)/eco_func.sha: $(ECO_START) FORCE
-	$(call stamp,$(ECO_START) eco/eco_round.tcl $(ECO_FUNC_SDC) $(FUNC_SDC) $(FLOW_SETTINGS))
+define eco_rounds
+$(1)_ENVIRONMENT = CONFIG=$(DESIGN) RESULTS_DIR=$(1) SDC_FILE=$(ECO_FUNC_SDC) SCAN_SDC_FILE=$(ECO_SCAN_SDC)
 
-$(ECO_BUILD)/5_eco_func.odb: $(ECO_STAMPS)/eco_func.sha
-	@echo "== eco_func"
-	@mkdir -p $(ECO_LOGS)
-	@rm -f $@
-	$(ECO_ENVIRONMENT) ECO_MODE=func ECO_INPUT=$(ECO_START) ECO_OUTPUT=$@ \
-		$(call router_command,eco/eco_round.tcl,$(ECO_LOGS)/eco_func.log) > /dev/null \
-		|| { tail -30 $(ECO_LOGS)/eco_func.log; exit 1; }
+$(1)/stamps/eco_func.sha: $(2) FORCE
+	$$(call stamp,$(2) eco/eco_round.tcl $(ECO_FUNC_SDC) constraints/$(DESIGN).func.sdc $$(FLOW_SETTINGS))
 
-$(ECO_STAMPS)/eco_shift.sha: $(ECO_BUILD)/5_eco_func.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_eco_func.odb eco/eco_round.tcl $(ECO_SCAN_SDC) $(SCAN_SDC) $(FLOW_SETTINGS))
+$(1)/5_eco_func.odb: $(1)/stamps/eco_func.sha
+	@echo "== eco_func in $(1)"
+	@mkdir -p $(1)/logs
+	@rm -f $$@
+	$$($(1)_ENVIRONMENT) ECO_MODE=func ECO_INPUT=$(2) ECO_OUTPUT=$$@ \
+		$$(call router_command,eco/eco_round.tcl,$(1)/logs/eco_func.log) > /dev/null \
+		|| { tail -30 $(1)/logs/eco_func.log; exit 1; }
 
-$(ECO_BUILD)/5_shift_fix.odb: $(ECO_STAMPS)/eco_shift.sha
-	@echo "== eco_shift"
-	@rm -f $@
-	$(ECO_ENVIRONMENT) ECO_MODE=scan_shift ECO_INPUT=$(ECO_BUILD)/5_eco_func.odb ECO_OUTPUT=$@ \
-		$(call router_command,eco/eco_round.tcl,$(ECO_LOGS)/eco_shift.log) > /dev/null \
-		|| { tail -30 $(ECO_LOGS)/eco_shift.log; exit 1; }
+$(1)/stamps/eco_shift.sha: $(1)/5_eco_func.odb FORCE
+	$$(call stamp,$(1)/5_eco_func.odb eco/eco_round.tcl $(ECO_SCAN_SDC) constraints/$(DESIGN).scan_shift.sdc $$(FLOW_SETTINGS))
 
-$(ECO_STAMPS)/eco_finish.sha: $(ECO_BUILD)/5_shift_fix.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_shift_fix.odb flow/finish.tcl $(ECO_FUNC_SDC) $(FLOW_SETTINGS))
+$(1)/5_shift_fix.odb: $(1)/stamps/eco_shift.sha
+	@echo "== eco_shift in $(1)"
+	@rm -f $$@
+	$$($(1)_ENVIRONMENT) ECO_MODE=scan_shift ECO_INPUT=$(1)/5_eco_func.odb ECO_OUTPUT=$$@ \
+		$$(call router_command,eco/eco_round.tcl,$(1)/logs/eco_shift.log) > /dev/null \
+		|| { tail -30 $(1)/logs/eco_shift.log; exit 1; }
 
-$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_STAMPS)/eco_finish.sha
-	@echo "== eco_finish"
-	@rm -f $@
-	$(ECO_ENVIRONMENT) $(call router_command,flow/finish.tcl,$(ECO_LOGS)/finish.log) > /dev/null \
-		|| { tail -30 $(ECO_LOGS)/finish.log; exit 1; }
+$(1)/stamps/eco_finish.sha: $(1)/5_shift_fix.odb FORCE
+	$$(call stamp,$(1)/5_shift_fix.odb flow/finish.tcl $(ECO_FUNC_SDC) $$(FLOW_SETTINGS))
 
-$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/$(DESIGN).odb flow/merge_gds.py
-	RESULTS_DIR=$(ECO_BUILD) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_LOGS)/merge_gds.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/merge_gds.log; exit 1; }
-	python3 scripts/power_sources.py $(ECO_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/power.toml
+$(1)/final/$(DESIGN).odb: $(1)/stamps/eco_finish.sha
+	@echo "== eco_finish in $(1)"
+	@rm -f $$@
+	$$($(1)_ENVIRONMENT) $$(call router_command,flow/finish.tcl,$(1)/logs/finish.log) > /dev/null \
+		|| { tail -30 $(1)/logs/finish.log; exit 1; }
+
+$(1)/final/$(DESIGN).gds: $(1)/final/$(DESIGN).odb flow/merge_gds.py
+	RESULTS_DIR=$(1) $(PYTHON_EXE) flow/merge_gds.py > $(1)/logs/merge_gds.log 2>&1 \
+		|| { tail -20 $(1)/logs/merge_gds.log; exit 1; }
+	python3 scripts/power_sources.py $(1)/final/$(DESIGN).def $(1)/final/power.toml
+endef
+
+# ECO revision
+# It starts from the base revision's final database. No RTL or test change is needed, so
+# eco/ holds no patch for it.
+ECO_START := build/$(DESIGN)/final/$(DESIGN).odb
+
+ifeq ($(CONFIG),$(DESIGN))
+$(eval $(call eco_rounds,$(ECO_BUILD),$(ECO_START)))
 
 .PHONY: eco
 eco: $(ECO_BUILD)/final/$(DESIGN).gds
+endif
+
+# Revision 2 of the two-tap part
+# The patch of eco/rev2_patch.tcl on the ECO revision's final database, then an ECO round
+# in each mode, as for the ECO revision
+ifeq ($(CONFIG),$(DESIGN)_rev2)
+REV2_START := $(ECO_BUILD)/final/$(DESIGN).odb
+finish_CHECKPOINT := $(BUILD)/final/$(DESIGN).odb
+
+$(REV2_START): FORCE
+	$(MAKE) eco CONFIG=$(DESIGN)
+
+$(STAMPS)/rev2_patch.sha: $(REV2_START) FORCE
+	$(call stamp,$(REV2_START) eco/rev2_patch.tcl $(ECO_FUNC_SDC) constraints/$(DESIGN).func.sdc $(FLOW_SETTINGS))
+
+$(BUILD)/5_rev2_patch.odb: $(STAMPS)/rev2_patch.sha
+	@echo "== rev2_patch"
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	CONFIG=$(DESIGN) PATCH_INPUT=$(REV2_START) PATCH_OUTPUT=$@ \
+		$(call router_command,eco/rev2_patch.tcl,$(LOGS)/rev2_patch.log) > /dev/null \
+		|| { tail -30 $(LOGS)/rev2_patch.log; exit 1; }
+
+$(eval $(call eco_rounds,$(BUILD),$(BUILD)/5_rev2_patch.odb))
+
+.PHONY: rev2-patch
+rev2-patch: $(BUILD)/5_rev2_patch.odb
+endif
 
 # The README's pictures: the ECO revision's final layout, or the derivative's, scaled down
 .PHONY: picture
@@ -434,7 +497,8 @@ include views.mk
 
 # Checks of our own beside the sign-off command
 # They judge the base revision, or the ECO revision with REVISION=eco. The RTL's reset
-# check and the build's scan order serve both, since the ECO keeps the scan order.
+# check and the build's scan order serve both, since the ECO keeps the scan order, as does
+# revision 2 of the two-tap part, whose configuration adds the ECO's checks.
 REVISION ?= base
 ifeq ($(REVISION),eco)
 CHECK_BUILD := $(ECO_BUILD)
@@ -443,9 +507,9 @@ CHECK_SDC_DIR := eco
 REVISION_CHECKS := eco-frozen eco-limits
 else
 CHECK_BUILD := $(BUILD)
-CHECK_SIGNOFF_NAME := $(CONFIG)
+CHECK_SIGNOFF_NAME := $(SIGNOFF_NAME)
 CHECK_SDC_DIR := $(CONSTRAINTS_DIR)
-REVISION_CHECKS :=
+REVISION_CHECKS := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),eco-frozen eco-limits gate-reset-fabric)
 endif
 CHECK_FINAL := $(CHECK_BUILD)/final
 CHECK_GDS := $(CHECK_FINAL)/$(DESIGN).gds
@@ -463,7 +527,7 @@ reset-xcheck-netlist: $(CHECK_GDS)
 	scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_netlist $(CHECK_NETLIST) -- $(call reset_xcheck_netlist_command,$(CHECKS_DIR)/reset_netlist/files.f)
 
 scan-shift-sim: $(CHECK_GDS)
-	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --order $(BUILD)/scan_order.txt --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
+	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --order $(SCAN_ORDER) --work $(CHECKS_DIR)/scan_shift --threads $(THREADS)
 
 clock-slew: $(CHECK_GDS)
 	CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics \
@@ -495,6 +559,7 @@ worst-paths-fails:
 		build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef > $(WORST_PATHS_BAD)/slow_1p08V_125C.spef
 	! WORST_PATHS_SPEF_DIR=$(WORST_PATHS_BAD) WORST_PATHS_OUT=$(WORST_PATHS_BAD)/table.rst $(WORST_PATHS)
 
+ifeq ($(CONFIG),$(DESIGN))
 # What the ECO keeps that the sign-off's frozen table can't express: the grid, the SRAMs'
 # places and the scan order, with the cells added or moved against the bound
 ECO_FROZEN = python3 scripts/eco_frozen.py --base-def $(FINAL_DEF) --order $(BUILD)/scan_order.txt
@@ -522,14 +587,55 @@ eco-frozen-fails: $(ECO_BUILD)/final/$(DESIGN).gds
 		$(ECO_BUILD)/final/$(DESIGN).def > $(ECO_BAD)/moved.def
 	! $(ECO_FROZEN) --eco-def $(ECO_BAD)/moved.def --eco-netlist $(ECO_BUILD)/final/$(DESIGN).v
 
+else ifeq ($(CONFIG),$(DESIGN)_rev2)
+# Revision 2 of the two-tap part is held to the same as the ECO revision, against the ECO
+# revision, which it starts from, and against the base revision for the cumulative count.
+# It may remove only the cells that eco/rev2_removed.txt lists.
+REV2_REMOVABLE := eco/rev2_removed.txt
+REV2_FROZEN = python3 scripts/eco_frozen.py --order $(SCAN_ORDER) --removable $(REV2_REMOVABLE)
+REV2_BAD := $(BUILD)/checks/bad
+
+eco-frozen: $(FINAL_GDS)
+	$(REV2_FROZEN) --base-def $(ECO_BUILD)/final/$(DESIGN).def --eco-def $(FINAL_DEF) --eco-netlist $(FINAL_NETLIST)
+	$(REV2_FROZEN) --base-def build/$(DESIGN)/final/$(DESIGN).def --eco-def $(FINAL_DEF) --eco-netlist $(FINAL_NETLIST)
+
+# The same check must fail on a layout that also lacks one cell that the list doesn't name.
+eco-frozen-fails: $(FINAL_GDS)
+	@mkdir -p $(REV2_BAD)
+	awk '/^ *- .* sg13g2_(nand|nor)2_1 / && !dropped { dropped = 1; next } { print }' $(FINAL_DEF) > $(REV2_BAD)/removed.def
+	! cmp -s $(FINAL_DEF) $(REV2_BAD)/removed.def
+	! $(REV2_FROZEN) --base-def $(ECO_BUILD)/final/$(DESIGN).def --eco-def $(REV2_BAD)/removed.def \
+		--eco-netlist $(FINAL_NETLIST) > $(REV2_BAD)/removed.log 2>&1
+	grep -F "ECO FROZEN FAIL" $(REV2_BAD)/removed.log | grep -F "not listed"
+endif
+
 # The ECO's hold uncertainty and transition limit, read from its constraints as handed
 # off, since the sign-off configuration can't tighten the locked values. The base
-# revision's constraints must fail it.
-eco-limits: $(eco_VIEWS)/SHA256SUMS
-	python3 scripts/eco_limits.py $(foreach mode,$(VIEW_MODES),$(eco_VIEWS)/$(DESIGN).$(mode).sdc)
+# revision's constraints must fail it. Revision 2 of the two-tap part has the ECO's limits.
+LIMITS_VIEWS = $(if $(filter $(DESIGN)_rev2,$(CONFIG)),$(base_VIEWS),$(eco_VIEWS))
+
+eco-limits: $(LIMITS_VIEWS)/SHA256SUMS
+	python3 scripts/eco_limits.py $(foreach mode,$(VIEW_MODES),$(LIMITS_VIEWS)/$(DESIGN).$(mode).sdc)
 
 eco-limits-fails: $(base_VIEWS)/SHA256SUMS
 	! python3 scripts/eco_limits.py $(foreach mode,$(VIEW_MODES),$(base_VIEWS)/$(DESIGN).$(mode).sdc)
+
+# The testbench's reset_fabric run on the final netlist. With this seed, release 1.0 serves a
+# transfer twice after both resets (design review, DR-23), so the run must fail on the ECO
+# revision's netlist, and fail in the testbench, not in the script.
+.PHONY: gate-reset-fabric gate-reset-fabric-fails
+GATE_RESET_FABRIC_RUN = +test=reset_fabric +seed=1 +period_ns=$(PERIOD_NS)
+GATE_RESET_FABRIC = GATE_BENCH_DESIGN=$(DESIGN_JSON) scripts/gate_bench.sh
+
+gate-reset-fabric: $(CHECK_GDS)
+	$(GATE_RESET_FABRIC) $(CHECKS_DIR)/gate_reset_fabric $(CHECK_NETLIST) $(GATE_RESET_FABRIC_RUN) \
+		-- $(call gate_bench_command,$(CHECKS_DIR)/gate_reset_fabric/files.f)
+
+gate-reset-fabric-fails: $(ECO_BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(CHECKS_DIR)
+	! $(GATE_RESET_FABRIC) $(CHECKS_DIR)/gate_reset_fabric_eco $(ECO_BUILD)/final/$(DESIGN).v $(GATE_RESET_FABRIC_RUN) \
+		-- $(call gate_bench_command,$(CHECKS_DIR)/gate_reset_fabric_eco/files.f) > $(CHECKS_DIR)/gate_reset_fabric_eco.log 2>&1
+	grep -m 3 "BENCH FAIL" $(CHECKS_DIR)/gate_reset_fabric_eco/sim.log
 
 project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers $(REVISION_CHECKS)
 
@@ -588,7 +694,20 @@ signoff: $(FINAL_GDS) eco views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths REVISION=eco || status=1; \
 	$(MAKE) -k equiv-eco check-views check-lef-frozen $(FAILING_CASES) || status=1; \
+	$(MAKE) signoff CONFIG=$(DESIGN)_rev2 || status=1; \
 	$(MAKE) signoff CONFIG=$(DESIGN)_taps3 || status=1; \
+	exit $$status
+else ifeq ($(CONFIG),$(DESIGN)_rev2)
+FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails check-pin-order-fails worst-paths-fails \
+	gate-reset-fabric-fails
+
+# The views of the ECO revision are release 1.0's make's, which runs ahead of this one.
+signoff: $(FINAL_GDS) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k project-checks worst-paths || status=1; \
+	$(MAKE) test || status=1; \
+	$(MAKE) -k equiv-final check-views check-lef-frozen check-pin-order reset-sweep $(FAILING_CASES) || status=1; \
 	exit $$status
 else
 FAILING_CASES := check-views-fails worst-paths-fails check-floorplan-fails check-pin-order-fails \
@@ -605,4 +724,4 @@ signoff: $(FINAL_GDS) views
 endif
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(TEST_DIR) build/ci
+	rm -rf $(BUILD) $(ECO_BUILD) build/$(DESIGN)_rev2 $(TEST_DIR) build/ci

@@ -2,11 +2,12 @@
 # Each revision gets its own folder of views: GDS, netlist and SPEF of the final layout, the
 # LEF abstract, Liberty at three corners, the plain SDC of each mode, and the scan and pin
 # order. The ECO revision is built into ECO_BUILD and keeps the base revision's scan order.
-# The three-tap derivative has one revision, built as the base one of its configuration.
+# The three-tap derivative has one revision, built as the base one of its configuration, and so
+# has revision 2 of the two-tap part, which keeps release 1.0's scan order.
 ECO_BUILD ?= build/$(DESIGN)_eco
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func scan_shift
-VIEW_SCAN_ORDER := $(BUILD)/scan_order.txt
+VIEW_SCAN_ORDER := $(SCAN_ORDER)
 VIEW_INPUTS := flow/views.tcl flow/settings.tcl scripts/model_sdc.py scripts/handoff_sdc.tcl scripts/pin_order.py \
 	scripts/obstruct_topmetal1.py scripts/lef_abstract.py $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc eco/*.sdc)
 VIEW_CHECK_SCRIPTS := scripts/check_views.py scripts/port_timing.tcl scripts/lef_abstract.py scripts/model_sdc.py
@@ -38,13 +39,13 @@ $$($(1)_VIEWS)/SHA256SUMS: $$($(1)_FINAL)/$(DESIGN).gds $(VIEW_INPUTS) $(VIEW_SC
 	@mkdir -p $$($(1)_VIEWS) $$($(1)_LOGS) $$(dir $$($(1)_MODEL_SDC))
 	python3 scripts/model_sdc.py $($(1)_CONSTRAINTS)/$(DESIGN).func.sdc $$($(1)_MODEL_SDC)
 	for corner in $(VIEW_CORNERS); do \
-		RESULTS_DIR=$$($(1)_BUILD) VIEW_CORNER=$$$$corner VIEW_SDC=$$($(1)_MODEL_SDC) \
+		CONFIG=$(LAYOUT_CONFIG) RESULTS_DIR=$$($(1)_BUILD) VIEW_CORNER=$$$$corner VIEW_SDC=$$($(1)_MODEL_SDC) \
 			$$(call router_command,flow/views.tcl,$$($(1)_LOGS)/views_$$$$corner.log) > /dev/null \
 			|| { tail -20 $$($(1)_LOGS)/views_$$$$corner.log; exit 1; }; \
 	done
 	python3 scripts/obstruct_topmetal1.py $$($(1)_VIEWS)/$(DESIGN).lef $(TECH_LEF)
 	for mode in $(VIEW_MODES); do \
-		RESULTS_DIR=$$($(1)_BUILD) HANDOFF_MODE_SDC=$($(1)_CONSTRAINTS)/$(DESIGN).$$$$mode.sdc \
+		CONFIG=$(LAYOUT_CONFIG) RESULTS_DIR=$$($(1)_BUILD) HANDOFF_MODE_SDC=$($(1)_CONSTRAINTS)/$(DESIGN).$$$$mode.sdc \
 			HANDOFF_SDC=$$($(1)_VIEWS)/$(DESIGN).$$$$mode.sdc \
 			$$(call router_command,scripts/handoff_sdc.tcl,$$($(1)_LOGS)/views_$$$$mode.log) > /dev/null \
 			|| { tail -20 $$($(1)_LOGS)/views_$$$$mode.log; exit 1; }; \

@@ -2,7 +2,9 @@
 
 The grid (every special wire and via), the SRAMs' places and the scan order are
 compared here, since the sign-off's frozen table can't express them, and the cells
-added or moved are counted against the bound of the specification.
+added or moved are counted against the bound of the specification. A functional ECO
+may remove the cells that its list names (one a line, with the reason after the name),
+and no others.
 """
 
 import argparse
@@ -16,6 +18,7 @@ parser.add_argument("--eco-def", required=True)
 parser.add_argument("--eco-netlist", required=True)
 parser.add_argument("--order", required=True)
 parser.add_argument("--share", type=float, default=3.0)
+parser.add_argument("--removable")
 arguments = parser.parse_args()
 
 failures = []
@@ -107,8 +110,21 @@ resized = [name for name in base_cells if name in eco_cells and eco_cells[name][
 share = 100.0 * (len(added) + len(moved)) / len(base_cells)
 print(f"cells: {len(base_cells)} in the base revision; {len(added)} added, {len(moved)} moved, "
       f"{len(resized)} resized, {len(removed)} removed; {share:.2f}% added or moved (at most {arguments.share}%)")
-if removed:
-    fail(f"{len(removed)} cells of the base revision are gone, such as {removed[0]}")
+removable = {}
+if arguments.removable:
+    for line in read(arguments.removable).splitlines():
+        if line.strip() and not line.startswith("#"):
+            name, _, reason = line.strip().partition(" ")
+            if not reason.strip():
+                fail(f"{arguments.removable}: {name} has no reason")
+            removable[name] = reason.strip()
+    if not removable:
+        fail(f"{arguments.removable} lists no cell")
+for name in removed:
+    if name in removable:
+        print(f"removed {name}: {removable[name]}")
+    else:
+        fail(f"{name} of the base revision is gone and not listed as removable")
 if share > arguments.share:
     fail(f"{share:.2f}% of the cells are added or moved, over {arguments.share}%")
 
