@@ -78,8 +78,9 @@ endif
 
 # The read-back must fail on a slow model with one setup arc 0.5 ns longer, on a LEF with
 # one pin 10 um off its place in the layout, on one with a TopMetal1 obstruction rectangle
-# left out, and on one with TopMetal1 obstructed over the whole outline, straps included.
-# Each run skips what its bad view can't change.
+# left out, on one with TopMetal1 obstructed over the whole outline, straps included, and on
+# a functional SDC with 0.1 ns more hold uncertainty on core_clk. Each run skips what its bad
+# view can't change.
 VIEW_BAD := $(BUILD)/checks/views_bad
 VIEW_BAD_LIBERTY := $(DESIGN)_slow_1p08V_125C.lib
 check-views-fails: $(base_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
@@ -121,6 +122,16 @@ check-views-fails: $(base_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
 		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/lef_work --corners "" --sdc-corners "" \
 		--threads $(THREADS) > $(VIEW_BAD)/lef_covered.log 2>&1
 	grep -E -m 1 "VIEWS FAIL TopMetal1 obstruction 0.000 0.000 [0-9.]+ [0-9.]+ overlaps supply pin" $(VIEW_BAD)/lef_covered.log
+	@mkdir -p $(VIEW_BAD)/sdc
+	for file in $(abspath $(base_VIEWS))/*; do ln -sf $$file $(VIEW_BAD)/sdc/; done
+	rm $(VIEW_BAD)/sdc/$(DESIGN).func.sdc
+	awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" && $$4 == "core_clk" { $$3 = sprintf("%.4f", $$3 + 0.1) } { print }' \
+		$(base_VIEWS)/$(DESIGN).func.sdc > $(VIEW_BAD)/sdc/$(DESIGN).func.sdc
+	! cmp -s $(base_VIEWS)/$(DESIGN).func.sdc $(VIEW_BAD)/sdc/$(DESIGN).func.sdc
+	! python3 scripts/check_views.py --views $(VIEW_BAD)/sdc --final $(base_FINAL) --constraints $(base_CONSTRAINTS) \
+		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/sdc_work --corners "" --sdc-corners fast \
+		--threads $(THREADS) > $(VIEW_BAD)/sdc.log 2>&1
+	grep -F "VIEWS FAIL func fast: worst min slack of core_clk/hold" $(VIEW_BAD)/sdc.log
 
 # The ECO froze outline, pins and supply pins, so both abstracts must agree on them. The
 # same check must fail on the ECO's abstract with one pin shape moved by 10 um.

@@ -356,6 +356,14 @@ def compare_model(corner, block, top):
 def compare_constraints(label, committed, handed):
     worst = 0.0
     (ports, groups), (other_ports, other_groups) = committed, handed
+    for key in sorted(set(groups) | set(other_groups)):
+        if key not in groups or key not in other_groups:
+            fail(f"{label}: worst {key[0]} slack of {key[1]} is only in one of the two")
+        else:
+            worst = max(worst, abs(groups[key] - other_groups[key]))
+            if abs(groups[key] - other_groups[key]) > CONSTRAINTS:
+                fail(f"{label}: worst {key[0]} slack of {key[1]} is {groups[key]:.4f} with the committed "
+                     f"constraints and {other_groups[key]:.4f} with the handed-off ones")
     for name, (direction, checks) in sorted(ports.items()):
         for check, (slack, kind) in checks.items():
             other = other_ports.get(name, (None, {check: ("missing", "")}))[1][check][0]
@@ -365,14 +373,6 @@ def compare_constraints(label, committed, handed):
                 worst = max(worst, abs(float(other) - float(slack)))
                 if abs(float(other) - float(slack)) > CONSTRAINTS:
                     fail(f"{label}: {check} slack at {name} is {slack} with the committed constraints and {other} with the handed-off ones")
-    for key in sorted(set(groups) | set(other_groups)):
-        if key not in groups or key not in other_groups:
-            fail(f"{label}: worst {key[0]} slack of {key[1]} is only in one of the two")
-        else:
-            worst = max(worst, abs(groups[key] - other_groups[key]))
-            if abs(groups[key] - other_groups[key]) > CONSTRAINTS:
-                fail(f"{label}: worst {key[0]} slack of {key[1]} is {groups[key]:.4f} with the committed "
-                     f"constraints and {other_groups[key]:.4f} with the handed-off ones")
     print(f"constraints {label}: {len(ports)} ports and {len(groups)} clock checks, largest difference {worst * 1000:.1f} ps")
 
 

@@ -86,12 +86,14 @@ foreach port [lsort -dictionary $names] {
 }
 
 # Worst slack by capturing clock and check, for the whole block
+# Every endpoint's worst path is read, since a group cut at a path count would hold a check
+# under one set of constraints and miss it under another whose slacks differ by a picosecond.
 if {$role eq "constraints"} {
   foreach delay {max min} {
     set worst [dict create]
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
       set clock [get_property $path endpoint_clock]
-      set key [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]/[expr {[$path is_path_delay] ? "bound" : [string map {" " _} [$path check_role]]}]
+      set key [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]/[expr {[$path is_path_delay] ? "bound" : [string map {" " _} [$path check_role]]}]
       set slack [get_property $path slack]
       if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
         dict set worst $key $slack
