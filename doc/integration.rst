@@ -9,9 +9,50 @@ takes two asynchronous clocks with a reset each, and it is powered through
 TopMetal1 straps that the chip feeds from its TopMetal2 straps. The outline,
 2,440 x 1,220 um, is derived in the specification, section Floorplan, and is
 fixed at RTL freeze. Release 1.0 has two revisions, and the LEF of each
-carries the same outline and pins. The three-tap derivative (release 1.1) is
-a block of its own outline with the same pins in the same order (section
-Three-tap derivative).
+carries the same outline and pins. Revision 2 of the two-tap part (release
+1.2) keeps them too (section Revision 2 of the two-tap part). The three-tap
+derivative (release 1.1) is a block of its own outline with the same pins in
+the same order (section Three-tap derivative).
+
+
+Parts
+=====
+
+Each part is built from one configuration of the same checkout, and software
+tells the design revisions apart by the ID register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 12 14
+
+   * - Part
+     - Release
+     - Configuration
+     - Design revision
+     - ID
+   * - engineering samples
+     - 1.0, base revision
+     - ``helenium_dpd``
+     - 1
+     - 0x4844_0102
+   * - first production parts, two taps
+     - 1.0, ECO revision
+     - ``helenium_dpd`` (``make eco``)
+     - 1
+     - 0x4844_0102
+   * - revision 2 of the two-tap part, production
+     - 1.2
+     - ``helenium_dpd_rev2``
+     - 2
+     - 0x4844_0202
+   * - three-tap derivative
+     - 1.1
+     - ``helenium_dpd_taps3``
+     - 2
+     - 0x4844_0203
+
+The two revisions of release 1.0 read the same ID, so software cannot tell
+engineering samples from the first production parts.
 
 
 Clocks and resets
@@ -57,23 +98,45 @@ phase sampled at the first or second ``fabric_clk`` edge after the start of
 core cycle 0 still gets ERROR, and the first one served is sampled at the
 third edge, or at the fourth if the release falls in the capture window of the
 first synchronizer flop. ``fabric_rst_n`` rises just after a ``fabric_clk``
-edge, and a transfer presented in that cycle is accepted and served.
+edge. Design revision 1 accepts and serves a transfer presented in that
+cycle. With the core running, design revision 2 answers ERROR at the first
+two edges after the release and serves the third (interface description,
+section Bridge timing).
+Every bus master must keep the wait given in the interface description,
+section First transfer after a reset, which holds for both revisions.
 
 Erratum of release 1.0
 ----------------------
 
-Both revisions of release 1.0 are design revision 1 (ID 0x4844_0102). When
-both resets are released together and core cycle 0 starts just after the
-first ``fabric_clk`` edge after ``fabric_rst_n`` rises (a band of about
-0.12 ns in every 16.7 ns), a transfer presented at that edge can be served
-twice. It ends with ERROR, a write in it takes effect anyway, and every later
-read returns the data of the transfer before it, until the next reset. The
-chip avoids it by presenting no transfer to the block until the fabric has
-seen the core running, for example by releasing ``fabric_rst_n`` at least
-four ``fabric_clk`` cycles after ``core_rst_n``, or by waiting four
-``fabric_clk`` cycles after both resets are high before the first transfer.
-The three-tap derivative is revision 2 (ID 0x4844_0203),
-which answers ERROR in that window instead (section Three-tap derivative).
+Both revisions of release 1.0 are design revision 1 (ID 0x4844_0102). A
+transfer presented at the first ``fabric_clk`` edge after the later of the two
+reset releases can be served twice when core cycle 0 starts between that edge
+and the next, which is about half of the fabric period. It ends with ERROR, a
+write in it takes effect anyway, and every later read returns the data of the
+transfer before it, until the next reset. This can happen with the resets
+released together and with either one leading. In the testbench's sweep of
+834 releases over the three release orders (core first, fabric first and both
+together), with the first transfer at that edge, revision 1 served a transfer
+twice in 191: 157 of the 278 with both resets released together, 14 with the
+core reset first and 20 with the fabric reset first.
+Design revision 2 (revision 2 of the two-tap part and the three-tap
+derivative) answers ERROR in that window instead.
+
+Earlier editions of these notes and of the interface description gave the
+window as a band of about 0.12 ns in every 16.7 ns. That was wrong. The band
+described only a transfer presented at that first edge in the pattern of the
+testbench's reset sweep. The testbench's reset_fabric test passes on revision 1
+with its default seed, but 324 of seeds 1 to 400 fail on revision 1, while
+all 400 pass on revision 2.
+
+The chip avoids the erratum by presenting no transfer to the block until the
+fabric has seen the core running. Waiting four ``fabric_clk`` cycles after
+both resets are high covers the whole window, and it is the rule of the
+interface description, section First transfer after a reset. Releasing
+``fabric_rst_n`` at least four ``fabric_clk`` cycles after ``core_rst_n``
+also avoids the erratum, but not revision 2's ERROR window after a fabric
+reset, so code that must run on every part keeps the wait after the later
+release.
 
 
 Sample streams
@@ -230,7 +293,8 @@ bit 0 comes first.
 
 The pins sit on Metal3 on the west and east edges and on Metal2 on the north
 and south edges, and the block's own wiring stays on Metal1 to Metal5. The pin
-order is part of the frozen design and is the same in both revisions.
+order is part of the frozen design and is the same in every revision of the
+two-tap part.
 
 
 Power
@@ -354,16 +418,19 @@ one clock tree to the other, which happens once on five of the chains. No chain
 ends on the first stage of a synchronizer.
 
 The scan order (chain, position, instance and clock for each flop and lock-up
-latch) is handed over with the views. It is frozen for the ECO, so both
-revisions hand over the same file.
+latch) is handed over with the views. It is frozen for the ECO and for
+revision 2 of the two-tap part, so all three revisions of the two-tap part hand
+over the same file.
 
 
 Hand-off
 ========
 
-The base revision is for engineering samples and the ECO revision for
-production. Each comes with the views below and its run records, in
-``build/helenium_dpd/views/`` and ``build/helenium_dpd_eco/views/``.
+The base revision is for engineering samples and the ECO revision for the
+first production parts. Each comes with the views below and its run records,
+in ``build/helenium_dpd/views/`` and ``build/helenium_dpd_eco/views/``.
+Revision 2 of the two-tap part has the same views in a folder of its own
+(section Revision 2 of the two-tap part).
 
 .. list-table::
    :header-rows: 1
@@ -462,29 +529,42 @@ Revisions
 The ECO revision repairs hold to a 60 ps uncertainty and the transition of
 data nets to 0.6 ns, on the routed base database and under constraints of its
 own (the base ones with those two values changed). It leaves the clock tree,
-the SRAMs, the pins, the power grid and the scan order as they are.
+the SRAMs, the pins, the power grid and the scan order as they are. Revision 2
+of the two-tap part starts from the ECO revision's layout and changes only
+the logic of design revision 2 (section Revision 2 of the two-tap part).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Item
      - Base revision
      - ECO revision
+     - Revision 2 of the two-tap part
+   * - design revision, ID
+     - 1, 0x4844_0102
+     - 1, 0x4844_0102
+     - 2, 0x4844_0202
    * - hold uncertainty, data transition limit
      - 40 ps, 1.0 ns
+     - 60 ps, 0.6 ns
      - 60 ps, 0.6 ns
    * - outline, pins and supply pins in the LEF
      - as in the Pins and Power sections
      - the same, as ``make check-lef-frozen`` shows
+     - the same as the ECO revision's, as ``make check-lef-frozen
+       CONFIG=helenium_dpd_rev2`` shows
    * - LEF obstructions and antenna figures
      - own
      - may differ, since the repair reroutes some nets
+     - may differ, since the patch and its repair reroute some nets
    * - scan order and pin order
      - own
      - the same as the base revision's
+     - the same as the base revision's
    * - GDS, netlist, SPEF, Liberty and SDC
      - own
+     - own, to be used together
      - own, to be used together
 
 The ECO revision's sign-off (run 08 in the run records) gave a worst setup
@@ -548,3 +628,56 @@ arrival, as in section Port timing, and its handed-off constraints are plain
 SDC written on its own final layout. Where the chip was floorplanned for
 release 1.0, the pins keep their edges and order but move along each edge,
 and the block is 170 um wider and 85 um taller.
+
+
+Revision 2 of the two-tap part
+==============================
+
+Revision 2 of the two-tap part (release 1.2) replaces release 1.0's ECO
+revision in production. It is the ECO revision's layout with design revision
+2 patched in by a functional ECO, so the chip sees the same block in outline,
+pins and their order, supply pins, timing arcs, constraints and scan chains.
+Against the ECO revision's 63,575 instances it adds 6 cells, removes 1,
+resizes 1 and moves none (specification, section Revision 2 of the two-tap
+part).
+
+At the ports and registers it differs from the ECO revision in two ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ECO revision
+     - Revision 2 of the two-tap part
+   * - ID register
+     - 0x4844_0102
+     - 0x4844_0202
+   * - address phase sampled at the first two ``fabric_clk`` edges after
+       ``fabric_rst_n`` rises, with the core running
+     - served with OKAY
+     - ERROR, and the third edge is served (interface description, section
+       Bridge timing)
+
+A fabric reset alone, or one released four ``fabric_clk`` cycles after the
+core reset as release 1.0's workaround allowed, is therefore followed by
+about two edges of ERROR. Boot code that reads at the first edge after such a
+release works on engineering samples and takes a bus error on this part.
+Code for every part must keep the wait of the interface description, section
+First transfer after a reset.
+
+Its views are built by ``make views CONFIG=helenium_dpd_rev2`` into
+``build/helenium_dpd_rev2/views/``, with the same files as the ECO revision
+(section Hand-off), and read back by ``make check-views
+CONFIG=helenium_dpd_rev2``. The LEF equals the ECO revision's in outline, pins
+and supply pins, which ``make check-lef-frozen CONFIG=helenium_dpd_rev2``
+compares, and the pin order equals release 1.0's, which ``make
+check-pin-order CONFIG=helenium_dpd_rev2`` compares. The scan order file is
+release 1.0's.
+
+The sign-off of revision 2 (run 16 in the run records) times the layout with
+the ECO's constraints. Its worst setup slack is +0.761 ns (functional mode,
+slow corner), its worst hold slack +0.073 ns at 60 ps of uncertainty (fast
+corner, both modes) and its worst data-net transition 0.525 ns at the slow
+corner, the same as the ECO revision's to the picosecond. Power on the
+workload run is 63.3 mW, as in release 1.0.

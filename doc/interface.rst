@@ -299,7 +299,9 @@ These figures follow from the bridge's synchronizers and depend on the phase
 of the two clocks, so each is a range. The range measured on the RTL is
 entered in the same row, in ``fabric_clk`` cycles. For the window after a
 core reset, F1 is the first rising edge of ``fabric_clk`` after the start of
-core cycle 0, and F2, F3 and F4 are the edges after it.
+core cycle 0, and F2, F3 and F4 are the edges after it. Rows for revision 2
+hold for both parts of that revision, revision 2 of the two-tap part and the
+three-tap derivative, whose bridges are the same.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +331,7 @@ core cycle 0, and F2, F3 and F4 are the edges after it.
        section Resets)
      - accepted and served
    * - window after ``fabric_rst_n`` rises in which transfers get ERROR,
-       revision 2
+       revision 2 (both parts)
      - the slave's flag of the core reset starts at "core in reset" and
        clears once the core's running flag has passed the two fabric stages
      - with the core running, address phases sampled at the first two edges
@@ -341,6 +343,28 @@ core cycle 0, and F2, F3 and F4 are the edges after it.
      - the core-side level register, the two fabric synchronizer stages and
        the ``irq`` register
      - 3 to 4 cycles after the core-side level register
+
+First transfer after a reset
+----------------------------
+
+A bus master must present no transfer to the block until four ``fabric_clk``
+cycles after both resets are high, counted from the later of the two
+releases, whatever their order. The first address phase may therefore be
+sampled at the fifth rising edge of ``fabric_clk`` after that release at the
+earliest. The rule holds for both design revisions. It keeps clear of
+revision 2's ERROR window and of revision 1's erratum, which the integration
+notes give.
+
+Core cycle 0 begins at most two core periods (one fabric period) after
+``core_rst_n`` rises, so always before the second ``fabric_clk`` edge after the
+later release, and the flag that tells the fabric of it passes two fabric
+stages and is clear by the third edge. When the fabric reset is released last,
+revision 2's flag clears after two edges and revision 1's never shows the core
+in reset, and in either order the core sees the fabric running (two
+``core_clk`` stages) long before a request arrives (four). An address phase
+sampled at the fourth edge is therefore served on both revisions, and the
+fourth cycle of the wait leaves one edge of margin for a late capture in
+either synchronizer.
 
 Register writes and reads
 -------------------------
@@ -395,8 +419,9 @@ Register map
 ============
 
 Byte addresses are ``ahb_haddr[15:0]``. Every access is a 32-bit word. In the
-ID, RR is the design revision (1 in release 1.0, 2 in the three-tap
-derivative) and TT is the value of TAPS.
+ID, RR is the design revision and TT is the value of TAPS. RR is 1 in release
+1.0, and 2 in revision 2 of the two-tap part (release 1.2) and in the
+three-tap derivative (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -695,11 +720,13 @@ Where requests meet
    * - both resets together
      - as for each alone. After the fabric reset ends, transfers get ERROR
        until the fabric sees the core out of reset. In revision 1 a transfer
-       presented when core cycle 0 starts just after the first
-       ``fabric_clk`` edge after the release (a band of about 0.12 ns) can
-       be served twice, and every later read then returns the data of the
-       transfer before it. The integration notes give this erratum and its
-       workaround.
+       presented at the first ``fabric_clk`` edge after the release can be
+       served twice whenever core cycle 0 starts between that edge and the
+       next, which is about half of the fabric period, and every later read
+       then returns the data of the transfer before it. The same can happen
+       with one reset leading the other. The integration notes give this
+       erratum and its workaround, and section First transfer after a reset
+       gives the rule that avoids it.
    * - sticky set and a write of 1 to the same bit in one cycle
      - the set wins and the bit stays 1. Bits that are not set in that cycle
        clear as written.

@@ -83,9 +83,11 @@ synchronously to ``fabric_clk``, and it resets the fabric flops directly
 (asserted asynchronously). It therefore rises just after a ``fabric_clk``
 edge, and the next edge already samples an address phase. In design revision 1
 (release 1.0) a transfer presented in the cycle in which ``fabric_rst_n``
-rises is accepted and served. Revision 2 (the three-tap derivative) answers
-ERROR until the fabric has seen the core running (section Derivative: three
-taps).
+rises is accepted and served. Revision 2 (the three-tap derivative and
+revision 2 of the two-tap part) answers ERROR until the fabric has seen the
+core running (section Derivative: three taps). The wait that software keeps
+after a reset on both revisions is given in the interface description,
+section First transfer after a reset.
 
 Each side of the bridge learns that the other side is in reset from a flag
 that crosses in a two-stage synchronizer (``dpd_sync``). All other
@@ -640,7 +642,8 @@ Every flip-flop is a scan flop on one of eight chains, stitched by location
 after the first global placement and balanced to within one flop. Where a
 chain passes from one clock tree to the other, a lock-up latch
 (``sg13g2_dllrq_1``) is inserted. No chain ends on a synchronizer's first
-stage. The scan order is frozen for the ECO. The RTL declares the scan ports
+stage. The scan order is frozen for the ECO and for revision 2 of the
+two-tap part. The RTL declares the scan ports
 and ties ``scan_out`` low until the chains are stitched.
 
 
@@ -1338,3 +1341,168 @@ Metal5 straps over the SRAMs. The chip's TopMetal2 straps cross it every
 100 um, and the IR run feeds the grid at those crossings only. The sign-off
 run of the derivative found 0.069% of drop on VDD and 0.092% on VSS (run 12),
 against 2% per rail.
+
+
+Revision 2 of the two-tap part
+==============================
+
+Revision 2 of the two-tap part (release 1.2) takes over production of the
+two-tap design from release 1.0's ECO revision. It is design revision 2 at
+two taps and reads 0x4844_0202 in the ID register. It is built by a
+functional ECO on the ECO revision's routed database, with a patch written
+from the RTL difference (design review, F2-02). ``make gds
+CONFIG=helenium_dpd_rev2`` builds it, and its sign-off configuration is
+``helenium_dpd-rev2``. Release 1.0's two revisions still
+build from the same checkout with byte-identical layouts.
+
+Logic
+-----
+
+The RTL differs from revision 1 where the three-tap derivative does. Both
+stages of the bridge's fabric-side synchronizer of the core reset flag
+(``u_core_flag_sync``) reset to "core in reset" instead of "running", and the
+ID register's revision byte (bits 15 to 8) reads 2. At the ports this changes
+the ID value and the answer after a fabric reset. Transfers that revision 1
+answered with OKAY get ERROR for about two ``fabric_clk`` edges after the
+release (interface description, section Bridge timing). Nothing else changes.
+Ports, pins and pin order, the timing views' arcs, the constraints (60 ps of
+hold uncertainty, 0.6 ns of data transition and 0.4 ns of clock transition),
+the scan chains and the scan order are the ECO revision's.
+
+Patch
+-----
+
+The patch is a scripted stage, ``rev2_patch``, on the ECO revision's final
+database, and it is followed by the ECO's repair round in each mode and by
+the finish stage.
+
+Synthesis built the reset value of 1 of both synchronizer stages from flops
+with a clear (``sg13g2_sdfrbpq_1``) that store the complement. The patch keeps
+both flops with their cells, names, places and scan positions and makes them
+store the true value, so their clear now gives revision 2's reset value of 0.
+For the revision byte the netlist already holds the ID register's read select
+(net ``_023602_``, which is high with no capture or table read, no
+coefficient hit and register index 0) and its complement (``_023603_``). Two
+new gates move the ID term from bit 8 to bit 9 of the read data ahead of the
+response register's load gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Cell
+     - Change
+     - Reason
+   * - ``_063016_`` (inverter)
+     - removed
+     - the first stage no longer takes the complement of the core reset
+   * - first stage of ``u_core_flag_sync``
+     - data input moved to ``net7031``
+     - takes the bridge's core reset directly (the buffered output of the
+       reset's test-mode multiplexer), so the flop stores the true value
+   * - second stage of ``u_core_flag_sync``
+     - output moved to the new net ``rev2_core_running``
+     - the flop now holds "core running"
+   * - ``rev2_core_in_reset`` (``sg13g2_inv_1``)
+     - added beside the second stage
+     - restores the flag net ``_000010_`` ("core in reset") for its three
+       readers
+   * - ``u_ahb_slave.address[8]``
+     - scan data input moved to ``rev2_core_running``
+     - the next scan element takes its scan data from the flop itself, so
+       the chain keeps its polarity
+   * - ``rev2_id_bit8`` (``sg13g2_and2_1``)
+     - added beside the gate it drives
+     - removes the ID term from bit 8 of the read data
+   * - ``rev2_id_bit9`` (``sg13g2_or2_1``)
+     - added beside the gate it drives
+     - adds the ID term to bit 9 of the read data
+   * - one slew buffer, and ``rebuffer7031`` resized from ``sg13g2_buf_4``
+       to ``sg13g2_buf_2``
+     - added and resized by the functional repair round
+     - the reset net ``net7031`` now runs to the first stage as well
+   * - two hold buffers
+     - added by the scan-shift repair round
+     - hold in ``scan_shift`` at the ECO's 60 ps of uncertainty
+
+Each new cell is placed legally beside the gate it drives, and the rest of the
+layout is locked while they are legalized. Only the 9 changed nets are routed
+again. The patch itself adds 3 cells, removes 1 and moves none.
+
+The change needs new cells, so it is an all-layer ECO, and the sign-off
+configuration does not freeze the base layers. The cells in place left no
+metal-only fix (design review, F2-05).
+
+Frozen items
+------------
+
+Every item below is held against the ECO revision's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held by
+   * - Ports, pins, pin order, outline
+     - the sign-off's frozen table (``ports``, ``pins``, ``pin_order``,
+       ``outline``)
+   * - Clock tree
+     - the sign-off's frozen table (``clock_tree``: cells, places and sinks)
+   * - Grid
+     - the sign-off's frozen table for the TopMetal1 straps and their vias,
+       and our own frozen check (``make eco-frozen CONFIG=helenium_dpd_rev2``)
+       for every special wire of Metal5 and TopMetal1
+   * - SRAMs
+     - our own frozen check (place and orientation of each SRAM)
+   * - Scan order
+     - our own frozen check, which traces all eight chains
+   * - Removed cells
+     - our own frozen check, which allows only the removals listed by name
+       with a reason (one, ``_063016_``) and fails on any other, as its
+       failing case shows (``make eco-frozen-fails
+       CONFIG=helenium_dpd_rev2``)
+   * - Logic
+     - the sign-off's equiv check against revision 2 resynthesized at two
+       taps with release 1.0's operator choices (88 of 88 operators built as
+       release 1.0's), its rtl check against the revision-2 RTL, and the
+       equivalence checker's own proof against that RTL (``make equiv-final
+       CONFIG=helenium_dpd_rev2``)
+   * - 60 ps hold uncertainty, 0.6 ns transition
+     - the ECO's constraints, against which the sign-off times the layout,
+       and ``make eco-limits CONFIG=helenium_dpd_rev2``, which reads the
+       values from the handed-off constraints
+
+Budget
+------
+
+Instances are counted as in section ECO, on the layout that each count
+starts from. At most 3% may be added or moved
+against the ECO revision (1,907 of 63,575), and the same bound holds
+cumulatively against the base revision (1,905 of 63,506). The frozen check
+counts against both, and the sign-off configuration holds the first as a goal
+together with a limit of one removed cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Against
+     - Instances
+     - Added
+     - Moved
+     - Resized
+     - Removed
+     - Added or moved
+   * - ECO revision
+     - 63,575
+     - 6
+     - 0
+     - 1
+     - 1
+     - 0.01%
+   * - base revision
+     - 63,506
+     - 75
+     - 17
+     - 52
+     - 1
+     - 0.14%
