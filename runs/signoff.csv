@@ -40,6 +40,29 @@ helenium_dpd-eco,synth_cells,54410
 helenium_dpd-eco,timed_endpoints,35531
 helenium_dpd-eco,update_cycles_at_three_taps,22860
 helenium_dpd-eco,wire_length_um,3.00898e+06
+helenium_dpd-rev2,bench_both_resets_error_edges_max,3
+helenium_dpd-rev2,bench_both_resets_error_edges_min,2
+helenium_dpd-rev2,bench_cycles_per_sample,2
+helenium_dpd-rev2,bench_fabric_reset_error_edges,2
+helenium_dpd-rev2,bench_passthrough_cycles,2
+helenium_dpd-rev2,bench_revision,2
+helenium_dpd-rev2,bench_taps,2
+helenium_dpd-rev2,bench_update_cycles,15240
+helenium_dpd-rev2,cell_area_um2,912474
+helenium_dpd-rev2,core_area_um2,2.82083e+06
+helenium_dpd-rev2,die_area_um2,2.9768e+06
+helenium_dpd-rev2,eco_added_or_moved_pct,0.00943767
+helenium_dpd-rev2,excepted_endpoints,1070
+helenium_dpd-rev2,exceptions,10
+helenium_dpd-rev2,hold_slack_ns,0.073427
+helenium_dpd-rev2,max_delays_ns,8.333
+helenium_dpd-rev2,period_ns,8.333
+helenium_dpd-rev2,power_mw,63.2552
+helenium_dpd-rev2,setup_slack_ns,0.760571
+helenium_dpd-rev2,synth_cells,54245
+helenium_dpd-rev2,timed_endpoints,35531
+helenium_dpd-rev2,update_cycles_at_three_taps,22860
+helenium_dpd-rev2,wire_length_um,3.00925e+06
 helenium_dpd_taps3,bench_both_resets_error_edges_max,3
 helenium_dpd_taps3,bench_both_resets_error_edges_min,2
 helenium_dpd_taps3,bench_cycles_per_sample,2
