@@ -226,6 +226,24 @@ the last stage reached. A record of each run stands beside this table.
      - not run
      - not run
      - not run (passed with 50 ps again, so the row stays)
+   * - r15 revision 2 of the two-tap part, patch on the ECO revision
+     - ba5d5e5
+     - GDS (flow's own timing)
+     - +0.603 (flow)
+     - 0
+     - +0.084 (flow, 60 ps)
+     - none
+     - 0
+     - 912,474 (6 cells added, 1 removed)
+   * - r16 revision 2 of the two-tap part, whole sign-off run (PASS)
+     - ba5d5e5
+     - sign-off and our checks
+     - +0.761 (sign-off)
+     - 0
+     - +0.073 (sign-off, 60 ps)
+     - none
+     - 0
+     - 912,474
 
 CI time
 -------
