@@ -77,8 +77,58 @@ Worst paths
 gives the same five setup and hold paths as the ECO revision, within 0.1 ps.
 The patch's cells are on none of them. Setup runs from
 ``u_ahb_slave.write_data[4]`` into ``u_regs.chan1_frequency`` (+0.7606 to
-+0.7852 ns), and hold from the capture address registers into the feedback
-SRAM (+0.0734 to +0.0888 ns, the same in both modes).
++0.7852 ns), and hold from the capture address registers into the capture
+SRAMs (+0.0734 to +0.0888 ns, the same in both modes). The ECO revision's
+column is its own table, on the parasitics of its sign-off of the same
+layout as run 13's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Endpoint
+     - ECO revision (ns)
+     - Revision 2 (ns)
+   * - Setup, func, slow
+     - ``u_regs.chan1_frequency[4]$_DFFE_PP0P_/D``
+     - +0.7606
+     - +0.7606
+   * - Setup, func, slow
+     - ``u_regs.chan1_frequency[13]$_DFFE_PP0P_/D``
+     - +0.7641
+     - +0.7640
+   * - Setup, func, slow
+     - ``u_regs.chan1_frequency[5]$_DFFE_PP0P_/D``
+     - +0.7665
+     - +0.7664
+   * - Setup, func, slow
+     - ``u_regs.chan1_frequency[14]$_DFFE_PP0P_/D``
+     - +0.7692
+     - +0.7692
+   * - Setup, func, slow
+     - ``u_regs.chan1_frequency[24]$_DFFE_PP0P_/D``
+     - +0.7853
+     - +0.7852
+   * - Hold, func, fast
+     - ``u_capture.u_fb0.u_macro/A_ADDR[2]``
+     - +0.0734
+     - +0.0734
+   * - Hold, func, fast
+     - ``u_capture.u_fb0.u_macro/A_ADDR[4]``
+     - +0.0815
+     - +0.0815
+   * - Hold, func, fast
+     - ``u_capture.u_fb0.u_macro/A_ADDR[1]``
+     - +0.0820
+     - +0.0820
+   * - Hold, func, fast
+     - ``u_capture.u_ref1.u_macro/A_ADDR[6]``
+     - +0.0824
+     - +0.0824
+   * - Hold, func, fast
+     - ``u_capture.u_fb0.u_macro/A_ADDR[7]``
+     - +0.0888
+     - +0.0888
 
 Own checks
 ----------
