@@ -258,6 +258,15 @@ seconds (515 s), with release 1.0's sections done at 478 s. Every section of
 both configurations passed both times, so nothing moved from CI to ``make
 signoff``.
 
+With revision 2 of the two-tap part, CI runs three configurations' sections
+side by side, each on 4 threads. Revision 2's section is its testbench and the
+sign-off's lock, design, bench, coverage and mutants checks, since its layout
+is a patch on a routed database and has no flow of its own to run in CI. The
+run of commit 7ed8f92 in a fresh clone with an empty HOME, while the release
+run of 1.2 (run 17) used 8 to 12 more threads, took 6 minutes 59 seconds
+(419 s). Revision 2's section was done at 310 s, release 1.0's at 381 s and
+the derivative's at 419 s, and every section passed.
+
 Mutants
 -------
 
