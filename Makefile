@@ -358,7 +358,7 @@ $(EQUIV_DIR)/reference.v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(call reference_command,$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
-equiv: $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST)
+equiv: $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_JOB) $(EQUIV_DIR)/run $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
 		$(STDCELL_LIB) $(SRAM_LIBS) > /dev/null
 	$(call equiv_command,$(EQUIV_DIR)/run/job.yaml) > $(abspath $(EQUIV_DIR))/equiv.log 2>&1 \
@@ -701,8 +701,9 @@ else ifeq ($(CONFIG),$(DESIGN)_rev2)
 FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails check-pin-order-fails worst-paths-fails \
 	gate-reset-fabric-fails
 
-# The views of the ECO revision are release 1.0's make's, which runs ahead of this one.
-signoff: $(FINAL_GDS) views
+# The views of the ECO revision are release 1.0's make's, which runs ahead of this one. The
+# synthesis of revision 2 is the sign-off's reference and guides the equivalence proof.
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths || status=1; \
