@@ -244,6 +244,24 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 912,474
+   * - r17 release 1.2, first attempt, revision 2 (FAIL: no reference synthesis)
+     - 7ed8f92
+     - sign-off
+     - +0.761 (sign-off)
+     - 0
+     - +0.073 (sign-off, 60 ps)
+     - none
+     - 0
+     - 912,474
+   * - r17 release 1.2, make signoff from a clean checkout, four configurations (PASS)
+     - 8cbec19
+     - sign-off and our checks
+     - +0.755, +0.761, +0.761, +0.982 (sign-off)
+     - 0
+     - +0.093, +0.073, +0.073, +0.094 (sign-off)
+     - none
+     - 0
+     - 911,772 base, 912,440 ECO, 912,474 revision 2, derivative as r13
 
 CI time
 -------

@@ -10,13 +10,17 @@ in two register stages. The block is one flat level, `helenium_dpd`, in IHP
 SG13G2, with a 120 MHz core clock and a 60 MHz AHB-Lite fabric clock. Release
 1.0 has two taps, about 53,000 cells and eight SRAMs on a 2,440 x 1,220 um
 die. The three-tap derivative, release 1.1, has about 60,000 cells and nine
-SRAMs on a 2,610 x 1,305 um die, with the same ports and pin order.
+SRAMs on a 2,610 x 1,305 um die, with the same ports and pin order. Release
+1.2 is revision 2 of the two-tap part, release 1.0's production layout with
+design revision 2 patched in by a functional ECO.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
 ![Routed layout of the three-tap derivative](doc/images/layout_helenium_dpd_taps3.png)
+![Routed layout of revision 2 of the two-tap part](doc/images/layout_helenium_dpd_rev2.png)
 
-The pictures are the routed layouts of release 1.0's ECO revision and of the
-derivative, drawn by `flow/finish.tcl` and scaled down to 640 pixels.
+The pictures are the routed layouts of release 1.0's ECO revision, of the
+derivative and of revision 2 of the two-tap part, drawn by `flow/finish.tcl`
+and scaled down to 640 pixels. The first and the last differ in seven cells.
 
 ## Status
 
@@ -34,7 +38,9 @@ release 1.0's flow was checked by such a rebuild.
 Release 1.0 has one erratum, found by the derivative's testbench: a bus
 transfer presented just as both resets end can be served twice (design
 review, DR-23). Its layouts stay as signed off, and the integration notes
-give the workaround.
+give the workaround. The window of the erratum was first given as 0.12 ns.
+It is about half the fabric period, as a new testbench sweep showed, and the
+documents now say so.
 
 The three-tap derivative (release 1.1) is the same RTL at TAPS = 3 and design
 revision 2, which fixes that erratum, built for production to the production
@@ -49,39 +55,79 @@ DEFs in that run equal run 09's byte for byte. `signoff run --release` then
 passed on the derivative (run 13, section Release bars). Later commits
 change only documents and run records.
 
+Revision 2 of the two-tap part (release 1.2) takes over production of the
+two-tap design from the ECO revision. It is the ECO revision's routed
+database with design revision 2 patched in by `eco/rev2_patch.tcl` and one
+ECO repair round a mode: 6 cells added, 1 inverter removed, 1 resized, none
+moved, with the clock tree, SRAMs, pins, grid and scan order as signed off
+(specification, section Revision 2 of the two-tap part). Its sign-off
+configuration is `signoff/helenium_dpd_rev2.toml` (`helenium_dpd-rev2`).
+Release 1.2 is commit 8cbec19. `make signoff THREADS=8 SIGNOFF_JOBS=12`
+from a clean checkout of it (run 17) built all four configurations and gave
+`SIGNOFF PASS helenium_dpd: 32 passed`, `SIGNOFF PASS helenium_dpd-eco: 33
+passed`, `SIGNOFF PASS helenium_dpd-rev2: 33 passed` and `SIGNOFF PASS
+helenium_dpd_taps3: 32 passed`, every check of our own passed on each and
+every failing case failed. The earlier releases' final DEFs in that run equal
+run 13's byte for byte. A first attempt at 7ed8f92 failed revision 2's
+sign-off because nothing built its reference synthesis, which 8cbec19 fixed
+(run 17, section First attempt). `signoff run --release` then passed on
+revision 2 (run 17, section Release bars). Later commits change only
+documents and run records.
+
+Each part and its design revision:
+
+| Part | Release | Configuration | Design revision | ID |
+|---|---|---|---|---|
+| engineering samples | 1.0, base revision | `helenium_dpd` | 1 (with erratum DR-23) | 0x4844_0102 |
+| first production parts, two taps | 1.0, ECO revision | `helenium_dpd` (`make eco`) | 1 (with erratum DR-23) | 0x4844_0102 |
+| production, two taps | 1.2, revision 2 of the two-tap part | `helenium_dpd_rev2` | 2 | 0x4844_0202 |
+| three-tap derivative | 1.1 | `helenium_dpd_taps3` | 2 | 0x4844_0203 |
+
+Revision 2 answers ERROR for about two fabric edges after each reset, where
+revision 1 answered OKAY. Software that waits four `fabric_clk` cycles after
+both resets are high before its first transfer runs on every part
+(interface description, section First transfer after a reset).
+
+The derivative's locked limits gained its frozen outline as a die-area goal
+(3,406,050 um^2) after release 1.1, and its own copy of that goal went.
+Release 1.2's run signs the derivative off under the new limits.
+
 Figures of release 1.0 come from run 09, whose layouts equal those of run 06
-(base) and run 08 (ECO), and which run 13 rebuilt. Figures of the derivative
-come from run 13, whose layout equals run 12's.
+(base) and run 08 (ECO), and which runs 13 and 17 rebuilt. Figures of the
+derivative come from run 13, whose layout equals run 12's and 17's. Figures of
+revision 2 of the two-tap part come from run 16, whose layout equals run
+15's and 17's.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Derivative (release 1.1) | Source |
-|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.982 ns | sign-off, slack |
-| Hold, slow and fast, both modes | 40 ps uncertainty (ECO and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | sign-off, slack |
-| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | sign-off, slack, crossings |
-| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | sign-off; `make scan-shift-sim` |
-| Max transition (data) | 1.0 ns (ECO and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.551 ns worst | sign-off, electrical |
-| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.226 ns | `make clock-slew` |
-| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.87% | `make hold-buffers` |
-| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | sign-off, sdc and slack |
-| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
-| Pass-through | 2 cycles | 2 | 2 | 2 | bench figure `passthrough_cycles` |
-| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | bench figure `cycles_per_sample` |
-| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
-| Tap count | 3 for the derivative | 2 | 2 | 3 | bench figure `taps` |
-| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 2,610 x 1,305 um, 52.47% | sign-off, placement and goals; `make utilization` |
-| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | no ECO | sign-off, frozen and goals; `make eco-frozen` |
-| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | | sign-off, frozen; `make eco-frozen` |
-| Pin order | release 1.0's | | the same | the same names, edges and sequence | `make check-pin-order` |
-| Equivalence to the RTL | proved | proved | proved | proved | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
-| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | sign-off, routing; `make tm2-spacing` |
-| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.07% VDD, 0.09% VSS | sign-off, ir |
-| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
-| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 60,014 at run 10 (revision 1), 59,692 at revision 2 | run records 01 and 10 |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Source |
+|---|---|---|---| --- |---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | sign-off, slack |
+| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | sign-off, slack |
+| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | sign-off, slack, crossings |
+| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | sign-off; `make scan-shift-sim` |
+| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | sign-off, electrical |
+| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | `make clock-slew` |
+| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | `make hold-buffers` |
+| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | sign-off, sdc and slack |
+| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
+| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | bench figure `passthrough_cycles` |
+| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | bench figure `cycles_per_sample` |
+| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
+| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | bench figure `taps` |
+| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | sign-off, placement and goals; `make utilization` |
+| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | sign-off, frozen and goals; `make eco-frozen` |
+| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | sign-off, frozen; `make eco-frozen` |
+| Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | `make check-pin-order` |
+| Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
+| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
+| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | sign-off, ir |
+| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
+| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | run records 01, 10 and 15 |
 
-Power on the workload run is 63.3 mW in both revisions of release 1.0 and
-74.3 mW in the derivative. Test coverage is 99.6% of lines and 98.9% of
-branches in both releases, and the mutant checks catch 27 of 30 and 20 of 20
-(run table, section on surviving mutants).
+Power on the workload run is 63.3 mW in both revisions of release 1.0 and in
+revision 2 of the two-tap part, and 74.3 mW in the derivative. Test coverage
+is 99.6% of lines and 98.9% of branches in every configuration, and the
+mutant checks catch 27 of 30 and 20 of 20 (run table, section on surviving
+mutants).
 
 ## Using the repository
 
@@ -89,14 +135,16 @@ The test command, which CI runs, is
 
     make test
 
-It runs the eleven testbench runs listed in `design.json` in Verilator and
+It runs the twelve testbench runs listed in `design.json` in Verilator and
 again in the four-state simulator, for release 1.0. Every target takes
 `CONFIG=helenium_dpd_taps3` for the derivative, which builds into
 `build/helenium_dpd_taps3/` from `designs/helenium_dpd_taps3.json` and
 `constraints/helenium_dpd_taps3/` (`make test CONFIG=helenium_dpd_taps3` runs
-the same bench at three taps). CI (`.ci/run`) runs both configurations'
-sections side by side and took 8 minutes 36 seconds at commit c8c6b4b (run
-table, section CI time). Other targets:
+the same bench at three taps), and `CONFIG=helenium_dpd_rev2` for revision 2
+of the two-tap part, which builds into `build/helenium_dpd_rev2/` from
+`designs/helenium_dpd_rev2.json` and the ECO's constraints in `eco/`. CI
+(`.ci/run`) runs the three configurations' sections side by side and took
+6 minutes 59 seconds at commit 7ed8f92 (run table, section CI time). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -104,11 +152,13 @@ table, section CI time). Other targets:
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching |
 | `make gds` | the rest of the base flow: clock tree, shift hold, routing, two repair rounds on the routed layout, final views and the GDS |
 | `make eco` | the ECO revision from the base revision's final database: one repair round a mode, final views and the GDS |
+| `make gds CONFIG=helenium_dpd_rev2` | revision 2 of the two-tap part: the patch on the ECO revision's final database, one ECO repair round a mode, final views and the GDS |
+| `make eco-frozen`, `make gate-reset-fabric` (`CONFIG=helenium_dpd_rev2`) | what the patch keeps, with its list of removable cells, and the testbench's reset_fabric run on the final netlist |
 | `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the checks that CI runs on the placed layout |
-| `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`), or of the derivative |
-| `make picture` | the README's picture, from the ECO revision's or the derivative's final layout |
-| `make check-pin-order`, `make reset-sweep` | the derivative's pin order against release 1.0's, and the bench's reset sweep on its own bench |
-| `make signoff` | everything from a clean checkout: release 1.0's two revisions and then the derivative, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
+| `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`), or of the derivative or of revision 2 of the two-tap part |
+| `make picture` | the README's pictures, from each configuration's final layout |
+| `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
+| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part and the derivative, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
 `build/` is a link to a folder outside the checkout on the development
 machines and a plain folder elsewhere. Each stage is redone when the content
@@ -127,9 +177,9 @@ and the flow platform files in `$FLOW_HOME`.
   floorplan, clocking, arithmetic, the derived sizes, the ECO and the
   three-tap derivative.
 - `doc/interface.rst`: ports, streams, the AHB protocol and the register map.
-- `doc/integration.rst`: what the chip must provide, the hand-off views of
-  each revision and of the derivative, what differs between them, and
-  release 1.0's erratum.
+- `doc/integration.rst`: what the chip must provide, which part uses which
+  revision, the hand-off views of each revision and of the derivative, what
+  differs between them, and release 1.0's erratum.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -145,11 +195,24 @@ and the flow platform files in `$FLOW_HOME`.
 - Three mutants survive at both tap counts. Each is argued equivalent under
   legal inputs in the run table. One of them points at a decode in the table
   rebuild that is to be tidied at the next logic change that release 1.0 can
-  take (review finding DR-20). Revision 2 changed no logic of release 1.0, so
-  the decode was left as it is.
+  take (review finding DR-20). Revision 2 of the two-tap part is a patch of
+  the bridge fix alone on a signed-off layout, so the decode was left as it
+  is there too.
 - Release 1.0 keeps the bridge erratum of DR-23, since its layouts are signed
-  off and must stay as they are. Its testbench skips the reset sweep on
-  revision 1, and `make reset-sweep-fails` shows the sweep failing there.
+  off and must stay as they are. Engineering samples and the first production
+  parts carry it, and revision 2 of the two-tap part replaces the latter. Its
+  testbench skips the reset sweep on revision 1, and `make reset-sweep-fails`
+  and `make gate-reset-fabric-fails CONFIG=helenium_dpd_rev2` show the
+  failure there. The window of the erratum is about half the fabric period,
+  not the 0.12 ns first documented. The reset_fabric run passes on revision 1
+  with its default seed, while 324 of seeds 1 to 400 fail there.
+- The wait of four fabric cycles after both resets was shown safe on the RTL
+  and on netlists without cell delays, and shorter waits were shown to fail
+  with a modified copy of the test that is not committed. No simulation models
+  the synchronizers' capture windows, which the margin of one edge covers.
+- Revision 2 of the two-tap part needed new cells, since the layout has no
+  spare cells and no metal-programmable revision field, so it is an all-layer
+  ECO (design review, F2-05). The next new layout should have both.
 - The SRAM clock search keeps the plan's 0.5 to 0.8 ns lead only where a
   tree point allows it, and otherwise takes the nearest lead. In the layout of
   both revisions of release 1.0 every SRAM clock is 0.54 to 0.73 ns ahead of
@@ -162,9 +225,6 @@ and the flow platform files in `$FLOW_HOME`.
 - The derivative's handed-off constraints were read for 60 ps and 0.6 ns with
   `scripts/eco_limits.py` once by hand. No make target of the derivative runs
   that check, and its locked limits carry both values.
-- The derivative's locked limits carry no outline goal. Its sign-off
-  configuration holds the frozen outline (3,406,050 um^2) as a goal of its
-  own.
 - The sign-off DRC run does not check density, and no fill is drawn. The
   integration notes say what the chip's fill must respect over the block.
 - The flow's own timing reads the kit's cell Liberty, while the sign-off
@@ -175,8 +235,9 @@ and the flow platform files in `$FLOW_HOME`.
   uncertainty and the transition limit, and a variant can't tighten them.
   The ECO's constraints carry both values, the sign-off times the ECO layout
   against them, and `make eco-limits` checks the values. This stands as a
-  `tool:` row in `signoff/pending`, and a repeat of the trial with sign-off
-  1.6d gave the same result (run 14).
+  `tool:` row in `signoff/pending`, and repeats of the trial with sign-off
+  1.6d gave the same result (runs 14 and 16). Revision 2 of the two-tap part
+  has the same row and the same stand-in check.
 - The views' Liberty models carry no derate on their clock-to-output arcs,
   rest on the flow's single extraction and are written from the functional
   constraints only (integration notes).
