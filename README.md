@@ -52,8 +52,8 @@ checkout of it (run 13, 133 minutes) built all three configurations and gave
 passed` and `SIGNOFF PASS helenium_dpd_taps3: 32 passed`, and every check of
 our own passed on each, with every failing case failing. Release 1.0's final
 DEFs in that run equal run 09's byte for byte. `signoff run --release` then
-passed on the derivative (run 13, section Release bars). Later commits
-change only documents and run records.
+passed on the derivative (run 13, section Release bars). Release 1.2's run
+rebuilt the derivative's layout unchanged and signed it off again.
 
 Revision 2 of the two-tap part (release 1.2) takes over production of the
 two-tap design from the ECO revision. It is the ECO revision's routed
