@@ -20,7 +20,8 @@ design revision 2 patched in by a functional ECO.
 
 The pictures are the routed layouts of release 1.0's ECO revision, of the
 derivative and of revision 2 of the two-tap part, drawn by `flow/finish.tcl`
-and scaled down to 640 pixels. The first and the last differ in seven cells.
+and scaled down to 640 pixels. The first and the last differ in eight cells
+(6 added, 1 removed, 1 resized).
 
 ## Status
 
@@ -38,9 +39,7 @@ release 1.0's flow was checked by such a rebuild.
 Release 1.0 has one erratum, found by the derivative's testbench: a bus
 transfer presented just as both resets end can be served twice (design
 review, DR-23). Its layouts stay as signed off, and the integration notes
-give the workaround. The window of the erratum was first given as 0.12 ns.
-It is about half the fabric period, as a new testbench sweep showed, and the
-documents now say so.
+give the workaround (open points below).
 
 The three-tap derivative (release 1.1) is the same RTL at TAPS = 3 and design
 revision 2, which fixes that erratum, built for production to the production
@@ -144,7 +143,8 @@ the same bench at three taps), and `CONFIG=helenium_dpd_rev2` for revision 2
 of the two-tap part, which builds into `build/helenium_dpd_rev2/` from
 `designs/helenium_dpd_rev2.json` and the ECO's constraints in `eco/`. CI
 (`.ci/run`) runs the three configurations' sections side by side and took
-6 minutes 59 seconds at commit 7ed8f92 (run table, section CI time). Other targets:
+6 minutes 59 seconds at commit 7ed8f92 (run table, section CI time). Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -209,7 +209,8 @@ and the flow platform files in `$FLOW_HOME`.
 - The wait of four fabric cycles after both resets was shown safe on the RTL
   and on netlists without cell delays, and shorter waits were shown to fail
   with a modified copy of the test that is not committed. No simulation models
-  the synchronizers' capture windows, which the margin of one edge covers.
+  the synchronizers' capture windows, for which the margin of one edge is
+  meant, so that margin is argued and not shown.
 - Revision 2 of the two-tap part needed new cells, since the layout has no
   spare cells and no metal-programmable revision field, so it is an all-layer
   ECO (design review, F2-05). The next new layout should have both.
