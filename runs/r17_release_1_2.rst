@@ -17,8 +17,9 @@ The run of commit 7ed8f92 gave ``SIGNOFF PASS`` for ``helenium_dpd`` and
 Nothing in ``make signoff`` built revision 2's reference synthesis, which the
 development build of run 15 had made by hand, so the sign-off's size, equiv
 and gatesim checks had no ``files.synth``, the record missed ``synth_cells``,
-and ``make equiv-final`` had no stages to guide it. Every other check of that
-configuration, our own included, passed. The run was stopped there, and commit
+and ``make equiv-final`` had no stages to guide it. The configuration's other
+sign-off checks passed, and so did its own checks up to the failing cases. The
+run was stopped while those were running, before the derivative, and commit
 8cbec19 made the configuration's ``signoff`` and ``equiv`` targets build the
 synthesis first.
 

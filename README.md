@@ -98,7 +98,7 @@ revision 2 of the two-tap part come from run 16, whose layout equals run
 15's and 17's.
 
 | Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Source |
-|---|---|---|---| --- |---|---|
+|---|---|---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | sign-off, slack |
 | Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | sign-off, slack |
 | Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | sign-off, slack, crossings |
