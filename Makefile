@@ -30,8 +30,14 @@ CONSTRAINTS_DIR := eco
 DESIGN_JSON := designs/$(CONFIG).json
 RTL_DEFINES := HELENIUM_DPD_REVISION=2
 SIGNOFF_NAME := $(DESIGN)-rev2
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev3)
+TAPS := 3
+CONSTRAINTS_DIR := constraints/$(CONFIG)
+DESIGN_JSON := designs/$(CONFIG).json
+RTL_DEFINES := HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3
+SIGNOFF_NAME := $(CONFIG)
 else
-$(error CONFIG is $(CONFIG), expected $(DESIGN), $(DESIGN)_taps3 or $(DESIGN)_rev2)
+$(error CONFIG is $(CONFIG), expected $(DESIGN), $(DESIGN)_taps3, $(DESIGN)_rev2 or $(DESIGN)_taps3_rev3)
 endif
 BUILD := build/$(CONFIG)
 ECO_BUILD := build/$(DESIGN)_eco
@@ -55,7 +61,7 @@ STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 
 # Sources and constraints
-RTL_FILE_LIST := rtl/files.f
+RTL_FILE_LIST := $(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),rtl/rev3/files.f,rtl/files.f)
 RTL_FILES = $(shell sed -e 's|//.*||' -e '/^\s*+/d' -e '/^\s*-/d' $(RTL_FILE_LIST) 2>/dev/null)
 FUNC_SDC := $(CONSTRAINTS_DIR)/$(DESIGN).func.sdc
 SCAN_SDC := $(CONSTRAINTS_DIR)/$(DESIGN).scan_shift.sdc

@@ -1,0 +1,268 @@
+// Capture of 1024 reference (DAC) samples and 1024 feedback samples for the adaptation. After
+// start, the reference stream records the next 1024 ref_valid samples and the feedback stream
+// skips `offset` samples before it records 1024; done pulses when both are full. Samples 0 to 511
+// of a stream go to its first SRAM and 512 to 1023 to its second. The SRAMs are read back by the
+// engine (both streams at one index) or the bus while the capture is idle.
+module dpd_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        start,
+  input  logic        stop,
+  input  logic [7:0]  offset,
+  output logic        busy,
+  output logic        done,
+  input  logic        ref_valid,
+  input  logic [13:0] ref_i,
+  input  logic [13:0] ref_q,
+  input  logic        fb_valid,
+  input  logic [11:0] fb_i,
+  input  logic [11:0] fb_q,
+  input  logic        engine_request,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        engine_stream,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [9:0]  engine_index,
+  output logic        engine_ack,
+  output logic [31:0] engine_data_ref,
+  output logic [31:0] engine_data_fb,
+  input  logic        bus_request,
+  input  logic        bus_stream,
+  input  logic [9:0]  bus_index,
+  output logic        bus_ack,
+  output logic [31:0] bus_data
+);
+
+  // busy and done
+  logic ref_full;
+  logic fb_full;
+  logic captured;
+
+  // Bus reads return zero until one capture has completed, so words left over from before reset never reach the bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      captured <= 1'b0;
+    else if (done)
+      captured <= 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else if (stop) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+    end else begin
+      busy <= busy & ~(ref_full & fb_full);
+      done <= busy & ref_full & fb_full;
+    end
+  end
+
+  // write logic clock, running from the start cycle to the end of the capture
+  logic capture_clk;
+
+  dpd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  // sample counters
+  logic [10:0] ref_count;
+  logic [10:0] fb_count;
+  logic [7:0]  fb_skip;
+  logic        ref_write;
+  logic        fb_write;
+
+  assign ref_full = ref_count[10];
+  assign fb_full = fb_count[10];
+  assign ref_write = busy & ref_valid & ~ref_full;
+  assign fb_write = busy & fb_valid & (fb_skip == 8'd0) & ~fb_full;
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_count <= '0;
+      fb_count <= '0;
+      fb_skip <= '0;
+    end else if (start) begin
+      ref_count <= '0;
+      fb_count <= '0;
+      fb_skip <= offset;
+    end else begin
+      if (ref_write) begin
+        ref_count <= ref_count + 11'd1;
+      end
+      if (busy && fb_valid && fb_skip != 8'd0) begin
+        fb_skip <= fb_skip - 8'd1;
+      end
+      if (fb_write) begin
+        fb_count <= fb_count + 11'd1;
+      end
+    end
+  end
+
+  // write data
+  logic [27:0] ref_sample;
+  logic [23:0] fb_sample;
+
+  always_ff @(posedge capture_clk) begin
+    if (ref_write) begin
+      ref_sample <= {ref_i, ref_q};
+    end
+    if (fb_write) begin
+      fb_sample <= {fb_i, fb_q};
+    end
+  end
+
+  // read requests, engine first
+  logic       read_go;
+  logic       read_engine;
+  logic [9:0] read_index;
+  logic       ref_read;
+  logic       fb_read;
+  logic [2:1] read_stage;
+  logic       read_by_engine;
+  logic       read_half;
+  logic       read_stream;
+
+  assign read_go = (engine_request | bus_request) & ~(|read_stage) & ~engine_ack & ~bus_ack;
+  assign read_engine = engine_request;
+  assign read_index = engine_request ? engine_index : bus_index;
+  assign ref_read = read_go & (read_engine | ~bus_stream);
+  assign fb_read = read_go & (read_engine | bus_stream);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+      read_by_engine <= 1'b0;
+      read_half <= 1'b0;
+      read_stream <= 1'b0;
+      engine_ack <= 1'b0;
+      bus_ack <= 1'b0;
+    end else begin
+      read_stage <= {read_stage[1], read_go};
+      if (read_go) begin
+        read_by_engine <= read_engine;
+        read_half <= read_index[9];
+        read_stream <= bus_stream;
+      end
+      engine_ack <= read_stage[2] & read_by_engine;
+      bus_ack <= read_stage[2] & ~read_by_engine;
+    end
+  end
+
+  // SRAM port registers, one address per stream
+  logic [1:0] ref_enable;
+  logic [1:0] fb_enable;
+  logic       ref_write_port;
+  logic       fb_write_port;
+  logic [8:0] ref_address;
+  logic [8:0] fb_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_enable <= '0;
+      fb_enable <= '0;
+      ref_write_port <= 1'b0;
+      fb_write_port <= 1'b0;
+      ref_address <= '0;
+      fb_address <= '0;
+    end else begin
+      ref_write_port <= ref_write;
+      fb_write_port <= fb_write;
+      if (ref_write) begin
+        ref_enable <= {ref_count[9], ~ref_count[9]};
+        ref_address <= ref_count[8:0];
+      end else begin
+        ref_enable <= {ref_read & read_index[9], ref_read & ~read_index[9]};
+        ref_address <= read_index[8:0];
+      end
+      if (fb_write) begin
+        fb_enable <= {fb_count[9], ~fb_count[9]};
+        fb_address <= fb_count[8:0];
+      end else begin
+        fb_enable <= {fb_read & read_index[9], fb_read & ~read_index[9]};
+        fb_address <= read_index[8:0];
+      end
+    end
+  end
+
+  // SRAMs
+  logic [31:0] ref_write_data;
+  logic [31:0] fb_write_data;
+  logic [31:0] ref0_data;
+  logic [31:0] ref1_data;
+  logic [31:0] fb0_data;
+  logic [31:0] fb1_data;
+
+  assign ref_write_data = {{2{ref_sample[27]}}, ref_sample[27:14], {2{ref_sample[13]}}, ref_sample[13:0]};
+  assign fb_write_data = {{4{fb_sample[23]}}, fb_sample[23:12], {4{fb_sample[11]}}, fb_sample[11:0]};
+
+  dpd_sram_512x32 u_ref0 (
+    .clk        (clk),
+    .enable     (ref_enable[0]),
+    .write      (ref_write_port),
+    .address    (ref_address),
+    .write_data (ref_write_data),
+    .read_data  (ref0_data)
+  );
+
+  dpd_sram_512x32 u_ref1 (
+    .clk        (clk),
+    .enable     (ref_enable[1]),
+    .write      (ref_write_port),
+    .address    (ref_address),
+    .write_data (ref_write_data),
+    .read_data  (ref1_data)
+  );
+
+  dpd_sram_512x32 u_fb0 (
+    .clk        (clk),
+    .enable     (fb_enable[0]),
+    .write      (fb_write_port),
+    .address    (fb_address),
+    .write_data (fb_write_data),
+    .read_data  (fb0_data)
+  );
+
+  dpd_sram_512x32 u_fb1 (
+    .clk        (clk),
+    .enable     (fb_enable[1]),
+    .write      (fb_write_port),
+    .address    (fb_address),
+    .write_data (fb_write_data),
+    .read_data  (fb1_data)
+  );
+
+  // read data registers at the pins
+  logic [31:0] ref0_word;
+  logic [31:0] ref1_word;
+  logic [31:0] fb0_word;
+  logic [31:0] fb1_word;
+
+  always_ff @(posedge clk) begin
+    ref0_word <= ref0_data;
+    ref1_word <= ref1_data;
+    fb0_word <= fb0_data;
+    fb1_word <= fb1_data;
+  end
+
+  assign engine_data_ref = read_half ? ref1_word : ref0_word;
+  assign engine_data_fb = read_half ? fb1_word : fb0_word;
+  assign bus_data = !captured ? '0 : read_stream ? engine_data_fb : engine_data_ref;
+
+  // usage checks
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((engine_request || bus_request) && busy));
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
