@@ -152,6 +152,24 @@ test:
 	done < $(TEST_DIR)/runs.txt; \
 	exit $$failed
 
+# Engine testbench
+# The runs of tests/engine_bench in Verilator and in the four-state simulator, with the test
+# target's models and options. The bench replaces the main bench on the list. ENGINE_RUNS can
+# pick runs, each a quoted string of plusargs, such as ENGINE_RUNS='"+test=continuous"'.
+ENGINE_TEST_DIR := $(BUILD)/test_engine
+ENGINE_BENCH_LIST = "\n".join(d["files"] + ["+incdir+" + i for i in d["inc"]] \
+	+ ["+define+" + m for m in d.get("defines", [])] \
+	+ ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"] \
+	+ (["--timescale " + b["timescale"]] if b.get("timescale") else []))
+
+.PHONY: test-engine
+test-engine: BENCH_TOP := helenium_dpd_engine_tb
+test-engine:
+	@mkdir -p $(ENGINE_TEST_DIR)
+	@{ echo +define+FUNCTIONAL; printf '%s\n' $(TEST_MODELS); $(call bench_field,$(ENGINE_BENCH_LIST)); } > $(ENGINE_TEST_DIR)/files.f
+	VERILATOR_OPTIONS='$(VERILATOR_OPTIONS)' SIMULATE_COMMAND='$(call simulate_command,$(ENGINE_TEST_DIR)/files.f,)' \
+		THREADS=$(THREADS) tests/engine_bench/run.sh $(ENGINE_TEST_DIR) $(ENGINE_TEST_DIR)/files.f $(PERIOD_NS) $(ENGINE_RUNS)
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v

@@ -43,4 +43,4 @@ sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.scan_shift.sdc"]
 [[extra_bench]]
 top = "helenium_dpd_engine_tb"
 files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
-plusargs = ["+test=stop_then_update", "+test=continuous_then_stop"]
+plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous"]

@@ -1,0 +1,828 @@
+// Adaptation engine after STOP in a fit and across continuous updates, against the reference model
+`timescale 1ns/1ps
+
+module helenium_dpd_engine_tb;
+  import dpd_model_pkg::*;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int MAX_ERRORS = 20;
+
+  // Estimate and gradient take 6 x TAPS operations a pair (specification, section Update cycle count)
+  localparam int FIT_CYCLES_PER_TAP = 6 * CAPTURE_SIZE;
+
+  // Ports
+  logic        core_clk = 0;
+  logic        core_rst_n = 1;
+  logic        fabric_clk = 0;
+  logic        fabric_rst_n = 1;
+  logic        chan0_valid = 0;
+  logic [11:0] chan0_i = '0;
+  logic [11:0] chan0_q = '0;
+  logic        chan1_valid = 0;
+  logic [11:0] chan1_i = '0;
+  logic [11:0] chan1_q = '0;
+  logic        mon_in_valid = 0;
+  logic [63:0] mon_in_data = '0;
+  wire         mon_out_valid;
+  wire  [63:0] mon_out_data;
+  wire         dac_valid;
+  wire  [13:0] dac_i;
+  wire  [13:0] dac_q;
+  logic        fb_valid = 0;
+  logic [11:0] fb_i = '0;
+  logic [11:0] fb_q = '0;
+  logic        ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 0;
+  logic [2:0]  ahb_hsize = '0;
+  logic [31:0] ahb_hwdata = '0;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [31:0] ahb_hrdata;
+  wire         irq;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  helenium_dpd dut (
+    .core_clk, .core_rst_n, .fabric_clk, .fabric_rst_n,
+    .chan0_valid, .chan0_i, .chan0_q, .chan1_valid, .chan1_i, .chan1_q,
+    .mon_in_valid, .mon_in_data, .mon_out_valid, .mon_out_data,
+    .dac_valid, .dac_i, .dac_q, .fb_valid, .fb_i, .fb_q,
+    .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata, .ahb_hready,
+    .ahb_hreadyout, .ahb_hresp, .ahb_hrdata, .irq,
+    .scan_en, .test_mode, .scan_in, .scan_out);
+
+  // Run control
+  string test_name = "";
+  int errors = 0;
+  real core_period = 8.333;
+  real fabric_offset = 2.1;
+  bit clocks_started = 0;
+  longint deadline_ns = 3_000_000;
+  int unsigned random_state = 32'h2545_f491;
+  int taps = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0d ns: %s", $time, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d ns] %s", $time, message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Clocks
+  initial begin
+    int seed;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    if ($value$plusargs("seed=%d", seed)) random_state ^= seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "stop_fit";
+    clocks_started = 1;
+    #1.0;
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // The fabric clock runs at half the core rate with a fixed phase
+  initial begin
+    wait (clocks_started);
+    forever begin
+      @(posedge core_clk);
+      #(fabric_offset);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (clocks_started);
+    forever begin
+      #1000;
+      if ($time > deadline_ns) begin
+        $display("BENCH FAIL: watchdog at %0d ns in %s", $time, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stimulus and logs
+
+  longint edge_count = 0;
+
+  int chan_mode [2] = '{0, 0};         // 0 idle, 1 grid of 16 cycles with jitter
+  int chan_source [2] = '{0, 0};       // 0 tone, 1 uniform noise, 2 constant
+  int chan_jitter [2] = '{6, 6};
+  longint chan_grid [2] = '{0, 0};
+  longint chan_next [2] = '{0, 0};
+  real tone_amplitude [2] = '{1200.0, 1200.0};
+  real tone_step [2] = '{0.23, 0.23};
+  real tone_phase [2] = '{0.0, 0.0};
+  int noise_amplitude [2] = '{900, 900};
+  logic [11:0] const_i [2] = '{12'd0, 12'd0};
+  logic [11:0] const_q [2] = '{12'd0, 12'd0};
+
+  bit fb_on = 0;
+  int loop_delay = 46;
+  real amp_compression = 0.3;
+  real amp_cos = 0.9950;
+  real amp_sin = 0.0998;
+
+  int dac_trace_i [1024];
+  int dac_trace_q [1024];
+  int held_dac_i = 0;
+  int held_dac_q = 0;
+
+  longint dac_log_edge [$];
+  int dac_log_i [$];
+  int dac_log_q [$];
+  longint fb_log_edge [$];
+  int fb_log_i [$];
+  int fb_log_q [$];
+
+  always @(posedge core_clk) edge_count++;
+
+  initial begin
+    foreach (dac_trace_i[k]) begin
+      dac_trace_i[k] = 0;
+      dac_trace_q[k] = 0;
+    end
+  end
+
+  // Inputs are driven and outputs logged on falling edges
+  always @(negedge core_clk) begin
+    drive_inputs();
+    if (core_rst_n === 1'b1 && dac_valid === 1'b1) begin
+      held_dac_i = int'(sext(64'(dac_i), 14));
+      held_dac_q = int'(sext(64'(dac_q), 14));
+      dac_log_edge.push_back(edge_count);
+      dac_log_i.push_back(held_dac_i);
+      dac_log_q.push_back(held_dac_q);
+    end
+    if (fb_valid === 1'b1) begin
+      fb_log_edge.push_back(edge_count);
+      fb_log_i.push_back(int'(sext(64'(fb_i), 12)));
+      fb_log_q.push_back(int'(sext(64'(fb_q), 12)));
+    end
+  end
+
+  function automatic void drive_inputs();
+    logic valid [2];
+    logic [11:0] value_i [2];
+    logic [11:0] value_q [2];
+    dac_trace_i[edge_count % 1024] = held_dac_i;
+    dac_trace_q[edge_count % 1024] = held_dac_q;
+
+    for (int ch = 0; ch < 2; ch++) begin
+      valid[ch] = 0;
+      if (chan_mode[ch] == 1 && edge_count >= chan_next[ch]) begin
+        valid[ch] = 1;
+        chan_grid[ch] += 16;
+        chan_next[ch] = chan_grid[ch] + random_range(-chan_jitter[ch], chan_jitter[ch]);
+        if (chan_next[ch] <= edge_count) chan_next[ch] = edge_count + 1;
+      end
+      value_i[ch] = 12'(random32());
+      value_q[ch] = 12'(random32());
+      if (valid[ch]) begin
+        case (chan_source[ch])
+          0: begin
+               value_i[ch] = 12'($rtoi(tone_amplitude[ch] * $cos(tone_phase[ch]) + 4096.5) - 4096);
+               value_q[ch] = 12'($rtoi(tone_amplitude[ch] * $sin(tone_phase[ch]) + 4096.5) - 4096);
+               tone_phase[ch] += tone_step[ch];
+             end
+          1: begin
+               value_i[ch] = 12'(random_range(-noise_amplitude[ch], noise_amplitude[ch]));
+               value_q[ch] = 12'(random_range(-noise_amplitude[ch], noise_amplitude[ch]));
+             end
+          default: begin
+               value_i[ch] = const_i[ch];
+               value_q[ch] = const_q[ch];
+             end
+        endcase
+      end
+    end
+    chan0_valid = valid[0];
+    chan0_i = value_i[0];
+    chan0_q = value_q[0];
+    chan1_valid = valid[1];
+    chan1_i = value_i[1];
+    chan1_q = value_q[1];
+
+    // observation receiver, every other cycle
+    fb_valid = fb_on && edge_count[0];
+    if (fb_valid) begin
+      amplifier(dac_trace_i[(edge_count - loop_delay) % 1024], dac_trace_q[(edge_count - loop_delay) % 1024],
+                fb_i, fb_q);
+    end else begin
+      fb_i = 12'(random32());
+      fb_q = 12'(random32());
+    end
+  endfunction
+
+  // Amplifier: compression and a small phase rotation, DAC units to receiver units
+  function automatic void amplifier(int in_i, int in_q, output logic [11:0] out_i, output logic [11:0] out_q);
+    real u_i = in_i / 8192.0;
+    real u_q = in_q / 8192.0;
+    real gain = 0.25 * (1.0 - amp_compression * (u_i * u_i + u_q * u_q));
+    real r_i = gain * (in_i * amp_cos - in_q * amp_sin);
+    real r_q = gain * (in_q * amp_cos + in_i * amp_sin);
+    out_i = 12'(saturate(longint'($rtoi(r_i + 8192.5)) - 8192, 12));
+    out_q = 12'(saturate(longint'($rtoi(r_q + 8192.5)) - 8192, 12));
+  endfunction
+
+  task automatic chan_start(int ch, int source, int jitter);
+    chan_source[ch] = source;
+    chan_jitter[ch] = jitter;
+    chan_grid[ch] = edge_count + 2;
+    chan_next[ch] = chan_grid[ch];
+    chan_mode[ch] = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AHB-Lite master
+
+  longint accept_edge = 0;
+  logic [31:0] status_value = '0;
+
+  task automatic ahb_transfer(bit write, logic [15:0] address, logic [31:0] write_data,
+                              output logic [31:0] read_data, output int response);
+    bit error_first = 0;
+    @(negedge fabric_clk);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    while (ahb_hready !== 1'b1) @(negedge fabric_clk);
+    @(negedge fabric_clk);
+    accept_edge = edge_count;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'(random32());
+    ahb_hwdata = write ? write_data : random32();
+    forever begin
+      if (ahb_hreadyout === 1'b1) break;
+      if (ahb_hreadyout !== 1'b0) fail($sformatf("hreadyout is %b", ahb_hreadyout));
+      if (ahb_hresp === 1'b1) error_first = 1;
+      @(negedge fabric_clk);
+    end
+    read_data = ahb_hrdata;
+    if (ahb_hresp === 1'b1) begin
+      response = RESP_ERROR;
+      if (!error_first) fail($sformatf("ERROR response to %h without its first cycle", address));
+    end else if (ahb_hresp === 1'b0) begin
+      response = RESP_OKAY;
+      if (!write && $isunknown(read_data)) fail($sformatf("read %h returned %h", address, read_data));
+    end else begin
+      response = RESP_ERROR;
+      fail($sformatf("hresp is %b", ahb_hresp));
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data, input int expected = RESP_OKAY);
+    int response;
+    ahb_transfer(0, address, '0, data, response);
+    if (response != expected)
+      fail($sformatf("read %h: %s", address, response == RESP_OKAY ? "OKAY, expected ERROR" : "ERROR"));
+    if (response == RESP_OKAY && address == REG_STATUS) status_value = data;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, input int expected = RESP_OKAY);
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(1, address, data, unused, response);
+    if (response != expected)
+      fail($sformatf("write %h: %s", address, response == RESP_OKAY ? "OKAY, expected ERROR" : "ERROR"));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string label);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s: read %h gave %h, expected %h", label, address, data, expected));
+  endtask
+
+  task automatic command(int bit_index, input int expected = RESP_OKAY);
+    reg_write(REG_COMMAND, 32'(1) << bit_index, expected);
+  endtask
+
+  task automatic read_status();
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int polls = 0;
+    do begin
+      read_status();
+      polls++;
+    end while ((status_value[STATUS_ENGINE_BUSY] !== 1'b0 || status_value[STATUS_CAPTURE_BUSY] !== 1'b0)
+               && polls < limit);
+    if (polls >= limit) fail($sformatf("engine still busy after %0d polls, STATUS %h", limit, status_value));
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Both resets, then the reset sequence's rebuild; the tap count comes from the ID
+  task automatic power_up();
+    logic [31:0] data;
+    int polls = 0;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    repeat (20) @(posedge fabric_clk);
+    #(0.5);
+    fabric_rst_n = 1;
+    #(2.8);
+    core_rst_n = 1;
+    forever begin
+      int response;
+      ahb_transfer(0, REG_STATUS, '0, data, response);
+      if (response == RESP_OKAY && data[STATUS_TABLES_READY] === 1'b1 && data[STATUS_ENGINE_BUSY] === 1'b0) break;
+      polls++;
+      if (polls > 3000) begin
+        fail($sformatf("core not ready after reset, STATUS %h", data));
+        break;
+      end
+    end
+    if (data !== 32'h0000_0018) fail($sformatf("STATUS after the reset sequence %h, expected 0x18", data));
+    status_value = data;
+    reg_read(REG_ID, data);
+    if (data[31:16] !== ID_UPPER[31:16] || data[7:0] < 2 || data[7:0] > 4) begin
+      fail($sformatf("ID %h", data));
+      taps = 2;
+    end else begin
+      taps = int'(data[7:0]);
+    end
+    note($sformatf("ID %h, %0d taps", data, taps));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Coefficients, tables and capture windows over the bus
+
+  task automatic read_coefficients(coef_set coef);
+    logic [31:0] data;
+    for (int t = 0; t < 3 * taps; t++) begin
+      for (int c = 0; c < 2; c++) begin
+        reg_read(REG_COEF + 16'(8 * t + 4 * c), data);
+        if (data[31:17] !== {15{data[17]}}) fail($sformatf("COEF %0d part %0d not sign-extended: %h", t, c, data));
+        if (c == 0) coef.re[t] = int'(sext(64'(data[17:0]), 18));
+        else coef.im[t] = int'(sext(64'(data[17:0]), 18));
+      end
+    end
+  endtask
+
+  function automatic bit coefficients_equal(coef_set a, coef_set b);
+    for (int t = 0; t < 3 * taps; t++)
+      if (a.re[t] != b.re[t] || a.im[t] != b.im[t]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void report_coefficients(coef_set seen, coef_set expected, string label);
+    for (int t = 0; t < 3 * taps; t++)
+      if (seen.re[t] != expected.re[t] || seen.im[t] != expected.im[t])
+        fail($sformatf("%s: COEF %0d is %0d,%0d, expected %0d,%0d", label, t, seen.re[t], seen.im[t],
+                       expected.re[t], expected.im[t]));
+  endfunction
+
+  task automatic compare_coefficients(coef_set expected, string label);
+    coef_set seen = new();
+    read_coefficients(seen);
+    report_coefficients(seen, expected, label);
+  endtask
+
+  // Every TABLE word of both copies
+  task automatic read_tables(table_set copy0, table_set copy1);
+    logic [31:0] high_word, low_word;
+    for (int m = 0; m < taps; m++) begin
+      for (int w = 0; w < 64; w++) begin
+        reg_read(REG_TABLE + 16'(m * 'h200 + 8 * w), high_word);
+        reg_read(REG_TABLE + 16'(m * 'h200 + 8 * w + 4), low_word);
+        if (w < 32) copy0.word[m][w] = {high_word, low_word};
+        else copy1.word[m][w - 32] = {high_word, low_word};
+      end
+    end
+  endtask
+
+  function automatic int table_mismatches(table_set seen, table_set expected, string label, bit show);
+    int count = 0;
+    for (int m = 0; m < taps; m++) begin
+      for (int e = 0; e < 32; e++) begin
+        if (seen.word[m][e] !== expected.word[m][e]) begin
+          if (show && count < 4)
+            $display("%s: tap %0d entry %0d is %h, expected %h", label, m, e, seen.word[m][e], expected.word[m][e]);
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic compare_tables(table_set expected0, table_set expected1, string label);
+    table_set seen0 = new(taps);
+    table_set seen1 = new(taps);
+    int count;
+    read_tables(seen0, seen1);
+    count = table_mismatches(seen0, expected0, {label, ", copy 0"}, 1) + table_mismatches(seen1, expected1, {label, ", copy 1"}, 1);
+    if (count > 0) fail($sformatf("%s: %0d table words differ", label, count));
+  endtask
+
+  class capture_window;
+    int ref_i [CAPTURE_SIZE];
+    int ref_q [CAPTURE_SIZE];
+    int fb_i [CAPTURE_SIZE];
+    int fb_q [CAPTURE_SIZE];
+
+    function bit same(capture_window other);
+      for (int k = 0; k < CAPTURE_SIZE; k++)
+        if (ref_i[k] != other.ref_i[k] || ref_q[k] != other.ref_q[k] || fb_i[k] != other.fb_i[k]
+            || fb_q[k] != other.fb_q[k]) return 0;
+      return 1;
+    endfunction
+  endclass
+
+  task automatic read_window(capture_window window);
+    logic [31:0] data;
+    for (int k = 0; k < CAPTURE_SIZE; k++) begin
+      reg_read(REG_CAPTURE_REF + 16'(4 * k), data);
+      window.ref_i[k] = int'($signed(data[31:16]));
+      window.ref_q[k] = int'($signed(data[15:0]));
+      reg_read(REG_CAPTURE_FB + 16'(4 * k), data);
+      window.fb_i[k] = int'($signed(data[31:16]));
+      window.fb_q[k] = int'($signed(data[15:0]));
+    end
+  endtask
+
+  function automatic int first_after(ref longint edges [$], input longint limit);
+    int low = 0;
+    int high = edges.size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (edges[middle] <= limit) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // The capture that starts in the cycle after edge start_edge, built from the logs
+  function automatic capture_window window_from_logs(longint start_edge, int offset);
+    capture_window window = new();
+    int ref_first = first_after(dac_log_edge, start_edge);
+    int fb_first = first_after(fb_log_edge, start_edge) + offset;
+    if (ref_first + CAPTURE_SIZE > dac_log_i.size() || fb_first + CAPTURE_SIZE > fb_log_i.size()) return null;
+    for (int k = 0; k < CAPTURE_SIZE; k++) begin
+      window.ref_i[k] = dac_log_i[ref_first + k];
+      window.ref_q[k] = dac_log_q[ref_first + k];
+      window.fb_i[k] = fb_log_i[fb_first + k];
+      window.fb_q[k] = fb_log_q[fb_first + k];
+    end
+    return window;
+  endfunction
+
+  // Every distinct window of a capture that started in the cycle after one of the edges given
+  function automatic void windows_between(longint first_edge, longint last_edge, int offset,
+                                          ref capture_window windows [$]);
+    windows.delete();
+    for (longint start = first_edge; start <= last_edge; start++) begin
+      capture_window window = window_from_logs(start, offset);
+      bit known = 0;
+      if (window == null) continue;
+      foreach (windows[k]) if (windows[k].same(window)) known = 1;
+      if (!known) windows.push_back(window);
+    end
+  endfunction
+
+  // The windows read over the bus must be the capture that the command started
+  function automatic void check_window_origin(capture_window seen, longint command_edge, int offset);
+    bit found = 0;
+    for (longint start = command_edge; start < command_edge + 400 && !found; start++) begin
+      capture_window window = window_from_logs(start, offset);
+      if (window != null && window.same(seen)) found = 1;
+    end
+    if (!found) fail($sformatf("capture windows are not the run of DAC and feedback samples (offset %0d) after the command", offset));
+  endfunction
+
+  function automatic fit_result fit(coef_set start, capture_window window, logic [31:0] gain,
+                                    logic [15:0] step_value, logic [31:0] floor_value);
+    return adapt_update(start, taps, window.ref_i, window.ref_q, window.fb_i, window.fb_q, gain, step_value, floor_value);
+  endfunction
+
+  // A floor between the highest order-5 power and the lowest order-3 power of the recent feedback
+  function automatic logic [31:0] floor_between_orders(logic [31:0] gain);
+    capture_window window = window_from_logs(fb_log_edge[fb_log_edge.size() - CAPTURE_SIZE - 40], 0);
+    coef_set identity = new();
+    fit_result probe;
+    longint low5, high3;
+    if (window == null) begin
+      fail("too little feedback logged to place the power floor");
+      return 32'd1;
+    end
+    probe = fit(identity, window, gain, 16'h0800, 32'd1);
+    low5 = probe.power[2];
+    high3 = probe.power[1];
+    for (int m = 0; m < taps; m++) begin
+      if (probe.power[3 * m + 2] > low5) low5 = probe.power[3 * m + 2];
+      if (probe.power[3 * m + 1] < high3) high3 = probe.power[3 * m + 1];
+    end
+    if (low5 >= high3) fail($sformatf("order-5 power %0d is not below order-3 power %0d", low5, high3));
+    return 32'($rtoi($sqrt(real'(low5) * real'(high3))) >> 10);
+  endfunction
+
+  // The floor must flag some terms and pass others
+  function automatic bit flags_split(logic [11:0] flags);
+    return flags != '0 && flags != 12'((1 << (3 * taps)) - 1);
+  endfunction
+
+  task automatic sticky_expect(logic [2:0] engine_bits, string label);
+    logic [31:0] data;
+    reg_read(REG_STICKY, data);
+    if (data[8:6] !== engine_bits) fail($sformatf("%s: STICKY %h, expected bits 8:6 at %b", label, data, engine_bits));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  initial begin
+    wait (clocks_started);
+    note($sformatf("run %s, core period %0.3f ns", test_name, core_period));
+    case (test_name)
+      "stop_fit": run_stop_fit();
+      "continuous": run_continuous();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(40);
+    if (model_errors > 0) errors += model_errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // STOP at a chosen point of a fit, then an UPDATE, which must fit exactly as one started from idle
+  // with the coefficients that the STOP left. +stop=early, middle or late picks the point, and
+  // +stop_cycles=N gives it in core cycles after the capture was seen to end.
+  task automatic run_stop_fit();
+    localparam logic [31:0] GAIN = 32'h4000_0000;
+    localparam logic [15:0] FIRST_STEP = 16'h2000;
+    localparam logic [15:0] SECOND_STEP = 16'h1B37;
+    localparam int FIRST_OFFSET = 23;
+    localparam int SECOND_OFFSET = 57;
+    string stop_name;
+    int stop_cycles;
+    int fit_cycles;
+    coef_set loaded = new();
+    coef_set identity = new();
+    table_set identity_tables;
+    table_set loaded_tables;
+    capture_window window = new();
+    fit_result expected;
+    logic [31:0] floor_value;
+    longint fit_seen_edge;
+    longint command_edge;
+    int polls;
+
+    deadline_ns = 2_500_000;
+    fb_on = 1;
+    loop_delay = 46;
+    tone_amplitude[0] = 1200.0;
+    tone_step[0] = 0.23;
+    noise_amplitude[1] = 900;
+    chan_start(0, 0, 6);
+    chan_start(1, 1, 6);
+    power_up();
+    fit_cycles = FIT_CYCLES_PER_TAP * taps;
+    if (!$value$plusargs("stop=%s", stop_name)) stop_name = "middle";
+    if (!$value$plusargs("stop_cycles=%d", stop_cycles)) begin
+      case (stop_name)
+        "early": stop_cycles = 40;
+        "middle": stop_cycles = fit_cycles / 2;
+        "late": stop_cycles = fit_cycles - 600;
+        default: begin
+          fail($sformatf("unknown stop point %s", stop_name));
+          stop_cycles = 40;
+        end
+      endcase
+    end
+
+    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
+    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
+    reg_write(REG_FB_OFFSET, 32'(FIRST_OFFSET));
+    reg_write(REG_STEP, 32'(FIRST_STEP));
+    reg_write(REG_FB_GAIN, GAIN);
+    wait_core(2400);
+    floor_value = floor_between_orders(GAIN);
+    reg_write(REG_POWER_FLOOR, floor_value);
+    note($sformatf("power floor %0d", floor_value));
+
+    // a start away from the identity, so that the estimate uses every term
+    for (int t = 0; t < 3 * taps; t++) begin
+      loaded.re[t] = random_range(-1500, 1500);
+      loaded.im[t] = random_range(-1500, 1500);
+    end
+    loaded.re[0] = 15800;
+    loaded.im[0] = 900;
+    for (int t = 0; t < 3 * taps; t++) begin
+      reg_write(REG_COEF + 16'(8 * t), 32'(loaded.re[t]));
+      reg_write(REG_COEF + 16'(8 * t + 4), 32'(loaded.im[t]));
+    end
+    compare_coefficients(loaded, "loaded");
+    command(CMD_REBUILD);
+    wait_idle(400);
+    if (status_value[4:0] !== 5'b01000) fail($sformatf("STATUS %h after REBUILD", status_value));
+    identity_tables = rebuild_tables(identity, taps);
+    loaded_tables = rebuild_tables(loaded, taps);
+    reg_write(REG_STICKY, 32'h0000_01C0);
+
+    // the update that STOP ends in its fit
+    command(CMD_UPDATE);
+    polls = 0;
+    do begin
+      read_status();
+      polls++;
+    end while (status_value[STATUS_CAPTURE_BUSY] === 1'b1 && polls < 400);
+    fit_seen_edge = edge_count;
+    if (status_value[STATUS_ENGINE_BUSY] !== 1'b1 || status_value[STATUS_CAPTURE_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %h: the update did not reach its fit", status_value));
+    while (edge_count < fit_seen_edge + stop_cycles) @(posedge core_clk);
+    command(CMD_STOP);
+    note($sformatf("STOP %s, accepted %0d cycles after the fit was seen, of about %0d", stop_name,
+                   accept_edge - fit_seen_edge, fit_cycles));
+    wait_idle(40);
+    if (status_value[4:0] !== 5'b01000) fail($sformatf("STATUS %h after STOP in the fit", status_value));
+    reg_expect(REG_UPDATE_COUNT, 32'd0, "after STOP in the fit");
+    reg_expect(REG_TERM_FLAGS, 32'd0, "after STOP in the fit");
+    sticky_expect(3'b100, "after STOP in the fit");
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    compare_coefficients(loaded, "after STOP in the fit");
+    compare_tables(loaded_tables, identity_tables, "after STOP in the fit");
+
+    // the next update takes new settings, and must fit from the coefficients as loaded
+    reg_write(REG_FB_OFFSET, 32'(SECOND_OFFSET));
+    reg_write(REG_STEP, 32'(SECOND_STEP));
+    wait_core(300);
+    command(CMD_UPDATE);
+    command_edge = accept_edge;
+    wait_idle(8000);
+    if (status_value[4:0] !== 5'b11000) fail($sformatf("STATUS %h: the update after STOP did not swap", status_value));
+    reg_expect(REG_UPDATE_COUNT, 32'd1, "after the update");
+    read_window(window);
+    check_window_origin(window, command_edge, SECOND_OFFSET);
+    expected = fit(loaded, window, GAIN, SECOND_STEP, floor_value);
+    compare_coefficients(expected.coef, "after the update that followed STOP");
+    reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags}, "after the update that followed STOP");
+    if (!flags_split(expected.term_flags))
+      fail($sformatf("term flags %h: the floor does not split the terms", expected.term_flags));
+    sticky_expect({1'b0, |expected.term_flags, 1'b1}, "after the update");
+    compare_tables(loaded_tables, rebuild_tables(expected.coef, taps), "after the update");
+    note($sformatf("update after STOP: term flags %h, COEF 0 %0d,%0d", expected.term_flags,
+                   expected.coef.re[0], expected.coef.im[0]));
+  endtask
+
+  // CONTINUOUS until two updates have swapped, then STOP. The coefficients can be read only once
+  // the engine is idle, so TERM_FLAGS is checked after each update, the coefficients after the STOP
+  // and the shadow copy holds the tables of the first update. Both channels are held at DC, so
+  // every capture is constant except for the few reference samples that still left the DAC with
+  // the old tables after a swap. Each update is modelled for every capture start that the logs
+  // allow, and one of them must agree with everything read.
+  task automatic run_continuous();
+    localparam logic [31:0] GAIN = 32'h4000_0000;
+    localparam logic [15:0] STEP_VALUE = 16'h2000;
+    localparam int OFFSET = 255;
+    coef_set identity = new();
+    coef_set seen = new();
+    table_set seen0;
+    table_set seen1;
+    capture_window first_windows [$];
+    capture_window second_windows [$];
+    fit_result first_results [$];
+    logic [31:0] floor_value;
+    logic [31:0] data;
+    logic [11:0] flags [2];
+    longint command_edge;
+    longint done_edge [2];
+    int agreeing = 0;
+
+    deadline_ns = 2_000_000;
+    fb_on = 1;
+    loop_delay = 40;
+    for (int ch = 0; ch < 2; ch++) begin
+      const_i[ch] = 12'($rtoi(700.0 * $cos(0.7) + 4096.5) - 4096);
+      const_q[ch] = 12'($rtoi(700.0 * $sin(0.7) + 4096.5) - 4096);
+      chan_start(ch, 2, 0);
+    end
+    power_up();
+    reg_write(REG_FB_OFFSET, 32'(OFFSET));
+    reg_write(REG_STEP, 32'(STEP_VALUE));
+    reg_write(REG_FB_GAIN, GAIN);
+    reg_write(REG_IRQ_ENABLE, 32'(1) << STICKY_UPDATE_DONE);
+    wait_core(2400);
+    floor_value = floor_between_orders(GAIN);
+    reg_write(REG_POWER_FLOOR, floor_value);
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    if (irq !== 1'b0) fail("irq set before the updates");
+
+    command(CMD_CONTINUOUS);
+    command_edge = accept_edge;
+    for (int k = 0; k < 2; k++) begin
+      longint waited = 0;
+      while (irq !== 1'b1 && waited < 40000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      done_edge[k] = edge_count;
+      if (irq !== 1'b1) fail($sformatf("no update-done interrupt for update %0d", k + 1));
+      reg_write(REG_STICKY, 32'(1) << STICKY_UPDATE_DONE);
+      reg_expect(REG_UPDATE_COUNT, 32'(k + 1), $sformatf("after update %0d", k + 1));
+      reg_read(REG_TERM_FLAGS, data);
+      flags[k] = data[11:0];
+      if (data[31:12] !== '0) fail($sformatf("TERM_FLAGS %h", data));
+      read_status();
+      if (status_value[2:0] !== 3'b111 && status_value[2:0] !== 3'b110)
+        fail($sformatf("STATUS %h in continuous mode", status_value));
+      note($sformatf("update %0d done near edge %0d, term flags %h", k + 1, done_edge[k], flags[k]));
+    end
+    command(CMD_STOP);
+    wait_idle(40);
+    if (status_value[4:0] !== 5'b11000) fail($sformatf("STATUS %h after STOP", status_value));
+    reg_expect(REG_UPDATE_COUNT, 32'd2, "after STOP");
+    reg_expect(REG_TERM_FLAGS, {20'd0, flags[1]}, "after STOP");
+    sticky_expect({1'b1, flags[0] != '0 || flags[1] != '0, 1'b0}, "after STOP");
+    read_coefficients(seen);
+    seen0 = new(taps);
+    seen1 = new(taps);
+    read_tables(seen0, seen1);
+
+    // capture starts: after the command, and around the DAC step that the first swap made
+    windows_between(command_edge - 8, command_edge + 200, OFFSET, first_windows);
+    begin
+      longint step_edge = -1;
+      for (int k = first_after(dac_log_edge, done_edge[0] - 4000); k < dac_log_i.size()
+           && dac_log_edge[k] <= done_edge[0] + 400; k++)
+        if (k > 0 && (dac_log_i[k] != dac_log_i[k - 1] || dac_log_q[k] != dac_log_q[k - 1])) step_edge = dac_log_edge[k];
+      if (step_edge < 0) begin
+        note("the first swap left the DAC sample unchanged");
+        windows_between(done_edge[0] - 400, done_edge[0], OFFSET, second_windows);
+      end else begin
+        note($sformatf("the first swap moved the DAC sample at edge %0d", step_edge));
+        windows_between(step_edge - 40, step_edge + 8, OFFSET, second_windows);
+      end
+    end
+    note($sformatf("%0d candidate captures for update 1, %0d for update 2", first_windows.size(), second_windows.size()));
+    if (first_windows.size() == 0 || second_windows.size() == 0) fail("no capture window found in the logs");
+
+    foreach (first_windows[j]) begin
+      fit_result first_fit = fit(identity, first_windows[j], GAIN, STEP_VALUE, floor_value);
+      if (first_fit.term_flags != flags[0]) continue;
+      if (table_mismatches(seen0, rebuild_tables(first_fit.coef, taps), "", 0) != 0) continue;
+      first_results.push_back(first_fit);
+      foreach (second_windows[k]) begin
+        fit_result second_fit = fit(first_fit.coef, second_windows[k], GAIN, STEP_VALUE, floor_value);
+        if (second_fit.term_flags != flags[1]) continue;
+        if (!coefficients_equal(seen, second_fit.coef)) continue;
+        if (table_mismatches(seen1, rebuild_tables(second_fit.coef, taps), "", 0) != 0) continue;
+        agreeing++;
+      end
+    end
+    if (first_results.size() == 0) begin
+      fit_result first_fit = fit(identity, first_windows[0], GAIN, STEP_VALUE, floor_value);
+      fail($sformatf("update 1: term flags %h and copy 0 fit no capture start (model flags %h)", flags[0], first_fit.term_flags));
+      void'(table_mismatches(seen0, rebuild_tables(first_fit.coef, taps), "update 1, copy 0", 1));
+    end else if (agreeing == 0) begin
+      fit_result second_fit = fit(first_results[0].coef, second_windows[0], GAIN, STEP_VALUE, floor_value);
+      fail($sformatf("update 2: term flags %h, coefficients and copy 1 fit no capture start (model flags %h)",
+                     flags[1], second_fit.term_flags));
+      report_coefficients(seen, second_fit.coef, "update 2");
+    end else begin
+      note($sformatf("both updates agree with the model for %0d capture starts, COEF 0 %0d,%0d", agreeing,
+                     seen.re[0], seen.im[0]));
+    end
+    if (coefficients_equal(seen, identity)) fail("the updates left the identity");
+    if (!flags_split(flags[0])) fail($sformatf("term flags %h: the floor does not split the terms", flags[0]));
+  endtask
+
+endmodule
