@@ -62,61 +62,99 @@ module dpd_capture (
     end
   end
 
-  // write logic clock, running from the start cycle to the end of the capture
-  logic capture_clk;
-
-  dpd_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (start | busy),
-    .test_enable (test_enable),
-    .gated_clk   (capture_clk)
-  );
-
   // sample counters
   logic [10:0] ref_count;
   logic [10:0] fb_count;
   logic [7:0]  fb_skip;
   logic        ref_write;
   logic        fb_write;
+  logic        fb_skipping;
 
   assign ref_full = ref_count[10];
   assign fb_full = fb_count[10];
   assign ref_write = busy & ref_valid & ~ref_full;
+  assign fb_skipping = busy & fb_valid & (fb_skip != 8'd0);
   assign fb_write = busy & fb_valid & (fb_skip == 8'd0) & ~fb_full;
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Each counter has its own gate, opened by start or its own step.
+  logic ref_count_clk;
+  logic fb_count_clk;
+  logic fb_skip_clk;
+
+  dpd_clock_gate u_ref_count_gate (
+    .clk         (clk),
+    .enable      (start | ref_write),
+    .test_enable (test_enable),
+    .gated_clk   (ref_count_clk)
+  );
+
+  dpd_clock_gate u_fb_count_gate (
+    .clk         (clk),
+    .enable      (start | fb_write),
+    .test_enable (test_enable),
+    .gated_clk   (fb_count_clk)
+  );
+
+  dpd_clock_gate u_fb_skip_gate (
+    .clk         (clk),
+    .enable      (start | fb_skipping),
+    .test_enable (test_enable),
+    .gated_clk   (fb_skip_clk)
+  );
+
+  always_ff @(posedge ref_count_clk or negedge rst_n) begin
+    if (!rst_n)
       ref_count <= '0;
-      fb_count <= '0;
-      fb_skip <= '0;
-    end else if (start) begin
+    else if (start)
       ref_count <= '0;
-      fb_count <= '0;
-      fb_skip <= offset;
-    end else begin
-      if (ref_write) begin
-        ref_count <= ref_count + 11'd1;
-      end
-      if (busy && fb_valid && fb_skip != 8'd0) begin
-        fb_skip <= fb_skip - 8'd1;
-      end
-      if (fb_write) begin
-        fb_count <= fb_count + 11'd1;
-      end
-    end
+    else
+      ref_count <= ref_count + 11'd1;
   end
 
-  // write data
+  always_ff @(posedge fb_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      fb_count <= '0;
+    else if (start)
+      fb_count <= '0;
+    else
+      fb_count <= fb_count + 11'd1;
+  end
+
+  always_ff @(posedge fb_skip_clk or negedge rst_n) begin
+    if (!rst_n)
+      fb_skip <= '0;
+    else if (start)
+      fb_skip <= offset;
+    else
+      fb_skip <= fb_skip - 8'd1;
+  end
+
+  // write data, clocked only by its own stream's writes
   logic [27:0] ref_sample;
   logic [23:0] fb_sample;
+  logic        ref_sample_clk;
+  logic        fb_sample_clk;
 
-  always_ff @(posedge capture_clk) begin
-    if (ref_write) begin
-      ref_sample <= {ref_i, ref_q};
-    end
-    if (fb_write) begin
-      fb_sample <= {fb_i, fb_q};
-    end
+  dpd_clock_gate u_ref_sample_gate (
+    .clk         (clk),
+    .enable      (ref_write),
+    .test_enable (test_enable),
+    .gated_clk   (ref_sample_clk)
+  );
+
+  dpd_clock_gate u_fb_sample_gate (
+    .clk         (clk),
+    .enable      (fb_write),
+    .test_enable (test_enable),
+    .gated_clk   (fb_sample_clk)
+  );
+
+  always_ff @(posedge ref_sample_clk) begin
+    ref_sample <= {ref_i, ref_q};
+  end
+
+  always_ff @(posedge fb_sample_clk) begin
+    fb_sample <= {fb_i, fb_q};
   end
 
   // read requests, engine first

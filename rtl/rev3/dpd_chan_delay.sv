@@ -7,6 +7,7 @@
 module dpd_chan_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -60,10 +61,27 @@ module dpd_chan_delay (
   assign pop_count = {skip, take && !skip};
   assign stream_next = take ? entry[head + {1'b0, skip}] : '0;
 
+  // Buffer entries, one clock gate each
+  for (genvar slot = 0; slot < 4; slot++) begin : g_entry
+    logic entry_clk;
+
+    dpd_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && (tail == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        entry[slot] <= '0;
+      else
+        entry[slot] <= port_sample;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 4; index++)
-        entry[index] <= '0;
       head <= '0;
       tail <= '0;
       level <= '0;
@@ -72,10 +90,8 @@ module dpd_chan_delay (
       overflow_event <= 1'b0;
       underflow_event <= 1'b0;
     end else begin
-      if (push) begin
-        entry[tail] <= port_sample;
+      if (push)
         tail <= tail + 2'd1;
-      end
       head <= head + pop_count;
       level <= level + {2'b00, push} - {1'b0, pop_count};
       if (take)
@@ -114,13 +130,8 @@ module dpd_chan_delay (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      wrapped <= 1'b0;
       read_stage <= 1'b0;
       output_stage <= 1'b0;
-      use_stream <= 1'b0;
-      use_memory <= 1'b0;
-      stream <= '0;
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       sram_address <= '0;
@@ -130,20 +141,57 @@ module dpd_chan_delay (
       output_stage <= sram_write;
 
       if (input_strobe) begin
-        stream <= stream_next;
-        use_stream <= (delay == 9'd0);
-        use_memory <= (delay != 9'd0) && readable;
         sram_enable <= (delay != 9'd0) && readable;
         sram_address <= write_pointer - delay;
       end else if (read_stage) begin
         sram_enable <= 1'b1;
         sram_address <= write_pointer;
-        write_pointer <= write_pointer + 9'd1;
-        if (write_pointer == 9'd511)
-          wrapped <= 1'b1;
       end else begin
         sram_enable <= 1'b0;
       end
+    end
+  end
+
+  // Stream sample and output choice, loaded on the strobe
+  logic strobe_clk;
+
+  dpd_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (input_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream <= '0;
+      use_stream <= 1'b0;
+      use_memory <= 1'b0;
+    end else begin
+      stream <= stream_next;
+      use_stream <= (delay == 9'd0);
+      use_memory <= (delay != 9'd0) && readable;
+    end
+  end
+
+  // Write pointer, advanced after every write
+  logic pointer_clk;
+
+  dpd_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (read_stage && !input_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      wrapped <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
+      if (write_pointer == 9'd511)
+        wrapped <= 1'b1;
     end
   end
 
@@ -161,20 +209,30 @@ module dpd_chan_delay (
     if (!rst_n) begin
       memory_sample <= '0;
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
     end else begin
       memory_sample <= sram_read_data[23:0];
       out_valid <= output_stage;
-      if (output_stage) begin
-        if (use_stream)
-          {out_i, out_q} <= stream;
-        else if (use_memory)
-          {out_i, out_q} <= memory_sample;
-        else
-          {out_i, out_q} <= '0;
-      end
     end
+  end
+
+  logic output_clk;
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_stage),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n)
+      {out_i, out_q} <= '0;
+    else if (use_stream)
+      {out_i, out_q} <= stream;
+    else if (use_memory)
+      {out_i, out_q} <= memory_sample;
+    else
+      {out_i, out_q} <= '0;
   end
 
 endmodule

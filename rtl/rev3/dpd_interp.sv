@@ -7,6 +7,7 @@
 module dpd_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -58,26 +59,44 @@ module dpd_interp (
   logic signed [11:0] history_i [4];
   logic signed [11:0] history_q [4];
   logic               advance;
+  logic               pending_clk;
+  logic               history_clk;
 
   assign advance = multiply_q && (slot_index == 3'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  dpd_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  dpd_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n)
       pending <= '0;
+    else
+      pending <= {in_i, in_q};
+  end
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int tap = 0; tap < 4; tap++) begin
         history_i[tap] <= '0;
         history_q[tap] <= '0;
       end
     end else begin
-      if (in_valid)
-        pending <= {in_i, in_q};
-      if (advance) begin
-        history_i[0] <= pending[23:12];
-        history_q[0] <= pending[11:0];
-        for (int tap = 1; tap < 4; tap++) begin
-          history_i[tap] <= history_i[tap - 1];
-          history_q[tap] <= history_q[tap - 1];
-        end
+      history_i[0] <= pending[23:12];
+      history_q[0] <= pending[11:0];
+      for (int tap = 1; tap < 4; tap++) begin
+        history_i[tap] <= history_i[tap - 1];
+        history_q[tap] <= history_q[tap - 1];
       end
     end
   end
@@ -121,17 +140,31 @@ module dpd_interp (
       pair[1] <= '0;
       rounded_i <= '0;
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
     end else begin
       pair[0] <= 28'(product[0]) + 28'(product[1]);
       pair[1] <= 28'(product[2]) + 28'(product[3]);
       rounded_i <= rounded;
       out_valid <= round_q;
-      if (round_q) begin
-        out_i <= rounded_i;
-        out_q <= rounded;
-      end
+    end
+  end
+
+  // Output register
+  logic output_clk;
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (round_q),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= rounded_i;
+      out_q <= rounded;
     end
   end
 

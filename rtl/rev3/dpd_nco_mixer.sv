@@ -6,6 +6,7 @@
 module dpd_nco_mixer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -85,14 +86,23 @@ module dpd_nco_mixer (
   assign sine_magnitude = quadrant[0] ? mirror_value : direct_value;
   assign cosine_magnitude = quadrant[0] ? direct_value : mirror_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sample_clk;
+
+  dpd_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       sine <= '0;
       cosine <= '0;
       sample_i <= '0;
       sample_q <= '0;
-    end else if (in_valid) begin
+    end else begin
       accumulator <= accumulator + frequency;
       sine <= quadrant[1] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
       cosine <= (quadrant[1] ^ quadrant[0]) ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
@@ -132,15 +142,29 @@ module dpd_nco_mixer (
     if (!rst_n) begin
       rounded_i <= '0;
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
     end else begin
       rounded_i <= rounded;
       out_valid <= output_stage;
-      if (output_stage) begin
-        out_i <= rounded_i;
-        out_q <= rounded;
-      end
+    end
+  end
+
+  // Output register
+  logic output_clk;
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_stage),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= rounded_i;
+      out_q <= rounded;
     end
   end
 

@@ -73,20 +73,37 @@ module dpd_precorrector #(
   assign power_clamped = (power[31:30] != 2'b00) ? {30{1'b1}} : power[29:0];
   assign entry = power_clamped[29:25];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage2_clk;
+  logic stage3_clk;
+
+  dpd_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  dpd_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       frac_stage2 <= '0;
       bypass_stage2 <= 1'b1;
-    end else if (stage_valid[1]) begin
+    end else begin
       frac_stage2 <= power_clamped[24:0];
       bypass_stage2 <= ~tables_ready;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_stage3 <= '0;
-    end else if (stage_valid[2]) begin
+    end else begin
       x_stage3 <= x_stage1;
     end
   end
@@ -95,12 +112,12 @@ module dpd_precorrector #(
   logic [4:0] entry_history [TAPS-1];
   logic [4:0] read_entry [TAPS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < TAPS - 1; m++) begin
         entry_history[m] <= '0;
       end
-    end else if (stage_valid[1]) begin
+    end else begin
       entry_history[0] <= entry;
       for (int m = 1; m < TAPS - 1; m++) begin
         entry_history[m] <= entry_history[m-1];
@@ -166,14 +183,22 @@ module dpd_precorrector #(
   // stage 4: fraction and bypass per tap
   logic [24:0] frac_history [TAPS];
   logic        bypass_stage4;
+  logic        stage4_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dpd_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (test_enable),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < TAPS; m++) begin
         frac_history[m] <= '0;
       end
       bypass_stage4 <= 1'b1;
-    end else if (stage_valid[3]) begin
+    end else begin
       frac_history[0] <= frac_stage2;
       for (int m = 1; m < TAPS; m++) begin
         frac_history[m] <= frac_history[m-1];
@@ -184,13 +209,21 @@ module dpd_precorrector #(
 
   // stage 5: sample per tap
   logic [31:0] x_history [TAPS];
+  logic        stage5_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dpd_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < TAPS; m++) begin
         x_history[m] <= '0;
       end
-    end else if (stage_valid[4]) begin
+    end else begin
       x_history[0] <= x_stage3;
       for (int m = 1; m < TAPS; m++) begin
         x_history[m] <= x_history[m-1];
@@ -277,16 +310,29 @@ module dpd_precorrector #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
       saturation_event <= 1'b0;
     end else begin
       out_valid <= stage_valid[8];
       saturation_event <= stage_valid[8] & (clip_i | clip_q);
-      if (stage_valid[8]) begin
-        out_i <= clip_i ? {rounded_i[18], {13{~rounded_i[18]}}} : rounded_i[13:0];
-        out_q <= clip_q ? {rounded_q[18], {13{~rounded_q[18]}}} : rounded_q[13:0];
-      end
+    end
+  end
+
+  logic output_clk;
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stage_valid[8]),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= clip_i ? {rounded_i[18], {13{~rounded_i[18]}}} : rounded_i[13:0];
+      out_q <= clip_q ? {rounded_q[18], {13{~rounded_q[18]}}} : rounded_q[13:0];
     end
   end
 

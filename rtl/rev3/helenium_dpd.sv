@@ -180,6 +180,9 @@ module helenium_dpd #(
   logic        irq_level;
   logic        irq_synced;
 
+  // The channel units, the precorrector and the capture clock registers that have no hold
+  // multiplexer. Their gates open on scan_en alone, because the datapath also runs in test
+  // mode and must load in exactly the functional cycles there.
   assign test_enable = scan_en | test_mode;
   assign scan_out    = '0;
 
@@ -203,6 +206,7 @@ module helenium_dpd #(
   dpd_chan_delay u_chan0_delay (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .in_valid        (chan0_valid),
     .in_i            (chan0_i),
     .in_q            (chan0_q),
@@ -218,6 +222,7 @@ module helenium_dpd #(
   dpd_interp u_chan0_interp (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .in_valid      (chan0_delay_valid),
     .in_i          (chan0_delay_i),
     .in_q          (chan0_delay_q),
@@ -229,21 +234,23 @@ module helenium_dpd #(
   );
 
   dpd_nco_mixer u_chan0_nco (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .in_valid  (chan0_interp_valid),
-    .in_i      (chan0_interp_i),
-    .in_q      (chan0_interp_q),
-    .frequency (chan0_frequency),
-    .out_valid (chan0_mixer_valid),
-    .out_i     (chan0_mixer_i),
-    .out_q     (chan0_mixer_q)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_enable (scan_en),
+    .in_valid    (chan0_interp_valid),
+    .in_i        (chan0_interp_i),
+    .in_q        (chan0_interp_q),
+    .frequency   (chan0_frequency),
+    .out_valid   (chan0_mixer_valid),
+    .out_i       (chan0_mixer_i),
+    .out_q       (chan0_mixer_q)
   );
 
   // Channel 1
   dpd_chan_delay u_chan1_delay (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .in_valid        (chan1_valid),
     .in_i            (chan1_i),
     .in_q            (chan1_q),
@@ -259,6 +266,7 @@ module helenium_dpd #(
   dpd_interp u_chan1_interp (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .in_valid      (chan1_delay_valid),
     .in_i          (chan1_delay_i),
     .in_q          (chan1_delay_q),
@@ -270,15 +278,16 @@ module helenium_dpd #(
   );
 
   dpd_nco_mixer u_chan1_nco (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .in_valid  (chan1_interp_valid),
-    .in_i      (chan1_interp_i),
-    .in_q      (chan1_interp_q),
-    .frequency (chan1_frequency),
-    .out_valid (chan1_mixer_valid),
-    .out_i     (chan1_mixer_i),
-    .out_q     (chan1_mixer_q)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_enable (scan_en),
+    .in_valid    (chan1_interp_valid),
+    .in_i        (chan1_interp_i),
+    .in_q        (chan1_interp_q),
+    .frequency   (chan1_frequency),
+    .out_valid   (chan1_mixer_valid),
+    .out_i       (chan1_mixer_i),
+    .out_q       (chan1_mixer_q)
   );
 
   // Sum and precorrection
@@ -301,7 +310,7 @@ module helenium_dpd #(
   ) u_precorrector (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
-    .test_enable         (test_enable),
+    .test_enable         (scan_en),
     .in_valid            (combined_valid),
     .in_i                (combined_i),
     .in_q                (combined_q),
@@ -329,7 +338,7 @@ module helenium_dpd #(
   dpd_capture u_capture (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .test_enable     (test_enable),
+    .test_enable     (scan_en),
     .start           (capture_start),
     .stop            (capture_stop),
     .offset          (fb_offset),
