@@ -126,10 +126,12 @@ then echo "PASS $(1) $$plusargs"; else echo "FAIL $(1) $$plusargs ($$log)"; fail
 endef
 
 # The sign-off command brings the kit's models itself. Here the SRAMs take the
-# kit's functional models where they lie, and the clock-gate cell our own.
+# kit's functional models where they lie, and the clock-gate cell our own, as do the tie, gate
+# and flop cells that revision 3 instantiates for its revision field and spare cells.
 TEST_MODELS := $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
-	tb/models/sg13g2_slgcp_1.sv
+	tb/models/sg13g2_slgcp_1.sv \
+	$(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),tests/models/sg13g2_cells.sv)
 
 test:
 	@mkdir -p $(TEST_DIR)
@@ -215,7 +217,7 @@ LAYOUT_STAGES := \
 	floorplan:floorplan:1_floorplan.odb:synth \
 	scan_swap:scan_swap:1_scan.odb:floorplan \
 	pdn:pdn:2_pdn.odb:scan_swap \
-	place:place:3_place.odb:pdn:scan_stitch \
+	place:place:3_place.odb:pdn:scan_stitch+spare_cells \
 	cts:cts:4_cts.odb:place \
 	scan_hold:scan_hold:4_scan_hold.odb:cts \
 	route:route:5_route.odb:scan_hold \
@@ -373,6 +375,35 @@ check-floorplan-fails: $(PLACED_DEF)
 	! cmp -s $< $(BUILD)/checks/band.def
 	! CHECK_LAYOUT=$(BUILD)/checks/band.def $(call router_command,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_band.log)
 	grep -F "FAIL pin-register bands" $(LOGS)/check_floorplan_band.log
+
+# Spare cells and the revision field
+# The check reads the final DEF, or another given as SPARE_DEF, and expects the revision byte that
+# the RTL's defines set.
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_REVISION = $(patsubst HELENIUM_DPD_REVISION=%,%,$(filter HELENIUM_DPD_REVISION=%,$(RTL_DEFINES)))
+SPARE_CHECK = python3 scripts/check_spare_cells.py --revision $(SPARE_REVISION)
+SPARE_BAD := $(BUILD)/checks/spare_cells
+
+.PHONY: check-spare-cells check-spare-cells-fails
+check-spare-cells: $(SPARE_DEF)
+	$(SPARE_CHECK) $(SPARE_DEF)
+
+# The same check must fail with bit 2 wired to its other tie cell, with one spare multiplexer
+# taken out, and without the NETS section.
+check-spare-cells-fails: $(SPARE_DEF)
+	@mkdir -p $(SPARE_BAD)
+	sed -e 's/( u_revision_field\.bit2_low L_LO )/( flipped )/' \
+		-e 's/( u_revision_field\.bit2_high L_HI )/( u_revision_field.bit2_low L_LO )/' \
+		-e 's/( flipped )/( u_revision_field.bit2_high L_HI )/' $(SPARE_DEF) > $(SPARE_BAD)/flipped.def
+	! $(SPARE_CHECK) $(SPARE_BAD)/flipped.def > $(SPARE_BAD)/flipped.log
+	grep -F "FAIL revision field reads" $(SPARE_BAD)/flipped.log
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } /^ *- u_spare_cells\.group5_mux0 / { next } \
+		{ gsub(/\( u_spare_cells\.group5_mux0 [A-Z0-9_]+ \)/, "") } { print }' $(SPARE_DEF) > $(SPARE_BAD)/removed.def
+	! $(SPARE_CHECK) $(SPARE_BAD)/removed.def > $(SPARE_BAD)/removed.log
+	grep -F "FAIL 47 spare mux cells" $(SPARE_BAD)/removed.log
+	sed '/^NETS /,/^END NETS/d' $(SPARE_DEF) > $(SPARE_BAD)/no_nets.def
+	! $(SPARE_CHECK) $(SPARE_BAD)/no_nets.def > $(SPARE_BAD)/no_nets.log
+	grep -F "no NETS section" $(SPARE_BAD)/no_nets.log
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_DIR ?= $(BUILD)/equiv

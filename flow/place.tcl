@@ -149,6 +149,14 @@ foreach inst [$block getInsts] {
   puts "table pins: $members registers of tap $tap in a $table_pin_band um band"
 }
 
+# Revision field and spare cells
+# Only design revision 3 has them. Its revision field's ties are kept out of the tie repair below.
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spare_design [expr {[$block findInst u_revision_field.bit0_high] ne "NULL"}]
+if {$spare_design} {
+  spare_cells_protect
+}
+
 # Tie cells
 # Synthesis leaves one tie cell for every constant pin, the reset pins of registers without a
 # reset among them, and its net spanned the die. The timer takes a constant net as settled and
@@ -161,6 +169,11 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare groups, ahead of the scan chains so that the spare flops are stitched where they stand
+if {$spare_design} {
+  spare_cells_place
+}
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
