@@ -440,6 +440,30 @@ equiv-eco: $(ECO_BUILD)/final/$(DESIGN).gds
 equiv-final: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_final
 
+# Equivalence of revision 3's units with revision 2
+# Every unit is built at the three-tap derivative's parameters. The engine units join
+# the list when their gated copies are in rtl/rev3. Revision 3 splits the capture's one
+# write gate of revision 2 into five, so the capture's registers are compared from every
+# power-up without being paired one to one.
+EQUIV_UNITS ?= dpd_chan_delay dpd_interp dpd_nco_mixer dpd_precorrector dpd_capture
+EQUIV_UNITS_DIR ?= build/$(DESIGN)_taps3_rev3/equiv_units
+EQUIV_UNITS_SETTINGS = EQUIV_GOLDEN_FILES=rtl/files.f \
+	EQUIV_GOLDEN_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=2" \
+	EQUIV_REVISED_FILES=rtl/rev3/files.f \
+	EQUIV_REVISED_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3" \
+	EQUIV_UNIT_PARAMETERS="dpd_precorrector:TAPS=3 dpd_adapt:TAPS=3 dpd_basis:TAPS=3 dpd_complex_mac:TERMS=9" \
+	EQUIV_UNPAIRED_UNITS=dpd_capture \
+	EQUIV_PERIOD_NS=$(PERIOD_NS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
+.PHONY: equiv-units equiv-units-fails
+equiv-units:
+	$(EQUIV_UNITS_SETTINGS) tools/equiv_units.sh $(EQUIV_UNITS_DIR) $(EQUIV_UNITS)
+
+# The proof against revision 2 must find the NCO mixer's sample gate opened one cycle late.
+equiv-units-fails:
+	! $(EQUIV_UNITS_SETTINGS) tools/equiv_units.sh --fault late-sample-gate $(EQUIV_UNITS_DIR)/fault dpd_nco_mixer
+	grep -q "^dpd_nco_mixer revision-2 differs " $(EQUIV_UNITS_DIR)/fault/summary.txt
+
 # Sign-off runs
 EARLY_DEF ?= $(PLACED_DEF)
 
