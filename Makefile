@@ -163,8 +163,10 @@ test:
 # The runs of tests/engine_bench in Verilator and in the four-state simulator, with the test
 # target's models and options. The bench replaces the main bench on the list. ENGINE_RUNS can
 # pick runs, each a quoted string of plusargs, such as ENGINE_RUNS='"+test=continuous"'.
-ENGINE_TEST_DIR := $(BUILD)/test_engine
-ENGINE_BENCH_LIST = "\n".join(d["files"] + ["+incdir+" + i for i in d["inc"]] \
+ENGINE_TEST_DIR ?= $(BUILD)/test_engine
+ENGINE_ADAPT ?=
+ENGINE_BENCH_LIST = "\n".join([("$(ENGINE_ADAPT)" if "$(ENGINE_ADAPT)" and f.endswith("/dpd_adapt.sv") else f) for f in d["files"]] \
+	+ ["+incdir+" + i for i in d["inc"]] \
 	+ ["+define+" + m for m in d.get("defines", [])] \
 	+ ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"] \
 	+ (["--timescale " + b["timescale"]] if b.get("timescale") else []))
@@ -183,6 +185,19 @@ test-engine:
 .PHONY: test-revision-2
 test-revision-2:
 	$(MAKE) test TEST_DIR=$(BUILD)/test_revision_2 BENCH_REVISION=2
+
+# The engine testbench must fail its stop runs on a copy of the engine whose fetch flag stays set
+# when a fit starts, as behind a gate that stays shut. The main testbench's runs pass on that fault.
+ENGINE_FAULT_DIR := $(BUILD)/checks/engine_fault
+
+.PHONY: test-engine-fails
+test-engine-fails:
+	@rm -rf $(ENGINE_FAULT_DIR)
+	@mkdir -p $(ENGINE_FAULT_DIR)
+	patch -s -o "$$(realpath $(ENGINE_FAULT_DIR))/dpd_adapt.sv" rtl/rev3/dpd_adapt.sv tests/faults/engine_gate_shut.patch
+	! $(MAKE) test-engine ENGINE_TEST_DIR=$(ENGINE_FAULT_DIR)/run ENGINE_ADAPT=$(ENGINE_FAULT_DIR)/dpd_adapt.sv \
+		> $(ENGINE_FAULT_DIR)/run.log 2>&1
+	test "$$(grep -c '^FAIL .*+test=stop_fit' $(ENGINE_FAULT_DIR)/run.log)" -eq 6
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth

@@ -9,6 +9,7 @@ module dpd_adapt #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        scan_enable,
   input  logic        command_update,
   input  logic        command_continuous,
   input  logic        command_stop,
@@ -127,6 +128,16 @@ module dpd_adapt #(
 
   assign busy = (state != STATE_IDLE);
 
+  // Gates of the register banks
+  // The bank registers have no hold path, so their gates open for scan shift only. Test mode runs
+  // the engine as in normal operation. The gates of the coefficient set and the update count also
+  // open while the reset is asserted, because the bus reads both before their first load, and a
+  // simulator that starts with the reset already low sees no falling edge and would leave them
+  // unreset.
+  logic bank_reset;
+
+  assign bank_reset = !rst_n;
+
   // datapath clock
   logic gated_clk;
 
@@ -215,7 +226,6 @@ module dpd_adapt #(
       swap              <= 1'b0;
       update_done_event <= 1'b0;
       stopped_event     <= 1'b0;
-      update_count      <= '0;
     end else begin
       state             <= next_state;
       entering          <= (next_state != state);
@@ -225,10 +235,6 @@ module dpd_adapt #(
       update_done_event <= update_swapped;
       stopped_event     <= (command_stop && ((state == STATE_CAPTURE) || (state == STATE_FIT)))
                            || (finishing && (stop_pending || command_stop));
-
-      if (update_swapped) begin
-        update_count <= update_count + 32'd1;
-      end
 
       if (state == STATE_IDLE) begin
         if (command_initialize) begin
@@ -262,19 +268,44 @@ module dpd_adapt #(
     end
   end
 
+  logic count_clk;
+
+  dpd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (update_swapped || bank_reset),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_count <= '0;
+    end else begin
+      update_count <= update_count + 32'd1;
+    end
+  end
+
   // parameters sampled per update
   logic signed [15:0] gain_i;
   logic signed [15:0] gain_q;
   logic [15:0]        step_sample;
   logic [31:0]        floor_sample;
+  logic               sample_clk;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  dpd_clock_gate u_sample_gate (
+    .clk         (gated_clk),
+    .enable      (entering && (state == STATE_CAPTURE)),
+    .test_enable (scan_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_i       <= '0;
       gain_q       <= '0;
       step_sample  <= '0;
       floor_sample <= '0;
-    end else if (entering && (state == STATE_CAPTURE)) begin
+    end else begin
       gain_i       <= fb_gain[31:16];
       gain_q       <= fb_gain[15:0];
       step_sample  <= step;
@@ -291,18 +322,22 @@ module dpd_adapt #(
   assign term_index = TERM_BITS'(3 * op_tap) + TERM_BITS'(op_order);
 
   // coefficient set
-  logic signed [17:0] coef_i [TERMS];
-  logic signed [17:0] coef_q [TERMS];
-  logic signed [17:0] term_coef_i;
-  logic signed [17:0] term_coef_q;
+  // Each term has its own gate, so each element is written by a process of its own. Verilator splits
+  // the arrays into their elements, which needs static indices, so the reads take a packed copy.
+  logic signed [17:0]     coef_i [TERMS] /* verilator split_var */;
+  logic signed [17:0]     coef_q [TERMS] /* verilator split_var */;
+  logic [TERMS-1:0][17:0] coef_i_read;
+  logic [TERMS-1:0][17:0] coef_q_read;
+  logic signed [17:0]     term_coef_i;
+  logic signed [17:0]     term_coef_q;
 
   always_comb begin
     term_coef_i = '0;
     term_coef_q = '0;
     for (int t = 0; t < TERMS; t++) begin
       if (term_index == TERM_BITS'(t)) begin
-        term_coef_i = coef_i[t];
-        term_coef_q = coef_q[t];
+        term_coef_i = coef_i_read[t];
+        term_coef_q = coef_q_read[t];
       end
     end
   end
@@ -311,7 +346,7 @@ module dpd_adapt #(
     coef_read_data = '0;
     for (int t = 0; t < TERMS; t++) begin
       if (coef_term == 4'(t)) begin
-        coef_read_data = coef_part ? coef_q[t] : coef_i[t];
+        coef_read_data = coef_part ? coef_q_read[t] : coef_i_read[t];
       end
     end
   end
@@ -381,31 +416,85 @@ module dpd_adapt #(
 
   assign capture_index = fetch_index[9:0];
 
+  logic fetch_take;
+  logic index_clk;
+  logic sample_pair_clk;
+
+  assign fetch_take = !fit_start && (state == STATE_FIT) && capture_ack;
+
+  dpd_clock_gate u_index_gate (
+    .clk         (gated_clk),
+    .enable      (fit_start || fetch_take),
+    .test_enable (scan_enable),
+    .gated_clk   (index_clk)
+  );
+
+  dpd_clock_gate u_fetch_gate (
+    .clk         (gated_clk),
+    .enable      (fetch_take),
+    .test_enable (scan_enable),
+    .gated_clk   (sample_pair_clk)
+  );
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_index <= '0;
       fetch_valid <= 1'b0;
-      fetch_ref   <= '0;
-      fetch_fb    <= '0;
     end else if (fit_start) begin
-      fetch_index <= '0;
       fetch_valid <= 1'b0;
-    end else if ((state == STATE_FIT) && capture_ack) begin
-      fetch_index <= fetch_index + 11'd1;
+    end else if (fetch_take) begin
       fetch_valid <= 1'b1;
-      fetch_ref   <= capture_data_ref;
-      fetch_fb    <= capture_data_fb;
     end else if (basis_start) begin
       fetch_valid <= 1'b0;
     end
   end
 
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+    end else if (fit_start) begin
+      fetch_index <= '0;
+    end else begin
+      fetch_index <= fetch_index + 11'd1;
+    end
+  end
+
+  always_ff @(posedge sample_pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ref <= '0;
+      fetch_fb  <= '0;
+    end else begin
+      fetch_ref <= capture_data_ref;
+      fetch_fb  <= capture_data_fb;
+    end
+  end
+
   // A period lasts 6*TAPS cycles, estimates first and the gradients of the previous pair after them.
   // The last period carries only the gradients of pair 1023 and starts in its second half.
+  logic period_clk;
+
+  dpd_clock_gate u_period_gate (
+    .clk         (gated_clk),
+    .enable      (fit_start || boundary),
+    .test_enable (scan_enable),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      periods_begun <= '0;
+      hist_valid    <= '0;
+    end else if (fit_start) begin
+      periods_begun <= '0;
+      hist_valid    <= '0;
+    end else begin
+      periods_begun <= periods_begun + 11'd1;
+      hist_valid    <= {hist_valid[TAPS-1:0], 1'b1};
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phi_valid     <= 1'b0;
-      periods_begun <= '0;
       issuing       <= 1'b0;
       fit_ops_done  <= 1'b0;
       op_half       <= 1'b0;
@@ -413,7 +502,6 @@ module dpd_adapt #(
       op_order      <= 2'd2;
     end else if (fit_start) begin
       phi_valid     <= 1'b0;
-      periods_begun <= '0;
       issuing       <= 1'b0;
       fit_ops_done  <= 1'b0;
     end else if (state == STATE_FIT) begin
@@ -424,11 +512,10 @@ module dpd_adapt #(
       end
 
       if (boundary) begin
-        periods_begun <= periods_begun + 11'd1;
-        issuing       <= 1'b1;
-        op_half       <= (periods_begun == PAIRS);
-        op_tap        <= LAST_TAP;
-        op_order      <= 2'd2;
+        issuing  <= 1'b1;
+        op_half  <= (periods_begun == PAIRS);
+        op_tap   <= LAST_TAP;
+        op_order <= 2'd2;
       end else if (period_end) begin
         issuing      <= 1'b0;
         fit_ops_done <= fit_final;
@@ -462,17 +549,34 @@ module dpd_adapt #(
   end
 
   // basis history, entry k holding phi(n - k)
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic history_clk;
+  logic z_next_clk;
+
+  dpd_clock_gate u_history_gate (
+    .clk         (gated_clk),
+    .enable      (boundary),
+    .test_enable (scan_enable),
+    .gated_clk   (history_clk)
+  );
+
+  dpd_clock_gate u_z_next_gate (
+    .clk         (gated_clk),
+    .enable      (basis_start),
+    .test_enable (scan_enable),
+    .gated_clk   (z_next_clk)
+  );
+
+  always_ff @(posedge z_next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hist_valid <= '0;
-    end else if (fit_start) begin
-      hist_valid <= '0;
-    end else if (boundary) begin
-      hist_valid <= {hist_valid[TAPS-1:0], 1'b1};
+      z_next_i <= '0;
+      z_next_q <= '0;
+    end else begin
+      z_next_i <= fetch_ref[31:16];
+      z_next_q <= fetch_ref[15:0];
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k <= TAPS; k++) begin
         for (int o = 0; o < 3; o++) begin
@@ -480,33 +584,25 @@ module dpd_adapt #(
           hist_q[k][o] <= '0;
         end
       end
-      z_next_i <= '0;
-      z_next_q <= '0;
-      z_i      <= '0;
-      z_q      <= '0;
-      error_i  <= '0;
-      error_q  <= '0;
+      z_i     <= '0;
+      z_q     <= '0;
+      error_i <= '0;
+      error_q <= '0;
     end else begin
-      if (basis_start) begin
-        z_next_i <= fetch_ref[31:16];
-        z_next_q <= fetch_ref[15:0];
+      for (int o = 0; o < 3; o++) begin
+        hist_i[0][o] <= basis_phi_i[o];
+        hist_q[0][o] <= basis_phi_q[o];
       end
-      if (boundary) begin
+      for (int k = 1; k <= TAPS; k++) begin
         for (int o = 0; o < 3; o++) begin
-          hist_i[0][o] <= basis_phi_i[o];
-          hist_q[0][o] <= basis_phi_q[o];
+          hist_i[k][o] <= hist_i[k-1][o];
+          hist_q[k][o] <= hist_q[k-1][o];
         end
-        for (int k = 1; k <= TAPS; k++) begin
-          for (int o = 0; o < 3; o++) begin
-            hist_i[k][o] <= hist_i[k-1][o];
-            hist_q[k][o] <= hist_q[k-1][o];
-          end
-        end
-        z_i     <= z_next_i;
-        z_q     <= z_next_q;
-        error_i <= error_next_i;
-        error_q <= error_next_q;
       end
+      z_i     <= z_next_i;
+      z_q     <= z_next_q;
+      error_i <= error_next_i;
+      error_q <= error_next_q;
     end
   end
 
@@ -517,11 +613,20 @@ module dpd_adapt #(
   assign residual_i = 27'(({{11{z_i[15]}}, z_i, 14'h2000} - {estimate_i[39], estimate_i}) >>> 14);
   assign residual_q = 27'(({{11{z_q[15]}}, z_q, 14'h2000} - {estimate_q[39], estimate_q}) >>> 14);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic error_clk;
+
+  dpd_clock_gate u_error_gate (
+    .clk         (gated_clk),
+    .enable      ((state == STATE_FIT) && estimate_done),
+    .test_enable (scan_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_next_i <= '0;
       error_next_q <= '0;
-    end else if ((state == STATE_FIT) && estimate_done) begin
+    end else begin
       error_next_i <= saturate16(residual_i);
       error_next_q <= saturate16(residual_q);
     end
@@ -532,6 +637,7 @@ module dpd_adapt #(
   ) u_basis (
     .clk         (gated_clk),
     .rst_n       (rst_n),
+    .test_enable (scan_enable),
     .clear       (fit_start),
     .start       (basis_start),
     .fb_i        (fetch_fb[31:16]),
@@ -566,14 +672,15 @@ module dpd_adapt #(
   assign power_shift     = update_advance && (op_order == 2'd0);
 
   dpd_update_divider u_divider (
-    .clk      (gated_clk),
-    .rst_n    (rst_n),
-    .start    (divider_start),
-    .step     (step_sample),
-    .power    (power_head),
-    .gradient ({gradient_q, gradient_i}),
-    .done     (divider_done),
-    .quotient (quotient)
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_enable),
+    .start       (divider_start),
+    .step        (step_sample),
+    .power       (power_head),
+    .gradient    ({gradient_q, gradient_i}),
+    .done        (divider_done),
+    .quotient    (quotient)
   );
 
   logic signed [17:0] updated_i;
@@ -610,29 +717,58 @@ module dpd_adapt #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int t = 0; t < TERMS; t++) begin
+  // Each part of each term is a bank of its own on the ungated clock, because the bus writes the set
+  // while the engine is idle. Initialize takes priority over the update, and the update over the bus.
+  logic coef_initialize;
+
+  assign coef_initialize = (state == STATE_IDLE) && command_initialize;
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_term
+    logic update_term;
+    logic write_term;
+    logic coef_i_clk;
+    logic coef_q_clk;
+
+    assign coef_i_read[t] = coef_i[t];
+    assign coef_q_read[t] = coef_q[t];
+    assign update_term    = update_apply && (term_index == TERM_BITS'(t));
+    assign write_term     = !coef_initialize && !update_apply && coef_write && (coef_term == 4'(t));
+
+    dpd_clock_gate u_i_gate (
+      .clk         (clk),
+      .enable      (coef_initialize || update_term || (write_term && !coef_part) || bank_reset),
+      .test_enable (scan_enable),
+      .gated_clk   (coef_i_clk)
+    );
+
+    dpd_clock_gate u_q_gate (
+      .clk         (clk),
+      .enable      (coef_initialize || update_term || (write_term && coef_part) || bank_reset),
+      .test_enable (scan_enable),
+      .gated_clk   (coef_q_clk)
+    );
+
+    always_ff @(posedge coef_i_clk or negedge rst_n) begin
+      if (!rst_n) begin
         coef_i[t] <= (t == 0) ? UNITY : '0;
-        coef_q[t] <= '0;
-      end
-    end else if ((state == STATE_IDLE) && command_initialize) begin
-      for (int t = 0; t < TERMS; t++) begin
+      end else if (coef_initialize) begin
         coef_i[t] <= (t == 0) ? UNITY : '0;
-        coef_q[t] <= '0;
+      end else if (update_apply) begin
+        coef_i[t] <= updated_i;
+      end else begin
+        coef_i[t] <= coef_write_data;
       end
-    end else if (update_apply) begin
-      coef_i[term_index] <= updated_i;
-      coef_q[term_index] <= updated_q;
-    end else if (coef_write) begin
-      for (int t = 0; t < TERMS; t++) begin
-        if (coef_term == 4'(t)) begin
-          if (coef_part) begin
-            coef_q[t] <= coef_write_data;
-          end else begin
-            coef_i[t] <= coef_write_data;
-          end
-        end
+    end
+
+    always_ff @(posedge coef_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coef_q[t] <= '0;
+      end else if (coef_initialize) begin
+        coef_q[t] <= '0;
+      end else if (update_apply) begin
+        coef_q[t] <= updated_q;
+      end else begin
+        coef_q[t] <= coef_write_data;
       end
     end
   end
@@ -657,6 +793,7 @@ module dpd_adapt #(
   dpd_table_rebuild u_rebuild (
     .clk           (gated_clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_enable),
     .product_valid (estimate_done && (state == STATE_REBUILD)),
     .product       ({estimate_q[32:0], estimate_i[32:0]}),
     .word_taken    (table_ack),
@@ -711,6 +848,7 @@ module dpd_adapt #(
   ) u_mac (
     .clk             (gated_clk),
     .rst_n           (rst_n),
+    .test_enable     (scan_enable),
     .flush           (entering),
     .op_valid        (mac_op_valid),
     .op_gradient     (mac_op_gradient),

@@ -9,6 +9,7 @@ module dpd_basis #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             clear,
   input  logic             start,
   input  logic [15:0]      fb_i,
@@ -60,8 +61,11 @@ module dpd_basis #(
   logic signed [15:0] phi5_q;
   logic [31:0]        square_sum;
 
-  logic [41:0] power_chain [3][TAPS];
+  logic [41:0] power_chain [3][TAPS] /* verilator split_var */;
   logic [2:0]  power_fresh;
+
+  // The engine drives test_enable from scan enable alone, because the bank registers have no hold
+  // path.
 
   // step decode
   logic at_step [12];
@@ -151,87 +155,226 @@ module dpd_basis #(
   assign rho2_next = limit16(round_b);
 
   // results
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each result register and each operand register is a bank of its own, loaded only in the steps
+  // that write it.
+  logic y_i_clk;
+  logic y_q_clk;
+  logic phi3_i_clk;
+  logic phi3_q_clk;
+  logic phi5_i_clk;
+  logic phi5_q_clk;
+  logic square_clk;
+
+  dpd_clock_gate u_y_i_gate (
+    .clk         (clk),
+    .enable      (at_step[1]),
+    .test_enable (test_enable),
+    .gated_clk   (y_i_clk)
+  );
+
+  dpd_clock_gate u_y_q_gate (
+    .clk         (clk),
+    .enable      (at_step[2]),
+    .test_enable (test_enable),
+    .gated_clk   (y_q_clk)
+  );
+
+  dpd_clock_gate u_phi3_i_gate (
+    .clk         (clk),
+    .enable      (at_step[6]),
+    .test_enable (test_enable),
+    .gated_clk   (phi3_i_clk)
+  );
+
+  dpd_clock_gate u_phi3_q_gate (
+    .clk         (clk),
+    .enable      (at_step[7]),
+    .test_enable (test_enable),
+    .gated_clk   (phi3_q_clk)
+  );
+
+  dpd_clock_gate u_phi5_i_gate (
+    .clk         (clk),
+    .enable      (at_step[8]),
+    .test_enable (test_enable),
+    .gated_clk   (phi5_i_clk)
+  );
+
+  dpd_clock_gate u_phi5_q_gate (
+    .clk         (clk),
+    .enable      (at_step[9]),
+    .test_enable (test_enable),
+    .gated_clk   (phi5_q_clk)
+  );
+
+  dpd_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (at_step[4] || at_step[8] || at_step[9] || square_pending),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge y_i_clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_i        <= '0;
-      y_q        <= '0;
-      phi3_i     <= '0;
-      phi3_q     <= '0;
-      phi5_i     <= '0;
-      phi5_q     <= '0;
-      square_sum <= '0;
+      y_i <= '0;
     end else begin
-      if (at_step[1]) begin
-        y_i <= y_next;
-      end
-      if (at_step[2]) begin
-        y_q <= y_next;
-      end
-      if (at_step[4]) begin
-        square_sum <= main_sum[31:0];
-      end
-      if (at_step[6]) begin
-        phi3_i <= phi3_next;
-      end
-      if (at_step[7]) begin
-        phi3_q <= phi3_next;
-      end
-      if (at_step[8]) begin
-        phi5_i     <= phi5_next;
-        square_sum <= product_a[31:0];
-      end
-      if (at_step[9]) begin
-        phi5_q     <= phi5_next;
-        square_sum <= main_sum[31:0];
-      end
-      if (square_pending) begin
-        square_sum <= main_sum[31:0];
-      end
+      y_i <= y_next;
+    end
+  end
+
+  always_ff @(posedge y_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_q <= '0;
+    end else begin
+      y_q <= y_next;
+    end
+  end
+
+  always_ff @(posedge phi3_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi3_i <= '0;
+    end else begin
+      phi3_i <= phi3_next;
+    end
+  end
+
+  always_ff @(posedge phi3_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi3_q <= '0;
+    end else begin
+      phi3_q <= phi3_next;
+    end
+  end
+
+  always_ff @(posedge phi5_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi5_i <= '0;
+    end else begin
+      phi5_i <= phi5_next;
+    end
+  end
+
+  always_ff @(posedge phi5_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi5_q <= '0;
+    end else begin
+      phi5_q <= phi5_next;
+    end
+  end
+
+  // The multiplier output is the step 8 sum, and every other load takes the adder.
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_sum <= '0;
+    end else if (at_step[8] && !square_pending) begin
+      square_sum <= product_a[31:0];
+    end else begin
+      square_sum <= main_sum[31:0];
     end
   end
 
   // operand loads for the next step
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic operand_a_x_clk;
+  logic operand_a_y_clk;
+  logic operand_b_x_clk;
+  logic operand_b_y_clk;
+
+  dpd_clock_gate u_operand_a_x_gate (
+    .clk         (clk),
+    .enable      (start || at_step[1] || at_step[4] || at_step[5] || at_step[6] || at_step[7] || at_step[8]),
+    .test_enable (test_enable),
+    .gated_clk   (operand_a_x_clk)
+  );
+
+  dpd_clock_gate u_operand_a_y_gate (
+    .clk         (clk),
+    .enable      (start || at_step[0] || at_step[1] || at_step[4] || at_step[6] || at_step[7] || at_step[8]),
+    .test_enable (test_enable),
+    .gated_clk   (operand_a_y_clk)
+  );
+
+  dpd_clock_gate u_operand_b_x_gate (
+    .clk         (clk),
+    .enable      (start || at_step[2] || at_step[4] || at_step[6] || at_step[7] || at_step[9]),
+    .test_enable (test_enable),
+    .gated_clk   (operand_b_x_clk)
+  );
+
+  dpd_clock_gate u_operand_b_y_gate (
+    .clk         (clk),
+    .enable      (start || at_step[0] || at_step[2] || at_step[4] || at_step[6] || at_step[9]),
+    .test_enable (test_enable),
+    .gated_clk   (operand_b_y_clk)
+  );
+
+  always_ff @(posedge operand_a_x_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a_x <= '0;
-      operand_a_y <= '0;
-      operand_b_x <= '0;
-      operand_b_y <= '0;
     end else if (start) begin
       operand_a_x <= {fb_i[15], fb_i};
-      operand_a_y <= {gain_i[15], gain_i};
-      operand_b_x <= {fb_q[15], fb_q};
-      operand_b_y <= {gain_q[15], gain_q};
-    end else if (at_step[0]) begin
-      operand_a_y <= {gain_q[15], gain_q};
-      operand_b_y <= {gain_i[15], gain_i};
     end else if (at_step[1]) begin
       operand_a_x <= {y_next[15], y_next};
-      operand_a_y <= {y_next[15], y_next};
-    end else if (at_step[2]) begin
-      operand_b_x <= {y_next[15], y_next};
-      operand_b_y <= {y_next[15], y_next};
     end else if (at_step[4]) begin
       operand_a_x <= {y_i[15], y_i};
-      operand_a_y <= {1'b0, rho_next};
-      operand_b_x <= {1'b0, rho_next};
-      operand_b_y <= {1'b0, rho_next};
     end else if (at_step[5]) begin
       operand_a_x <= {y_q[15], y_q};
-    end else if (at_step[6]) begin
-      operand_a_x <= {phi3_next[15], phi3_next};
-      operand_a_y <= {phi3_next[15], phi3_next};
-      operand_b_x <= {y_i[15], y_i};
-      operand_b_y <= {1'b0, rho2_next};
-    end else if (at_step[7]) begin
-      operand_a_x <= {phi3_next[15], phi3_next};
-      operand_a_y <= {phi3_next[15], phi3_next};
-      operand_b_x <= {y_q[15], y_q};
     end else if (at_step[8]) begin
       operand_a_x <= {phi5_next[15], phi5_next};
+    end else begin
+      operand_a_x <= {phi3_next[15], phi3_next};
+    end
+  end
+
+  always_ff @(posedge operand_a_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a_y <= '0;
+    end else if (start) begin
+      operand_a_y <= {gain_i[15], gain_i};
+    end else if (at_step[0]) begin
+      operand_a_y <= {gain_q[15], gain_q};
+    end else if (at_step[1]) begin
+      operand_a_y <= {y_next[15], y_next};
+    end else if (at_step[4]) begin
+      operand_a_y <= {1'b0, rho_next};
+    end else if (at_step[8]) begin
       operand_a_y <= {phi5_next[15], phi5_next};
-    end else if (at_step[9]) begin
+    end else begin
+      operand_a_y <= {phi3_next[15], phi3_next};
+    end
+  end
+
+  always_ff @(posedge operand_b_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_b_x <= '0;
+    end else if (start) begin
+      operand_b_x <= {fb_q[15], fb_q};
+    end else if (at_step[2]) begin
+      operand_b_x <= {y_next[15], y_next};
+    end else if (at_step[4]) begin
+      operand_b_x <= {1'b0, rho_next};
+    end else if (at_step[6]) begin
+      operand_b_x <= {y_i[15], y_i};
+    end else if (at_step[7]) begin
+      operand_b_x <= {y_q[15], y_q};
+    end else begin
       operand_b_x <= {phi5_next[15], phi5_next};
+    end
+  end
+
+  always_ff @(posedge operand_b_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_b_y <= '0;
+    end else if (start) begin
+      operand_b_y <= {gain_q[15], gain_q};
+    end else if (at_step[0]) begin
+      operand_b_y <= {gain_i[15], gain_i};
+    end else if (at_step[2]) begin
+      operand_b_y <= {y_next[15], y_next};
+    end else if (at_step[4]) begin
+      operand_b_y <= {1'b0, rho_next};
+    end else if (at_step[6]) begin
+      operand_b_y <= {1'b0, rho2_next};
+    end else begin
       operand_b_y <= {phi5_next[15], phi5_next};
     end
   end
@@ -246,8 +389,18 @@ module dpd_basis #(
 
   assign power_add   = at_step[5] || at_step[10] || power_pending;
   assign power_order = at_step[5] ? 2'd0 : (at_step[10] ? 2'd1 : 2'd2);
-  assign power_base  = power_fresh[power_order] ? '0 : power_chain[power_order][TAPS-1];
   assign power_total = power_base + {10'b0, square_sum};
+
+  always_comb begin
+    unique case (power_order)
+      2'd0:    power_base = power_chain[0][TAPS-1];
+      2'd1:    power_base = power_chain[1][TAPS-1];
+      default: power_base = power_chain[2][TAPS-1];
+    endcase
+    if (power_fresh[power_order]) begin
+      power_base = '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,22 +412,47 @@ module dpd_basis #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int o = 0; o < 3; o++) begin
-        for (int m = 0; m < TAPS; m++) begin
-          power_chain[o][m] <= '0;
-        end
+  // Per order, the newest sum loads only when that order adds. The older sums shift on its add and
+  // on a power shift without an add, because the shared adder takes priority over the shift. Each
+  // entry is written with static indices only, so that Verilator can split the chain by its clocks.
+  for (genvar o = 0; o < 3; o++) begin : g_order
+    logic order_add;
+    logic newest_clk;
+
+    assign order_add = power_add && (power_order == 2'(o));
+
+    dpd_clock_gate u_newest_gate (
+      .clk         (clk),
+      .enable      (order_add),
+      .test_enable (test_enable),
+      .gated_clk   (newest_clk)
+    );
+
+    always_ff @(posedge newest_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_chain[o][TAPS-1] <= '0;
+      end else begin
+        power_chain[o][TAPS-1] <= power_total;
       end
-    end else if (power_add) begin
-      for (int m = 0; m < TAPS - 1; m++) begin
-        power_chain[power_order][m] <= power_chain[power_order][m+1];
-      end
-      power_chain[power_order][TAPS-1] <= power_total;
-    end else if (power_shift) begin
-      for (int o = 0; o < 3; o++) begin
-        for (int m = 0; m < TAPS - 1; m++) begin
-          power_chain[o][m] <= power_chain[o][m+1];
+    end
+
+    if (TAPS > 1) begin : g_older
+      logic older_clk;
+
+      dpd_clock_gate u_older_gate (
+        .clk         (clk),
+        .enable      (order_add || (power_shift && !power_add)),
+        .test_enable (test_enable),
+        .gated_clk   (older_clk)
+      );
+
+      for (genvar m = 0; m < TAPS - 1; m++) begin : g_entry
+        always_ff @(posedge older_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            power_chain[o][m] <= '0;
+          end else begin
+            power_chain[o][m] <= power_chain[o][m+1];
+          end
         end
       end
     end
@@ -284,10 +462,8 @@ module dpd_basis #(
   assign phi_i = {phi5_i, phi3_i, y_i};
   assign phi_q = {phi5_q, phi3_q, y_q};
 
-  always_comb begin
-    for (int o = 0; o < 3; o++) begin
-      power[o] = power_chain[o][0];
-    end
-  end
+  assign power[0] = power_chain[0][0];
+  assign power[1] = power_chain[1][0];
+  assign power[2] = power_chain[2][0];
 
 endmodule

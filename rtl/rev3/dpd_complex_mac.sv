@@ -9,6 +9,7 @@ module dpd_complex_mac #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               flush,
   input  logic               op_valid,
   input  logic               op_gradient,
@@ -26,6 +27,9 @@ module dpd_complex_mac #(
   output logic signed [43:0] gradient_i,
   output logic signed [43:0] gradient_q
 );
+
+  // The engine drives test_enable from scan enable alone, because the bank registers have no hold
+  // path.
 
   // operand stage
   logic               operand_valid;
@@ -129,22 +133,33 @@ module dpd_complex_mac #(
 
   assign estimate_add = sum_valid && !sum_gradient;
 
+  logic estimate_clk;
+
+  dpd_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (estimate_add),
+    .test_enable (test_enable),
+    .gated_clk   (estimate_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate_i    <= '0;
-      estimate_q    <= '0;
       estimate_done <= 1'b0;
     end else begin
       estimate_done <= estimate_add && sum_last && !flush;
-      if (estimate_add) begin
-        if (sum_first) begin
-          estimate_i <= {{5{sum_i[34]}}, sum_i};
-          estimate_q <= {{5{sum_q[34]}}, sum_q};
-        end else begin
-          estimate_i <= estimate_i + {{5{sum_i[34]}}, sum_i};
-          estimate_q <= estimate_q + {{5{sum_q[34]}}, sum_q};
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_i <= '0;
+      estimate_q <= '0;
+    end else if (sum_first) begin
+      estimate_i <= {{5{sum_i[34]}}, sum_i};
+      estimate_q <= {{5{sum_q[34]}}, sum_q};
+    end else begin
+      estimate_i <= estimate_i + {{5{sum_i[34]}}, sum_i};
+      estimate_q <= estimate_q + {{5{sum_q[34]}}, sum_q};
     end
   end
 
@@ -163,13 +178,22 @@ module dpd_complex_mac #(
   assign ring_addend_i = gradient_add ? sum_i : '0;
   assign ring_addend_q = gradient_add ? sum_q : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ring_clk;
+
+  dpd_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (gradient_add || gradient_rotate),
+    .test_enable (test_enable),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < TERMS; t++) begin
         ring_i[t] <= '0;
         ring_q[t] <= '0;
       end
-    end else if (gradient_add || gradient_rotate) begin
+    end else begin
       for (int t = 0; t < TERMS - 1; t++) begin
         ring_i[t] <= ring_i[t+1];
         ring_q[t] <= ring_q[t+1];

@@ -7,6 +7,7 @@
 module dpd_table_rebuild (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             product_valid,
   input  logic [1:0][32:0] product,
   input  logic             word_taken,
@@ -33,14 +34,20 @@ module dpd_table_rebuild (
 
   assign advance = running && (!word_valid || word_taken);
 
+  // The engine drives test_enable from scan enable alone, because the bank registers have no hold
+  // path.
+
   // sequence
+  logic start_tap;
+
+  assign start_tap = product_valid && (product_count == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_count <= '0;
       running       <= 1'b0;
       step_count    <= '0;
       word_valid    <= 1'b0;
-      entry         <= '0;
       tap_done      <= 1'b0;
     end else begin
       tap_done <= word_taken && (entry == 5'd31);
@@ -61,9 +68,71 @@ module dpd_table_rebuild (
         running    <= (step_count != 6'd32);
         if (step_count != 6'd0) begin
           word_valid <= 1'b1;
-          entry      <= 5'(step_count - 6'd1);
         end
       end
+    end
+  end
+
+  // register banks
+  // The products arrive in the order a5, a3, a1. A count of 3 never occurs, so it loads nothing.
+  logic curvature_load;
+  logic slope_load;
+  logic level_load;
+  logic gain_load;
+  logic word_load;
+  logic curvature_clk;
+  logic slope_clk;
+  logic level_clk;
+  logic gain_clk;
+  logic word_clk;
+
+  assign curvature_load = product_valid && (product_count == 2'd0);
+  assign slope_load     = (product_valid && ((product_count == 2'd0) || (product_count == 2'd1)))
+                          || (!product_valid && advance);
+  assign level_load     = start_tap || (!product_valid && advance);
+  assign gain_load      = !product_valid && advance;
+  assign word_load      = advance && (step_count != 6'd0);
+
+  dpd_clock_gate u_curvature_gate (
+    .clk         (clk),
+    .enable      (curvature_load),
+    .test_enable (test_enable),
+    .gated_clk   (curvature_clk)
+  );
+
+  dpd_clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      (slope_load),
+    .test_enable (test_enable),
+    .gated_clk   (slope_clk)
+  );
+
+  dpd_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (level_load),
+    .test_enable (test_enable),
+    .gated_clk   (level_clk)
+  );
+
+  dpd_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  dpd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else begin
+      entry <= 5'(step_count - 6'd1);
     end
   end
 
@@ -92,29 +161,39 @@ module dpd_table_rebuild (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge curvature_clk or negedge rst_n) begin
       if (!rst_n) begin
-        level         <= '0;
-        slope         <= '0;
-        curvature     <= '0;
-        gain_previous <= '0;
+        curvature <= '0;
+      end else begin
+        curvature <= value;
+      end
+    end
+
+    always_ff @(posedge slope_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope <= '0;
+      end else if (curvature_load) begin
+        slope <= {{8{value[32]}}, value};
+      end else begin
+        slope <= slope + slope_addend;
+      end
+    end
+
+    always_ff @(posedge level_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level <= '0;
       end else if (product_valid) begin
-        unique case (product_count)
-          2'd0: begin
-            curvature <= value;
-            slope     <= {{8{value[32]}}, value};
-          end
-          2'd1: begin
-            slope <= slope + slope_addend;
-          end
-          default: begin
-            level <= {value[32], value, 12'b0};
-          end
-        endcase
-      end else if (advance) begin
+        level <= {value[32], value, 12'b0};
+      end else begin
+        level <= level + {{5{slope[40]}}, slope};
+      end
+    end
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_previous <= '0;
+      end else begin
         gain_previous <= gain;
-        level         <= level + {{5{slope[40]}}, slope};
-        slope         <= slope + slope_addend;
       end
     end
 
@@ -122,11 +201,11 @@ module dpd_table_rebuild (
     logic signed [15:0] word_gain;
     logic signed [15:0] word_slope;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
         word_gain  <= '0;
         word_slope <= '0;
-      end else if (advance && (step_count != 6'd0)) begin
+      end else begin
         word_gain  <= gain_previous;
         word_slope <= saturate16({{3{difference[16]}}, difference});
       end

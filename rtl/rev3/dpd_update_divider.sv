@@ -6,6 +6,7 @@
 module dpd_update_divider (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             start,
   input  logic [15:0]      step,
   input  logic [41:0]      power,
@@ -21,33 +22,30 @@ module dpd_update_divider (
     PHASE_DIVIDE
   } phase_t;
 
+  // The engine drives test_enable from scan enable alone, because the bank registers have no hold
+  // path.
   phase_t     phase;
   logic [4:0] count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      count <= '0;
       done  <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
         phase <= PHASE_MULTIPLY;
-        count <= '0;
       end else begin
         unique case (phase)
           PHASE_MULTIPLY: begin
-            count <= count + 5'd1;
             if (count == 5'd15) begin
               phase <= PHASE_CHECK;
             end
           end
           PHASE_CHECK: begin
             phase <= PHASE_DIVIDE;
-            count <= '0;
           end
           PHASE_DIVIDE: begin
-            count <= count + 5'd1;
             if (count == 5'd16) begin
               phase <= PHASE_IDLE;
               done  <= 1'b1;
@@ -57,6 +55,27 @@ module dpd_update_divider (
           end
         endcase
       end
+    end
+  end
+
+  // working registers
+  // The count and both parts load on start and in every cycle outside idle.
+  logic work_clk;
+
+  dpd_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (start || (phase != PHASE_IDLE)),
+    .test_enable (test_enable),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (start || (phase == PHASE_CHECK)) begin
+      count <= '0;
+    end else begin
+      count <= count + 5'd1;
     end
   end
 
@@ -98,7 +117,8 @@ module dpd_update_divider (
 
     assign sum = {1'b0, operand_a} + operand_b + {45'b0, subtract};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The idle arm is the divide step too, because the bank clock stops in idle unless start loads.
+    always_ff @(posedge work_clk or negedge rst_n) begin
       if (!rst_n) begin
         high      <= '0;
         low       <= '0;
@@ -118,15 +138,13 @@ module dpd_update_divider (
             high      <= {1'b0, high[44:1]};
             low       <= {high[0], low[15:0]};
           end
-          PHASE_DIVIDE: begin
+          default: begin
             if (!sum[45]) begin
               high <= sum[44:0];
             end else begin
               high <= operand_a;
             end
             low <= {low[15:0], !sum[45]};
-          end
-          default: begin
           end
         endcase
       end

@@ -369,6 +369,7 @@ module helenium_dpd #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .test_enable        (test_enable),
+    .scan_enable        (scan_en),
     .command_update     (command_update),
     .command_continuous (command_continuous),
     .command_stop       (command_stop),
