@@ -41,6 +41,7 @@ threads=${THREADS:-4}
 wall=${EQUIV_WALL:-900}
 test_ports=${EQUIV_TEST_PORTS:-test_enable}
 unpaired=${EQUIV_UNPAIRED_UNITS:-}
+reset_gated=${EQUIV_RESET_GATED_UNITS:-}
 dont_use=${SYNTH_DONT_USE:-}
 period_ns=$EQUIV_PERIOD_NS
 
@@ -305,9 +306,16 @@ for unit in "${units[@]}"; do
     if [[ " $unpaired " == *" $unit "* ]]; then
         claim=replace
     fi
+    # The engine's bank gates also open while the reset is asserted. The reset comes from a
+    # synchronizer and ends just after a clock edge, so the edge at which it ends does not count.
+    race=""
+    if [[ " $reset_gated " == *" $unit "* ]]; then
+        race="race: hold"
+    fi
     start=$(date +%s.%N)
     status=$(run_job "$folder" golden golden.v golden.v.boxes "$claim" "clock_gates: as_enables
-$held")
+$held
+$race")
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     echo "$unit revision-2 $(result_word "$status") $status $seconds $claim" >> "$summary"
     [ "$status" -eq 0 ] || failed=1
