@@ -588,6 +588,90 @@ $(eval $(call eco_rounds,$(BUILD),$(BUILD)/5_rev2_patch.odb))
 rev2-patch: $(BUILD)/5_rev2_patch.odb
 endif
 
+# Revision 3 reading revision 2
+# The testbench accepts ID revisions 1 and 2 only, so the sign-off's bench, gate-level, power and
+# IR checks can't judge revision 3 itself. They run on a stand-in: revision 3's final layout with
+# bit 0 of the revision field moved from its tie-high to its tie-low cell by a metal change, and a
+# copy of revision 3's synthesized netlist with the same connection moved. Nothing else of the
+# logic, the placement or the wires changes, which make check-revision-metal proves.
+ifeq ($(CONFIG),$(DESIGN)_taps3_rev3)
+METAL_BUILD := build/$(CONFIG)_id2
+METAL_FINAL := $(METAL_BUILD)/final
+METAL_BIT := 0
+METAL_REVISION := 2
+
+$(METAL_BUILD)/stamps/revision_metal.sha: $(finish_CHECKPOINT) FORCE
+	$(call stamp,$(finish_CHECKPOINT) eco/rev3_revision_metal.tcl $(FLOW_SETTINGS),REVISION_BIT=$(METAL_BIT))
+
+$(METAL_FINAL)/$(DESIGN).odb: $(METAL_BUILD)/stamps/revision_metal.sha
+	@echo "== revision_metal"
+	@mkdir -p $(METAL_BUILD)/logs
+	@rm -f $@
+	RESULTS_DIR=$(METAL_BUILD) ECO_INPUT=$(finish_CHECKPOINT) ECO_OUTPUT_DIR=$(METAL_FINAL) REVISION_BIT=$(METAL_BIT) \
+		$(call router_command,eco/rev3_revision_metal.tcl,$(METAL_BUILD)/logs/revision_metal.log) > /dev/null \
+		|| { tail -30 $(METAL_BUILD)/logs/revision_metal.log; exit 1; }
+	@grep "^metal change:" $(METAL_BUILD)/logs/revision_metal.log
+
+$(METAL_FINAL)/$(DESIGN).def $(METAL_FINAL)/$(DESIGN).v: $(METAL_FINAL)/$(DESIGN).odb
+	@test -f $@ || { echo "eco/rev3_revision_metal.tcl wrote no $@"; exit 1; }
+
+$(METAL_FINAL)/$(DESIGN).gds: $(METAL_FINAL)/$(DESIGN).def flow/merge_gds.py
+	RESULTS_DIR=$(METAL_BUILD) $(PYTHON_EXE) flow/merge_gds.py > $(METAL_BUILD)/logs/merge_gds.log 2>&1 \
+		|| { tail -20 $(METAL_BUILD)/logs/merge_gds.log; exit 1; }
+	python3 scripts/power_sources.py $(METAL_FINAL)/$(DESIGN).def $(METAL_FINAL)/power.toml
+
+# The sign-off reads the synthesized netlist too. Its copy trades the nets of the bit's two tie
+# outputs, as the metal change does, so that the open output keeps a net of its own.
+define METAL_NETLIST_EDIT
+import re, sys
+bit, source, target = sys.argv[1:]
+text = open(source).read()
+pins = list(re.finditer(rf"\\u_revision_field\.bit{bit}_(?:high|low)\s+\(\s*\.L_(?:HI|LO)\(([^()\s]+)\s*\)", text))
+if len(pins) != 2:
+    sys.exit(f"{source}: {len(pins)} tie outputs of revision bit {bit}, expected 2")
+first, second = pins
+text = text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1) + text[second.end(1):]
+open(target, "w").write(text)
+endef
+export METAL_NETLIST_EDIT
+
+$(METAL_BUILD)/synth/$(DESIGN).v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 -c "$$METAL_NETLIST_EDIT" $(METAL_BIT) $< $@
+
+.PHONY: revision-metal check-revision-metal check-revision-metal-fails
+revision-metal: $(METAL_FINAL)/$(DESIGN).gds $(METAL_FINAL)/$(DESIGN).v $(METAL_BUILD)/synth/$(DESIGN).v
+
+# Same cells in the same places, one net with other pins and all other wires as they were, in the
+# DEF and in both netlists. The field must read 2 in the stand-in and 3 in revision 3.
+METAL_CHECK = python3 scripts/check_metal_change.py $(FINAL_DEF)
+METAL_BAD := $(METAL_BUILD)/checks
+
+check-revision-metal: revision-metal
+	$(METAL_CHECK) $(METAL_FINAL)/$(DESIGN).def --netlists $(FINAL_NETLIST) $(METAL_FINAL)/$(DESIGN).v \
+		--netlists $(SYNTH_NETLIST) $(METAL_BUILD)/synth/$(DESIGN).v
+	python3 scripts/check_spare_cells.py --revision $(METAL_REVISION) $(METAL_FINAL)/$(DESIGN).def | tail -n 2
+	$(SPARE_CHECK) $(FINAL_DEF) | tail -n 2
+
+# The same check must fail on a copy of the stand-in's DEF with one more cell moved by a site,
+# and on one with the wires of one more net changed.
+check-revision-metal-fails: revision-metal
+	@mkdir -p $(METAL_BAD)
+	awk '/^ *- .* sg13g2_nand2_1 .*PLACED \(/ && !moved { match($$0, /PLACED \( [0-9]+/); \
+		split(substr($$0, RSTART, RLENGTH), place, " "); \
+		$$0 = substr($$0, 1, RSTART - 1) "PLACED ( " (place[3] + 480) substr($$0, RSTART + RLENGTH); moved = 1 } \
+		{ print }' $(METAL_FINAL)/$(DESIGN).def > $(METAL_BAD)/moved.def
+	! cmp -s $(METAL_FINAL)/$(DESIGN).def $(METAL_BAD)/moved.def
+	! $(METAL_CHECK) $(METAL_BAD)/moved.def > $(METAL_BAD)/moved.log
+	grep -F "METAL CHANGE FAIL cell" $(METAL_BAD)/moved.log
+	awk '/^NETS / { nets = 1 } nets && !done && /^ *- _[0-9]+_ .*USE SIGNAL$$/ { signal = 1 } \
+		signal && !done && sub(/\+ ROUTED Metal2 \( [0-9]+/, "&0") { done = 1 } { print }' \
+		$(METAL_FINAL)/$(DESIGN).def > $(METAL_BAD)/rewired.def
+	! cmp -s $(METAL_FINAL)/$(DESIGN).def $(METAL_BAD)/rewired.def
+	! $(METAL_CHECK) $(METAL_BAD)/rewired.def > $(METAL_BAD)/rewired.log
+	grep -F "METAL CHANGE FAIL the wires of net" $(METAL_BAD)/rewired.log
+endif
+
 # The README's pictures: the ECO revision's final layout, or the derivative's, scaled down
 .PHONY: picture
 ifeq ($(CONFIG),$(DESIGN))
