@@ -12,7 +12,9 @@ fixed at RTL freeze. Release 1.0 has two revisions, and the LEF of each
 carries the same outline and pins. Revision 2 of the two-tap part (release
 1.2) keeps them too (section Revision 2 of the two-tap part). The three-tap
 derivative (release 1.1) is a block of its own outline with the same pins in
-the same order (section Three-tap derivative).
+the same order (section Three-tap derivative). Revision 3 of the three-tap
+part (release 1.3) replaces it in production with a smaller outline and the
+same pins in the same order (section Revision 3 of the three-tap part).
 
 
 Parts
@@ -50,9 +52,16 @@ tells the design revisions apart by the ID register.
      - ``helenium_dpd_taps3``
      - 2
      - 0x4844_0203
+   * - revision 3 of the three-tap part, production
+     - 1.3
+     - ``helenium_dpd_taps3_rev3``
+     - 3
+     - 0x4844_0303
 
 The two revisions of release 1.0 read the same ID, so software cannot tell
-engineering samples from the first production parts.
+engineering samples from the first production parts. Production of the
+three-tap part moves from the derivative to revision 3. The derivative stays
+buildable from the same checkout.
 
 
 Clocks and resets
@@ -681,3 +690,100 @@ slow corner), its worst hold slack +0.073 ns at 60 ps of uncertainty (fast
 corner, both modes) and its worst data-net transition 0.525 ns at the slow
 corner, the same as the ECO revision's to the picosecond. Power on the
 workload run is 63.3 mW, as in release 1.0.
+
+
+Revision 3 of the three-tap part
+================================
+
+Revision 3 of the three-tap part (release 1.3) is the three-tap design at
+design revision 3. It gates the clocks of most register banks where the
+derivative recirculated them through hold multiplexers, and it adds spare
+cells and a revision field that a metal change can set (specification, section
+Revision 3 of the three-tap part). At the ports it behaves as the derivative
+does, apart from the ID register. It is built to the same production limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Derivative
+     - Revision 3
+   * - outline
+     - 2,610 x 1,305 um
+     - 2,570 x 1,285 um, 3.0% less die area
+   * - SRAMs
+     - nine
+     - nine, in the derivative's arrangement
+   * - pins
+     - release 1.0's names, edges and sequence
+       (``doc/pin_order_taps3.txt``)
+     - the same names, edges and sequence at pitches of its own
+       (``doc/pin_order_taps3_rev3.txt``, checked by ``make check-pin-order
+       CONFIG=helenium_dpd_taps3_rev3``)
+   * - ID register
+     - 0x4844_0203
+     - 0x4844_0303
+   * - hold uncertainty, data transition limit
+     - 60 ps and 0.6 ns
+     - 60 ps and 0.6 ns
+   * - clock gates in test
+     - ``scan_en`` or ``test_mode`` opens all three
+     - ``scan_en`` opens them, and ``test_mode`` alone does not
+   * - scan
+     - eight chains of 879 or 880 flops
+     - eight chains of 880 or 881 flops, with eight spare flops among them
+
+The chip's floorplan for the derivative fits revision 3 with 40 um to spare
+in width and 20 um in height, but the pins move along each edge, so the chip
+must take the new LEF and pin order. The workload power of revision 3 is given
+in the results table of the README.
+
+Scan works as in section Scan. In ``scan_shift`` both ``scan_en`` and
+``test_mode`` are 1, and every gated bank shifts. With ``scan_en`` at 0 each
+gate follows its functional enable whatever ``test_mode`` is, so a capture
+cycle clocks a gated bank only where that enable is true. Only the engine's
+busy gate still opens on ``test_mode``, as in the derivative.
+
+Revision 3 is the first layout with spare cells. Its 48 spare groups each hold
+two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a MUX2 and a buffer,
+and eight of them also hold a scan flop on ``core_clk``. Sixteen groups stand
+at the bus bridge, the register file and the engine's sequencer, and the other
+32 on a 40 um grid over the core, away from the SRAMs. The revision field has
+a tie-high and a tie-low cell for each bit of the ID's revision byte, near the
+register file. A later revision that changes the ID or a few gates can
+therefore keep revision 3's base layers and change metal and vias only. Such a
+change reconnects the spare cells' pins to the nets it needs and routes those
+nets again, and it moves no cell. ``make revision-metal`` shows it on bit 0 of
+the field, which gives a layout that reads revision 2. The outline, pins and
+supply pins then stay as they are, while the LEF obstructions may differ
+where nets are rerouted.
+
+Its views are built by ``make views CONFIG=helenium_dpd_taps3_rev3`` into
+``build/helenium_dpd_taps3_rev3/views/`` and read back by ``make check-views
+CONFIG=helenium_dpd_taps3_rev3``. The set is the derivative's, which is that
+of section Hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the full layout with the kit's cells and SRAMs merged in
+   * - netlist
+     - Verilog with the scan chains stitched and the spare cells in place
+   * - SPEF
+     - the parasitics of the flow's extraction
+   * - LEF
+     - the abstract with the outline, the signal pins and the TopMetal1
+       supply pins
+   * - Liberty
+     - one model each at the slow, typical and fast corner
+   * - SDC
+     - the constraints of ``func`` and of ``scan_shift`` as plain SDC
+   * - scan order
+     - revision 3's own, with the spare flops and the lock-up latches
+   * - pin order
+     - revision 3's positions in release 1.0's sequence

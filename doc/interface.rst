@@ -117,7 +117,10 @@ value of an output while its domain is in reset.
      - 1, 1
      -
      -
-     - scan shift enable and test mode, both 0 in functional operation
+     - scan shift enable and test mode, both 0 in functional operation.
+       The clock gates open on ``scan_en``. In releases 1.0 to 1.2
+       ``test_mode`` opens them as well, and in revision 3 it opens only the
+       engine's busy gate.
    * - ``scan_in``
      - in
      - 8
@@ -301,7 +304,8 @@ entered in the same row, in ``fabric_clk`` cycles. For the window after a
 core reset, F1 is the first rising edge of ``fabric_clk`` after the start of
 core cycle 0, and F2, F3 and F4 are the edges after it. Rows for revision 2
 hold for both parts of that revision, revision 2 of the two-tap part and the
-three-tap derivative, whose bridges are the same.
+three-tap derivative, and for revision 3 of the three-tap part, whose bridges
+are the same.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +355,7 @@ A bus master must present no transfer to the block until four ``fabric_clk``
 cycles after both resets are high, counted from the later of the two
 releases, whatever their order. The first address phase may therefore be
 sampled at the fifth rising edge of ``fabric_clk`` after that release at the
-earliest. The rule holds for both design revisions. It keeps clear of
+earliest. The rule holds for every design revision. It keeps clear of
 revision 2's ERROR window and of revision 1's erratum, which the integration
 notes give.
 
@@ -421,7 +425,9 @@ Register map
 Byte addresses are ``ahb_haddr[15:0]``. Every access is a 32-bit word. In the
 ID, RR is the design revision and TT is the value of TAPS. RR is 1 in release
 1.0, and 2 in revision 2 of the two-tap part (release 1.2) and in the
-three-tap derivative (release 1.1).
+three-tap derivative (release 1.1). RR is 3 in revision 3 of the three-tap
+part (release 1.3), which reads 0x4844_0303 and otherwise answers every
+register as the derivative does.
 
 .. list-table::
    :header-rows: 1

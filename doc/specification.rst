@@ -115,7 +115,8 @@ Modes
 There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
 ``scan_shift`` one 25 MHz tester clock (40 ns) drives both clock ports, and
 ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the core reset
-synchronizer and forces the clock gates on. It is static in functional
+synchronizer, and in releases 1.0 to 1.2 it also forces the clock gates on
+(revision 3: section Revision 3 of the three-tap part). It is static in functional
 operation (integration notes, section Clocks and resets).
 
 
@@ -633,10 +634,13 @@ level OR(STICKY AND IRQ_ENABLE), computed in the core domain.
 Clock gates and scan
 ====================
 
-Three ``dpd_clock_gate`` instances, each wrapping ``sg13g2_slgcp_1``, gate the
-capture write logic, the adaptation engine's datapath and the table-write
-staging registers. Their enables come from registers in the same domain, and
-``test_enable`` (``scan_en`` or ``test_mode``) opens them in test.
+In releases 1.0 to 1.2, three ``dpd_clock_gate`` instances, each wrapping
+``sg13g2_slgcp_1``, gate the capture write logic, the adaptation engine's
+datapath and the table-write staging registers. Their enables come from
+registers in the same domain, and ``test_enable`` (``scan_en`` or
+``test_mode``) opens them in test. Revision 3 of the three-tap part has 87
+gates, and its new gates open on ``scan_en`` alone (section Revision 3 of the
+three-tap part).
 
 Every flip-flop is a scan flop on one of eight chains, stitched by location
 after the first global placement and balanced to within one flop. Where a
@@ -1506,3 +1510,421 @@ together with a limit of one removed cell.
      - 52
      - 1
      - 0.14%
+
+
+Revision 3 of the three-tap part
+================================
+
+Revision 3 of the three-tap part (release 1.3) takes over production of the
+three-tap design from the derivative (release 1.1). It has to take 10% off
+both the cell count and the workload power of the derivative at design
+revision 2. It is design revision 3 at three taps and reads 0x4844_0303 in
+the ID register. Nothing else changes at the ports. The register map, the
+bus timing, the latencies of section Figures at three taps and the update
+schedule are the derivative's. ``make CONFIG=helenium_dpd_taps3_rev3`` builds
+it from the RTL in ``rtl/rev3/`` (file list ``rtl/rev3/files.f``), with
+constraints of its own that hold the derivative's values, and its sign-off
+configuration is ``helenium_dpd_taps3_rev3``. The derivative still builds
+from the same checkout.
+
+Where the cells and the power go
+--------------------------------
+
+Run 18 splits the derivative's 61,659 cells and 74.31 mW of workload power by
+unit. The registers draw half of the power (36.87 mW), nearly all of it
+internal power at the clock pin on every edge whether the data changes or
+not, and the clock tree adds 11.72 mW. The library has no flop with an
+enable, so every register that holds gets a hold multiplexer, and these take
+7,667 cells (12%). The engine (``u_adapt`` with its MAC, basis, rebuild and
+divider) holds 25,633 of the 62,287 cells of run 18's hierarchy build and
+draws 25.80 mW. The gain taps are the largest single unit (12,840 cells,
+16.34 mW), but they are mostly multipliers and their registers load on every
+clock.
+
+Revision 3 therefore gates the clocks of the banks that hold most of the
+time, in the engine and in the channel path, and drops their hold
+multiplexers. This saves multiplexer cells, flop clock power and the clock
+tree below each gate. No function, latency or schedule changes.
+
+Changes
+-------
+
+The gains below are synthesis counts with the release settings, flat, with
+the nine SRAM macros included. Each change was measured on its own, so the
+gains do not add exactly. Synthesis gives the same count for the same input,
+but it moves by 150 to 200 cells between nearly identical inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Step
+     - Cells
+     - Change
+   * - derivative, design revision 2 (run 13)
+     - 61,659
+     -
+   * - revision 3's copy of the RTL before any change, revision byte 3
+     - 61,584
+     - -75
+   * - 34 clock gates in the channel units, the precorrector and the capture
+     - 59,022
+     - -2,562
+   * - 51 clock gates in the engine, measured alone from 61,584
+     - about 55,630
+     - about -5,954
+   * - tidied level decode of the table rebuild (design review, DR-20)
+     -
+     - +56, within the noise
+   * - spare cells and revision field (504 cells)
+     -
+     - +537
+   * - revision 3 as frozen
+     - 53,508
+     - -8,151 (-13.2%)
+
+The frozen count is 53,499 without the macros. It has 7,044 registers, which
+are the derivative's 7,036 and the eight spare flops. The workload power of
+revision 3 is a sign-off figure and is given with the release results.
+
+Clock gates
+~~~~~~~~~~~
+
+Revision 3 has 87 ``dpd_clock_gate`` instances (``sg13g2_slgcp_1``), which
+we counted in its synthesized netlist. Two are revision 2's, the engine's busy
+gate and the precorrector's table-write gate. The capture's one write gate of
+revision 2 is replaced by five, and 85 gates are new in all.
+
+The rule for every new gate is that its enable is its bank's own load
+condition, the same decode that selected the bank's hold multiplexer in
+revision 2. It is formed combinationally from registers of the same clock
+domain or from signals that were synchronized already, so a bank loads in
+exactly the cycles in which it loaded before and no register write moves by a
+cycle (design review, P3-02). A few bits whose own load condition is narrower
+than their bank's keep a hold multiplexer inside the bank (the divider's
+``low[15:0]`` in its check step, ``low[16]`` and ``saturated``, and bit 0 of
+the rebuild's slope). The register file's bus-written settings keep their
+multiplexers, because their write decode reads the bridge's held address,
+which comes from the fabric domain, and a gate on ``access_start`` alone
+would save nothing.
+
+The test input of every new gate, and of the table-write gate, is
+``scan_en`` alone. The gates open for scan shift and for nothing else. In
+revision 2 it is ``scan_en`` or ``test_mode``. The banks behind the new gates
+have no hold path, and the locked testbench's phase run drives real traffic
+with ``test_mode`` at 1. With ``test_mode`` opening the gates those banks
+loaded on every cycle, so the coefficients took the bus write data and the
+DAC output moved without ``dac_valid`` (design review, P3-07). The engine's
+busy gate keeps revision 2's test input.
+
+A gated bank gets no clock edge while its gate is shut. Its asynchronous
+reset clears it in silicon, but a simulator that starts with the reset
+already low sees no falling edge and leaves the bank unreset until its first
+clock. The coefficient and update-count gates therefore also open while the
+reset is asserted, because the bus can read both before their first load
+(design review, P3-08). Every other bank is loaded before it is read.
+
+The gates of registers that were on the engine's busy-gated clock sit behind
+the busy gate. The coefficient and count gates take the core clock, because
+the bus writes the coefficient set while the engine is idle.
+
+Activity below is the fraction of core cycles in which the gate is open. In
+the channel units it was measured in simulation of the workload run. ``N`` is
+0 or 1, and every channel gate exists once per channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 12 14
+
+   * - Gate
+     - Enable
+     - Flops
+     - Activity
+   * - ``u_chanN_delay.g_entry[k].u_entry_gate`` (k = 0 to 3)
+     - ``push`` and ``tail == k``
+     - 24 each
+     - 0.016
+   * - ``u_chanN_delay.u_strobe_gate``
+     - ``input_strobe``
+     - 26
+     - 0.062
+   * - ``u_chanN_delay.u_pointer_gate``
+     - ``read_stage`` and not ``input_strobe``
+     - 10
+     - 0.062
+   * - ``u_chanN_delay.u_output_gate``
+     - ``output_stage``
+     - 24
+     - 0.062
+   * - ``u_chanN_interp.u_pending_gate``
+     - ``in_valid``
+     - 24
+     - 0.062
+   * - ``u_chanN_interp.u_history_gate``
+     - ``multiply_q`` and ``slot_index == 2``
+     - 96
+     - 0.062
+   * - ``u_chanN_interp.u_output_gate``
+     - ``round_q``
+     - 32
+     - 0.500
+   * - ``u_chanN_nco.u_sample_gate``
+     - ``in_valid``
+     - 96
+     - 0.500
+   * - ``u_chanN_nco.u_output_gate``
+     - ``output_stage``
+     - 32
+     - 0.500
+   * - ``u_precorrector.u_stage2_gate`` to ``u_stage5_gate``
+     - ``stage_valid[1]`` to ``stage_valid[4]``
+     - 36, 32, 76, 96
+     - 0.500
+   * - ``u_precorrector.u_output_gate``
+     - ``stage_valid[8]``
+     - 28
+     - 0.500
+   * - ``u_precorrector.u_table_write_gate`` (revision 2)
+     - ``table_request``
+     -
+     - 0.013
+   * - ``u_capture.u_ref_count_gate``
+     - ``start`` or ``ref_write``
+     - 11
+     - 0.046
+   * - ``u_capture.u_fb_count_gate``
+     - ``start`` or ``fb_write``
+     - 11
+     - 0.045
+   * - ``u_capture.u_fb_skip_gate``
+     - ``start``, or busy with ``fb_valid`` and ``fb_skip`` not 0
+     - 8
+     - 0.012
+   * - ``u_capture.u_ref_sample_gate``
+     - ``ref_write``
+     - 28
+     - 0.046
+   * - ``u_capture.u_fb_sample_gate``
+     - ``fb_write``
+     - 24
+     - 0.045
+
+In the engine the activity follows from the schedule. One update takes about
+21,560 cycles, of which the fit takes 1,024 pairs of 18 cycles. Instances are
+under ``u_adapt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 12 14
+
+   * - Gate
+     - Enable
+     - Flops
+     - Activity
+   * - ``u_clock_gate`` (revision 2)
+     - ``busy``
+     -
+     - 96.2%
+   * - ``u_mac.u_ring_gate``
+     - ``gradient_add`` or ``gradient_rotate``
+     - 792
+     - about 43%
+   * - ``u_mac.u_estimate_gate``
+     - ``estimate_add``
+     - 80
+     - about 43%
+   * - ``u_basis.u_operand_a_x_gate``, ``a_y``, ``b_x``, ``b_y``
+     - ``start`` or the basis steps that load the operand
+     - 17 each
+     - 28% to 33%
+   * - ``u_basis.u_square_gate``
+     - steps 4, 8 or 9, or ``square_pending``
+     - 32
+     - about 19%
+   * - ``u_basis.u_y_i_gate``, ``y_q``, ``phi3_i``, ``phi3_q``, ``phi5_i``,
+       ``phi5_q``
+     - one basis step each
+     - 16 each
+     - about 4.7%
+   * - ``u_basis.g_order[o].u_newest_gate`` (o = 0 to 2)
+     - ``power_add`` and ``power_order == o``
+     - 42 each
+     - about 4.7%
+   * - ``u_basis.g_order[o].g_older.u_older_gate``
+     - ``order_add``, or ``power_shift`` without ``power_add``
+     - 84 each
+     - about 4.7%
+   * - ``u_history_gate``
+     - ``boundary`` (history, z and error)
+     - 448
+     - about 4.8%
+   * - ``u_period_gate``
+     - ``fit_start`` or ``boundary``
+     - 15
+     - about 4.8%
+   * - ``u_index_gate``
+     - ``fit_start`` or ``fetch_take``
+     - 11
+     - about 4.7%
+   * - ``u_fetch_gate``
+     - ``fetch_take``
+     - 64
+     - about 4.7%
+   * - ``u_z_next_gate``
+     - ``basis_start``
+     - 32
+     - about 4.7%
+   * - ``u_error_gate``
+     - fit state and ``estimate_done``
+     - 32
+     - about 4.7%
+   * - ``u_divider.u_work_gate``
+     - ``start`` or a phase other than idle
+     - 131
+     - about 1.5%
+   * - ``u_rebuild.u_level_gate``, ``u_slope_gate``, ``u_word_gate``,
+       ``u_gain_gate``, ``u_curvature_gate``
+     - their load conditions
+     - 92, 82, 69, 32, 66
+     - about 0.5% (curvature about 0.01%)
+   * - ``g_term[t].u_i_gate``, ``u_q_gate`` (18 gates, core clock)
+     - initialize, the update of term t, or a bus write of term t and part,
+       and the reset
+     - 18 each
+     - about 0.005%
+   * - ``u_count_gate`` (core clock)
+     - ``update_swapped``, and the reset
+     - 32
+     - about 0.005%
+   * - ``u_sample_gate``
+     - entering the capture state
+     - 80
+     - about 0.005%
+
+The timing of every gate's enable is checked at the cell's ``GATE`` pin
+against the clock edge, for setup and hold, at the slow and the fast corner.
+
+Spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 carries spare cells and a metal-programmable revision field, so
+that a later revision can make a small logic change in metal only (design
+review, F2-05). ``dpd_spare_cells`` holds 48 groups named
+``u_spare_cells.group<N>_<kind><M>``. Each group has two ``nand2_1``, two
+``nor2_1``, two ``inv_1``, one ``a21oi_1``, one ``o21ai_1``, one ``mux2_1``
+and one ``buf_2``. Groups 0, 6, 12 and so on to 42 also hold a spare flop,
+``group<N>_flop0`` (``sg13g2_dfrbpq_1`` with D tied low and ``RESET_B`` tied
+high), clocked from ``core_clk``. The layout swaps the eight flops to scan
+flops and stitches them into the chains like any other register (design
+review, P3-03). Gate inputs are tied and outputs left open. The layout gives
+each group its own tie cells (152 in all) and holds the spares under
+``dont_touch``.
+
+After global placement, 16 groups are placed at the register centroids of
+the three units where late fixes tend to land, five at the bus bridge (``u_ahb_slave`` and ``u_cdc_bridge``),
+five at the register file (``u_regs``) and six at the engine's sequencer (the
+state registers of ``u_adapt``). The
+other 32 groups are spread on a 40 um grid over the core, away from the SRAMs.
+``flow/spare_cells.tcl`` does the placement.
+
+The revision field ``u_revision_field`` has a tie-high cell
+(``bitN_high``, ``sg13g2_tiehi``) and a tie-low cell (``bitN_low``,
+``sg13g2_tielo``) side by side for every bit N of the revision byte, placed
+near the register file. The bit's net connects to one of them, and the
+other's output has a one-pin net. Revision 3 connects bits 0 and 1 to their
+tie-high cells. The field's cells and bit nets are under ``dont_touch``,
+because the tie repair would otherwise replace them.
+
+A metal-only change lifts ``dont_touch`` from the cells and nets it needs,
+reconnects them, routes the changed nets and puts ``dont_touch`` back.
+``eco/rev3_revision_metal.tcl`` does this for one bit of the field. It moves
+the bit's net from one tie cell to the other, deletes and reroutes that one
+net and leaves every cell in place. ``make revision-metal`` uses it to move
+bit 0 to its tie-low cell, which gives a layout that reads revision 2. The
+rerouted net is 8.4 um long, with no DRC marker. ``make check-revision-metal``
+shows that the result has the same cells in the same places and all other
+wires unchanged, and it fails on a moved cell or an edited wire. ``make
+check-spare-cells`` checks the counts of spare cells, the radius of each group,
+their spread, the spare flops on the core clock tree and on the scan chains,
+and the value that the field decodes to. It fails on a flipped bit, on a
+removed spare and on a DEF without its NETS section.
+
+Outline
+~~~~~~~
+
+The outline is sized from revision 3's own first placement after the clock
+tree, made on the derivative's outline of 2,610 by 1,305 um. It had
+1,632,941 um^2 of cells and SRAMs (1,003,141 um^2 of cells and 629,800 um^2
+in the nine SRAMs). At 52% the core needs 3,140,271 um^2. A 2:1 die with
+20 um margins solves to 2,566 by 1,283 um, which we round up to 2,570 by
+1,285 um (a core of 2,530 by 1,245 um, 3,149,850 um^2). The die area is
+3,302,450 um^2, 3.0% less than the derivative's 3,406,050 um^2. On this
+outline the first placement after the clock tree reads 52.05%
+(1,639,622 um^2).
+
+The arrangement is the derivative's. The delay lines stand in the west
+corners, the capture rows in the south-east with a 120 um channel, and the
+gain tables on the east with an 80 um channel between the north pair. Every
+pin keeps its edge and its place in the sequence.
+
+Scan
+~~~~
+
+Scan is built as in the derivative. Every flop, the eight spare flops
+included, is on one of eight chains, stitched by location after the first
+global placement. With 7,044 flops the chains hold 880 or 881 each, balanced
+to within one flop. A lock-up latch (``sg13g2_dllrq_1``) is inserted where a
+chain passes from one clock tree to the other, and no chain ends on a
+synchronizer's first stage. The gates open on ``scan_en``, so every gated
+bank shifts. ``test_mode`` alone leaves the new gates shut.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench accepts ID revisions 1 and 2 only, so ``make test``
+fails all 24 runs on revision 3 (twelve runs in each of the two simulators)
+with ``ID 48440303`` (design review, P3-06). Its runs therefore judge
+revision 3 with the revision field at 2, which differs from revision 3 only
+in the field's tie connections. ``make test-revision-2`` passes 24 of 24. The
+workload run reads 21,560 update cycles, 2.000 cycles per sample, 2 cycles
+of pass-through and revision 2. The sign-off's checks that rest on the
+workload run the same way on a stand-in layout, revision 3's layout with
+bit 0 of the field moved by the metal change (``make revision-metal``,
+sign-off configuration ``helenium_dpd_taps3_rev3-id2``).
+
+The locked testbench compares no coefficients after STOP or in continuous
+mode (design review, P3-04). The engine testbench (``make test-engine``) runs
+STOP early, in the middle and late in a fit, each followed by UPDATE, and two
+continuous updates followed by STOP, each against the model. Its 4 runs pass
+in both simulators on revision 3 and on revision 2. Its failing case (``make
+test-engine-fails``) leaves the fetch flag set at the start of a fit, as
+behind a gate that stays shut. The three stop runs fail in both simulators,
+and the continuous run passes. The twelve locked runs pass on that fault, which we showed on
+revision 2.
+
+``make equiv-units`` synthesizes every changed unit of revision 3 alone and
+proves it against its own RTL, then against revision 2's RTL with each gate
+taken as its bank's enable and the test inputs held at 0. ``make
+equiv-units-fails`` shows the proof finding an NCO sample gate opened one
+cycle late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Proof against revision 2
+   * - ``dpd_chan_delay``, ``dpd_interp``, ``dpd_nco_mixer``,
+       ``dpd_precorrector``, ``dpd_update_divider``, ``dpd_basis``,
+       ``dpd_complex_mac``
+     - register by register
+   * - ``dpd_capture``
+     - from every power-up with the registers free, because revision 2's one
+       gate is split in five and the gates' latches have no partner (design
+       review, P3-09)
+   * - ``dpd_table_rebuild``
+     - from the reset with the registers free, because the tidied level
+       decode differs only for a product count of 3 (design review, P3-10)
+   * - ``dpd_adapt``
+     - given with the release results, since its coefficient and count gates
+       also open during the reset
