@@ -456,18 +456,23 @@ equiv-final: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_final
 
 # Equivalence of revision 3's units with revision 2
-# Every unit is built at the three-tap derivative's parameters. The engine units join
-# the list when their gated copies are in rtl/rev3. Revision 3 splits the capture's one
-# write gate of revision 2 into five, so the capture's registers are compared from every
-# power-up without being paired one to one.
-EQUIV_UNITS ?= dpd_chan_delay dpd_interp dpd_nco_mixer dpd_precorrector dpd_capture
+# Every unit is built at the three-tap derivative's parameters. Revision 3 splits the capture's
+# one write gate of revision 2 into five, and the engine's coefficient and count gates also open
+# during reset, which the checker does not take as a bank's enable, so both units are compared
+# from every power-up without pairing registers. The rebuild's tidied level decode differs only
+# for a product count that no run reaches, so that unit is compared from the reset.
+EQUIV_UNITS ?= dpd_chan_delay dpd_interp dpd_nco_mixer dpd_precorrector dpd_capture \
+	dpd_update_divider dpd_table_rebuild dpd_basis dpd_complex_mac dpd_adapt
 EQUIV_UNITS_DIR ?= build/$(DESIGN)_taps3_rev3/equiv_units
 EQUIV_UNITS_SETTINGS = EQUIV_GOLDEN_FILES=rtl/files.f \
 	EQUIV_GOLDEN_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=2" \
 	EQUIV_REVISED_FILES=rtl/rev3/files.f \
 	EQUIV_REVISED_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3" \
 	EQUIV_UNIT_PARAMETERS="dpd_precorrector:TAPS=3 dpd_adapt:TAPS=3 dpd_basis:TAPS=3 dpd_complex_mac:TERMS=9" \
-	EQUIV_UNPAIRED_UNITS=dpd_capture \
+	EQUIV_UNPAIRED_UNITS="dpd_capture dpd_adapt" \
+	EQUIV_FROM_RESET_UNITS=dpd_table_rebuild \
+	EQUIV_RESET_GATED_UNITS=dpd_adapt \
+	EQUIV_TEST_PORTS="test_enable scan_enable" \
 	EQUIV_PERIOD_NS=$(PERIOD_NS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 .PHONY: equiv-units equiv-units-fails
@@ -699,7 +704,8 @@ else
 CHECK_BUILD := $(BUILD)
 CHECK_SIGNOFF_NAME := $(SIGNOFF_NAME)
 CHECK_SDC_DIR := $(CONSTRAINTS_DIR)
-REVISION_CHECKS := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),eco-frozen eco-limits gate-reset-fabric)
+REVISION_CHECKS := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),eco-frozen eco-limits gate-reset-fabric) \
+	$(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),check-spare-cells check-revision-metal)
 endif
 CHECK_FINAL := $(CHECK_BUILD)/final
 CHECK_GDS := $(CHECK_FINAL)/$(DESIGN).gds
@@ -899,6 +905,24 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
 	$(MAKE) -k project-checks worst-paths || status=1; \
 	$(MAKE) test || status=1; \
 	$(MAKE) -k equiv-final check-views check-lef-frozen check-pin-order reset-sweep $(FAILING_CASES) || status=1; \
+	exit $$status
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev3)
+FAILING_CASES := check-views-fails worst-paths-fails check-floorplan-fails check-pin-order-fails \
+	reset-sweep-fails check-spare-cells-fails check-revision-metal-fails equiv-units-fails test-engine-fails
+STANDIN_SIGNOFF_CONFIG := signoff/$(CONFIG)_id2.toml
+
+# The testbench refuses ID revision 3, so its runs judge revision 3 with the revision field at 2
+# (make test-revision-2), and the sign-off's checks that run the testbench judge the stand-in
+# that a metal change makes to read 2 (make revision-metal), in a partial run of its own. The
+# reset sweep takes that testbench too.
+signoff: $(FINAL_GDS) views revision-metal
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(STANDIN_SIGNOFF_CONFIG) --only bench,coverage,mutants,gatesim,power,ir -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k project-checks worst-paths || status=1; \
+	$(MAKE) test CONFIG=$(DESIGN) && $(MAKE) test-revision-2 && $(MAKE) test-engine || status=1; \
+	$(MAKE) -k equiv-final equiv-units check-views check-floorplan check-pin-order $(FAILING_CASES) || status=1; \
+	$(MAKE) reset-sweep TEST_DIR=$(BUILD)/test_revision_2 || status=1; \
 	exit $$status
 else
 FAILING_CASES := check-views-fails worst-paths-fails check-floorplan-fails check-pin-order-fails \

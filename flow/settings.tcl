@@ -53,7 +53,7 @@ proc read_libraries {} {
 set outlines {
   helenium_dpd {2440.0 1220.0}
   helenium_dpd_taps3 {2610.0 1305.0}
-  helenium_dpd_taps3_rev3 {2610.0 1305.0}
+  helenium_dpd_taps3_rev3 {2570.0 1285.0}
 }
 lassign [dict get $outlines $configuration] die_width die_height
 set core_margin 20.0

@@ -147,7 +147,7 @@ proc spare_tie_group {group cells} {
 }
 
 # Cells in rows from a lower left corner, left to right, each row at most the cluster width
-proc spare_pack {cells x y} {
+proc spare_pack {cells x y {status FIRM}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
@@ -163,6 +163,34 @@ proc spare_pack {cells x y} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - $rows_needed * $row_height))}]
   set x0 [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
   set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+
+  # A held cluster must not overlap one placed before it, so it steps north, or south at the
+  # core's edge, until it is clear.
+  if {$status eq "FIRM"} {
+    set height [expr {($rows_needed + 1) * $row_height}]
+    set step $height
+    for {set tries 0} {$tries < 40} {incr tries} {
+      set clear 1
+      foreach box $::spare_cluster_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x0 + $width_limit > $bx0 && $row_y < $by1 && $row_y + $height > $by0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+      if {$row_y + $step + $height > [$core yMax]} {
+        set step [expr {-$height}]
+      }
+      incr row_y $step
+    }
+    if {!$clear} {
+      error "spare cells: no clear place for a cluster near ($x, $y)"
+    }
+    lappend ::spare_cluster_boxes [list $x0 $row_y [expr {$x0 + $width_limit}] [expr {$row_y + $height}]]
+  }
   set cursor $x0
   foreach cell $cells {
     set width [[$cell getMaster] getWidth]
@@ -173,7 +201,7 @@ proc spare_pack {cells x y} {
     set orient [dict get $::spare_row_orients $row_y]
     $cell setOrient $orient
     $cell setLocation $cursor $row_y
-    $cell setPlacementStatus PLACED
+    $cell setPlacementStatus $status
     incr cursor $width
   }
 }
@@ -196,7 +224,8 @@ proc spare_clear_point {x y} {
 # Called after global placement and before the scan chains are stitched, so the spare flops join
 # the chains where they stand. The groups stand at the units first and then at the points of a grid
 # over placed logic that lie farthest from every group so far. Each group is packed with its tie
-# cells into a small cluster, which the detailed placement makes legal. The ties go under
+# cells into a small cluster on whole sites, held FIRM so that the detailed placement moves the
+# logic around it rather than spreading the group. The ties go under
 # dont_touch like the gates, so the later repairs neither resize, remove nor re-tie them. A metal
 # change lifts dont_touch from the cells it takes over.
 proc spare_cells_place {} {
@@ -205,6 +234,7 @@ proc spare_cells_place {} {
   set core [$block getCoreArea]
 
   set ::spare_row_orients {}
+  set ::spare_cluster_boxes {}
   foreach row [$block getRows] {
     dict set ::spare_row_orients [[$row getBBox] yMin] [$row getOrient]
   }
@@ -369,7 +399,7 @@ proc spare_cells_place {} {
     }
     set box [$reader getBBox]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    spare_pack $pair [$box xMin] [expr {[$box yMin] + $row_height}]
+    spare_pack $pair [$box xMin] [expr {[$box yMin] + $row_height}] PLACED
   }
   puts "spare cells: revision field pairs placed beside their read gates"
 }

@@ -8,8 +8,8 @@ include = [
 name = "helenium_dpd_taps3_rev3-id2"
 design = "designs/helenium_dpd_taps3_rev3_id2.json"
 
-# The testbench refuses ID revision 3, so the bench, gate-level, power and IR checks judge this
-# stand-in: revision 3's layout and synthesized netlist with bit 0 of the revision field moved
+# The testbench refuses ID revision 3, so the bench, coverage, mutant, gate-level, power and IR
+# checks judge this stand-in: revision 3's layout and synthesized netlist with bit 0 of the revision field moved
 # from its tie-high to its tie-low cell by a metal change (make revision-metal CONFIG=helenium_dpd_taps3_rev3).
 [vars]
 layout = "build/helenium_dpd_taps3_rev3_id2"
@@ -36,8 +36,5 @@ sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.scan_shift.sdc"]
 
-# Engine runs that the locked testbench leaves out, as in revision 3's configuration
-[[extra_bench]]
-top = "helenium_dpd_engine_tb"
-files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
-plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous"]
+# The engine testbench stays with revision 3's own configuration, so that coverage and mutants
+# here are judged on the main testbench alone, as at a release.
