@@ -42,6 +42,7 @@ wall=${EQUIV_WALL:-900}
 test_ports=${EQUIV_TEST_PORTS:-test_enable}
 unpaired=${EQUIV_UNPAIRED_UNITS:-}
 reset_gated=${EQUIV_RESET_GATED_UNITS:-}
+from_reset=${EQUIV_FROM_RESET_UNITS:-}
 dont_use=${SYNTH_DONT_USE:-}
 period_ns=$EQUIV_PERIOD_NS
 
@@ -302,9 +303,17 @@ for unit in "${units[@]}"; do
     # The same netlist against revision 2, each gate as its bank's enable
     # Where revision 2 already gates a bank that revision 3 splits, the gates' latches have no
     # partner, so that unit is proved from every power-up with free registers instead.
+    # A unit whose revision 3 differs from revision 2 only in states that no run from the reset
+    # reaches is proved from the reset, registers free.
     claim=paired
     if [[ " $unpaired " == *" $unit "* ]]; then
         claim=replace
+    fi
+    reset_keys=""
+    if [[ " $from_reset " == *" $unit "* ]]; then
+        claim=reset
+        reset_keys="reset: {rst_n: 0}
+reset_cycles: 2"
     fi
     # The engine's bank gates also open while the reset is asserted. The reset comes from a
     # synchronizer and ends just after a clock edge, so the edge at which it ends does not count.
@@ -315,7 +324,8 @@ for unit in "${units[@]}"; do
     start=$(date +%s.%N)
     status=$(run_job "$folder" golden golden.v golden.v.boxes "$claim" "clock_gates: as_enables
 $held
-$race")
+$race
+$reset_keys")
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     echo "$unit revision-2 $(result_word "$status") $status $seconds $claim" >> "$summary"
     [ "$status" -eq 0 ] || failed=1
