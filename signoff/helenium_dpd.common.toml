@@ -95,10 +95,3 @@ reason = "held in the core domain until the acknowledge has crossed, and read by
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike and takes a transfer on htrans[1], so bit 0 is never read"
-
-# Faults of our own
-# The register-write latency is given in the interface description as a number, and
-# the bench checks it in every cycle: one cycle more must fail the bench.
-[[fault]]
-patch = "tests/faults/register_latency.patch"
-fails = "bench"

@@ -35,3 +35,10 @@ sdc = ["constraints/helenium_dpd.func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/helenium_dpd.scan_shift.sdc"]
+
+# Faults of our own
+# The register-write latency is given in the interface description as a number, and
+# the bench checks it in every cycle: one cycle more must fail the bench.
+[[fault]]
+patch = "tests/faults/register_latency.patch"
+fails = "bench"

@@ -61,3 +61,10 @@ max = 3.0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# Faults of our own
+# The register-write latency is given in the interface description as a number, and
+# the bench checks it in every cycle: one cycle more must fail the bench.
+[[fault]]
+patch = "tests/faults/register_latency.patch"
+fails = "bench"

@@ -51,3 +51,11 @@ plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=
 [[goal]]
 figure = "die_area_um2"
 max = 3302450
+
+# Faults of our own
+# The register-write latency is given in the interface description as a number, and
+# the bench checks it in every cycle: one cycle more must fail the bench. Revision 3 has its
+# own copy of the register file, so its fault patches that copy.
+[[fault]]
+patch = "tests/faults/register_latency_rev3.patch"
+fails = "bench"

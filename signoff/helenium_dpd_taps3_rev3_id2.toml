@@ -38,3 +38,11 @@ sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.scan_shift.sdc"]
 
 # The engine testbench stays with revision 3's own configuration, so that coverage and mutants
 # here are judged on the main testbench alone, as at a release.
+
+# Faults of our own
+# The register-write latency is given in the interface description as a number, and
+# the bench checks it in every cycle: one cycle more must fail the bench. Revision 3 has its
+# own copy of the register file, so its fault patches that copy.
+[[fault]]
+patch = "tests/faults/register_latency_rev3.patch"
+fails = "bench"
