@@ -875,7 +875,8 @@ check-pin-order-fails: $(BUILD)/views/SHA256SUMS scripts/compare_pin_order.py
 # Each revision's sign-off run comes ahead of its own checks, since the clock-slew check
 # and the worst-path tables read its parasitics. The checks of the views, the equivalence
 # proof of the final netlist and each own check's failing case follow. Release 1.0's make
-# goes on to the derivative, whose own make builds it and runs the same.
+# goes on to revision 2 of the two-tap part, the derivative and its revision 3, whose own
+# makes build them and run the same.
 SIGNOFF_FLAGS ?=
 # The layouts repeat exactly only at a fixed THREADS; the sign-off's own job count may differ.
 SIGNOFF_JOBS ?= $(THREADS)
@@ -892,6 +893,7 @@ signoff: $(FINAL_GDS) eco views
 	$(MAKE) -k equiv-eco check-views check-lef-frozen $(FAILING_CASES) || status=1; \
 	$(MAKE) signoff CONFIG=$(DESIGN)_rev2 || status=1; \
 	$(MAKE) signoff CONFIG=$(DESIGN)_taps3 || status=1; \
+	$(MAKE) signoff CONFIG=$(DESIGN)_taps3_rev3 || status=1; \
 	exit $$status
 else ifeq ($(CONFIG),$(DESIGN)_rev2)
 FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails check-pin-order-fails worst-paths-fails \

@@ -12,15 +12,20 @@ SG13G2, with a 120 MHz core clock and a 60 MHz AHB-Lite fabric clock. Release
 die. The three-tap derivative, release 1.1, has about 60,000 cells and nine
 SRAMs on a 2,610 x 1,305 um die, with the same ports and pin order. Release
 1.2 is revision 2 of the two-tap part, release 1.0's production layout with
-design revision 2 patched in by a functional ECO.
+design revision 2 patched in by a functional ECO. Revision 3 of the three-tap
+part, planned as release 1.3, gates the clocks of the registers that hold
+most of the time and comes to about 53,500 cells on a 2,570 x 1,285 um die,
+with spare cells and a metal-programmable revision field.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
 ![Routed layout of the three-tap derivative](doc/images/layout_helenium_dpd_taps3.png)
 ![Routed layout of revision 2 of the two-tap part](doc/images/layout_helenium_dpd_rev2.png)
+![Routed layout of revision 3 of the three-tap part](doc/images/layout_helenium_dpd_taps3_rev3.png)
 
 The pictures are the routed layouts of release 1.0's ECO revision, of the
-derivative and of revision 2 of the two-tap part, drawn by `flow/finish.tcl`
-and scaled down to 640 pixels. The first and the last differ in eight cells
+derivative, of revision 2 of the two-tap part and of revision 3 of the
+three-tap part (commit c346365), drawn by `flow/finish.tcl` and scaled down
+to 640 pixels. The first and the last differ in eight cells
 (6 added, 1 removed, 1 resized).
 
 ## Status
@@ -73,6 +78,28 @@ sign-off because nothing built its reference synthesis, which 8cbec19 fixed
 revision 2 (run 17, section Release bars). Later commits change only
 documents and run records.
 
+Revision 3 of the three-tap part is to take over production of the
+three-tap design from the derivative as release 1.3 (specification, section
+Revision 3 of the three-tap part). Its sign-off configuration is
+`signoff/helenium_dpd_taps3_rev3.toml`, its RTL froze at commit 9b1f776 and
+its outline at commit c346365. It is not signed off and not released. The
+locked testbench accepts ID revisions 1 and 2 only, so every one of its runs
+stops at the ID check on revision 3, and the sign-off's bench, coverage,
+mutant, gate-level, power, IR, fault and workload-goal checks fail on it
+(run 20). These stand as rows in `signoff/pending` with their cause, so the
+best verdict that revision 3 can reach while the testbench is locked is
+SIGNOFF OPEN. Every other check of the sign-off passed on its final layout,
+including the locked goals on synthesized cells and die area (run 20). The
+stand-ins are `make test-revision-2`, which runs the testbench on revision 3
+with its revision field at 2 (24 of 24 pass), and configuration
+`helenium_dpd_taps3_rev3-id2`, revision 3's layout with one revision bit
+moved to its other tie cell by a metal-only change, on which the bench,
+coverage, mutant, gate-level, power, IR and fault checks passed (run 20).
+Against the derivative, revision 3 has 13.2% fewer synthesized cells (53,499
+against 61,650, locked bound 55,485) and draws 22.4% less workload power on
+the stand-in (57.68 against 74.31 mW, locked bound 66.8). Release 1.3's
+`make signoff` of all five configurations has not been run.
+
 Each part and its design revision:
 
 | Part | Release | Configuration | Design revision | ID |
@@ -81,6 +108,7 @@ Each part and its design revision:
 | first production parts, two taps | 1.0, ECO revision | `helenium_dpd` (`make eco`) | 1 (with erratum DR-23) | 0x4844_0102 |
 | production, two taps | 1.2, revision 2 of the two-tap part | `helenium_dpd_rev2` | 2 | 0x4844_0202 |
 | three-tap derivative | 1.1 | `helenium_dpd_taps3` | 2 | 0x4844_0203 |
+| production, three taps (planned) | 1.3, revision 3 of the three-tap part, not yet released | `helenium_dpd_taps3_rev3` | 3 | 0x4844_0303 |
 
 Revision 2 answers ERROR for about two fabric edges after each reset, where
 revision 1 answered OKAY. Software that waits four `fabric_clk` cycles after
@@ -95,38 +123,44 @@ Figures of release 1.0 come from run 09, whose layouts equal those of run 06
 (base) and run 08 (ECO), and which runs 13 and 17 rebuilt. Figures of the
 derivative come from run 13, whose layout equals run 12's and 17's. Figures of
 revision 2 of the two-tap part come from run 16, whose layout equals run
-15's and 17's.
+15's and 17's. Figures of revision 3 come from run 20 (commit c346365, final
+DEF `1f7432074fc61085`), those marked "stand-in" from the partial sign-off of
+configuration `helenium_dpd_taps3_rev3-id2` in the same run.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Source |
-|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | sign-off, slack |
-| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | sign-off, slack |
-| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | sign-off, slack, crossings |
-| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | sign-off; `make scan-shift-sim` |
-| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | sign-off, electrical |
-| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | `make clock-slew` |
-| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | `make hold-buffers` |
-| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | sign-off, sdc and slack |
-| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
-| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | bench figure `passthrough_cycles` |
-| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | bench figure `cycles_per_sample` |
-| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
-| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | bench figure `taps` |
-| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | sign-off, placement and goals; `make utilization` |
-| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | sign-off, frozen and goals; `make eco-frozen` |
-| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | sign-off, frozen; `make eco-frozen` |
-| Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | `make check-pin-order` |
-| Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
-| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
-| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | sign-off, ir |
-| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
-| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | run records 01, 10 and 15 |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 20) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.792 ns | sign-off, slack |
+| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.094 ns (fast) | sign-off, slack |
+| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | met | sign-off, slack, crossings |
+| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | setup +19.23 ns; chains of 880 or 881 flops with the 8 spare flops; shift simulation passes | sign-off; `make scan-shift-sim` |
+| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | 0.550 ns worst (a spare flop's scan enable) | sign-off, electrical |
+| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.229 ns | `make clock-slew` |
+| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.36% | `make hold-buffers` |
+| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | sign-off, sdc and slack |
+| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles (unchanged path) | specification, sections Figures and Derivative; testbench |
+| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 (stand-in) | bench figure `passthrough_cycles` |
+| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 (stand-in) | bench figure `cycles_per_sample` |
+| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 (stand-in) | bench figure `update_cycles` |
+| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 (stand-in) | bench figure `taps` |
+| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.48% | sign-off, placement and goals; `make utilization` |
+| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; the stand-in's metal change moves one net | sign-off, frozen and goals; `make eco-frozen` |
+| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | | sign-off, frozen; `make eco-frozen` |
+| Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | the same names, edges and sequence | `make check-pin-order` |
+| Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | proved; each changed unit also proved against revision 2 (`make equiv-units`) | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
+| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
+| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.075% worst rail (stand-in) | sign-off, ir |
+| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
+| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 53,499 synthesized cells, 52,479 without buffers and ties | run records 01, 10 and 15 |
+| Synthesized cells (revision 3, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 53,499 | sign-off, goals |
+| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 57.68 mW (stand-in) | sign-off, power |
 
 Power on the workload run is 63.3 mW in both revisions of release 1.0 and in
-revision 2 of the two-tap part, and 74.3 mW in the derivative. Test coverage
-is 99.6% of lines and 98.9% of branches in every configuration, and the
-mutant checks catch 27 of 30 and 20 of 20 (run table, section on surviving
-mutants).
+revision 2 of the two-tap part, 74.3 mW in the derivative and 57.7 mW in
+revision 3's stand-in. Test coverage is 99.6% of lines and 98.9% of branches
+in every configuration (99.0% of branches on revision 3's stand-in), and the
+mutant checks catch 27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on
+revision 3's stand-in with the main testbench alone (run table, section on
+surviving mutants, and run 20).
 
 ## Using the repository
 
@@ -141,9 +175,14 @@ again in the four-state simulator, for release 1.0. Every target takes
 `constraints/helenium_dpd_taps3/` (`make test CONFIG=helenium_dpd_taps3` runs
 the same bench at three taps), and `CONFIG=helenium_dpd_rev2` for revision 2
 of the two-tap part, which builds into `build/helenium_dpd_rev2/` from
-`designs/helenium_dpd_rev2.json` and the ECO's constraints in `eco/`. CI
-(`.ci/run`) runs the three configurations' sections side by side and took
-6 minutes 59 seconds at commit 7ed8f92 (run table, section CI time). Other
+`designs/helenium_dpd_rev2.json` and the ECO's constraints in `eco/`, and
+`CONFIG=helenium_dpd_taps3_rev3` for revision 3 of the three-tap part, which
+builds into `build/helenium_dpd_taps3_rev3/` from `rtl/rev3/files.f`,
+`designs/helenium_dpd_taps3_rev3.json` and
+`constraints/helenium_dpd_taps3_rev3/`. On revision 3, `make test` fails every
+run at the testbench's ID check (open points), and `make test-revision-2`
+runs the same testbench with the revision field at 2. CI (`.ci/run`) runs the
+configurations' sections side by side (run table, section CI time). Other
 targets:
 
 | Target | What it does |
@@ -158,6 +197,8 @@ targets:
 | `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`), or of the derivative or of revision 2 of the two-tap part |
 | `make picture` | the README's pictures, from each configuration's final layout |
 | `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
+| `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP), and its failing case |
+| `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; the stand-in that reads revision 2 by a metal-only change, and the proof that only one net changed |
 | `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part and the derivative, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
 `build/` is a link to a folder outside the checkout on the development
@@ -185,6 +226,26 @@ and the flow platform files in `$FLOW_HOME`.
 
 ## Open points
 
+- Revision 3 of the three-tap part cannot pass the sign-off while the
+  testbench is locked, because the testbench accepts ID revisions 1 and 2
+  only and revision 3 reads 3. Ten rows of `signoff/pending` hold the checks
+  that this stops, with the stand-in's figures. Release 1.3 (`make signoff`
+  of all five configurations from a clean checkout, then `signoff run
+  --release` on revision 3) has not been run, and `--release` cannot pass on
+  revision 3 for the same reason. The base `make signoff` chains revision 3
+  after the derivative. A rebuild from a clean clone of commit c346365 gave the four
+  earlier configurations' final DEFs equal to run 17's (run 19).
+- In revision 3's unit proofs against revision 2, seven units are proved
+  register by register. The capture (its one gate of revision 2 split in
+  five) and the engine's top unit (its coefficient and count gates also open
+  during reset) are proved from every power-up with free registers, and the
+  table rebuild, whose tidied decode differs only for a product count that
+  no run reaches, from the reset (specification, section Revision 3 of the
+  three-tap part).
+- Revision 3's workload power is measured on the stand-in, whose netlist
+  differs from revision 3's in the tie connection of one revision bit. The
+  breakdown of run 18 has not yet been repeated on revision 3's power.
+
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
   which the requirements state the figure, has 60,014, most of the excess in
@@ -194,10 +255,11 @@ and the flow platform files in `$FLOW_HOME`.
   This stands as a row of our own in `signoff/pending`.
 - Three mutants survive at both tap counts. Each is argued equivalent under
   legal inputs in the run table. One of them points at a decode in the table
-  rebuild that is to be tidied at the next logic change that release 1.0 can
-  take (review finding DR-20). Revision 2 of the two-tap part is a patch of
+  rebuild (review finding DR-20). Revision 2 of the two-tap part is a patch of
   the bridge fix alone on a signed-off layout, so the decode was left as it
-  is there too.
+  is there too. Revision 3 of the three-tap part tidies it, and on its
+  stand-in the mutants check catches 28 of 30 with survivors 13 (a capture
+  SRAM's write enable) and 24 (a history bit of the engine) left to argue.
 - Release 1.0 keeps the bridge erratum of DR-23, since its layouts are signed
   off and must stay as they are. Engineering samples and the first production
   parts carry it, and revision 2 of the two-tap part replaces the latter. Its
@@ -213,7 +275,7 @@ and the flow platform files in `$FLOW_HOME`.
   meant, so that margin is argued and not shown.
 - Revision 2 of the two-tap part needed new cells, since the layout has no
   spare cells and no metal-programmable revision field, so it is an all-layer
-  ECO (design review, F2-05). The next new layout should have both.
+  ECO (design review, F2-05). Revision 3 of the three-tap part has both.
 - The SRAM clock search keeps the plan's 0.5 to 0.8 ns lead only where a
   tree point allows it, and otherwise takes the nearest lead. In the layout of
   both revisions of release 1.0 every SRAM clock is 0.54 to 0.73 ns ahead of
