@@ -457,10 +457,9 @@ equiv-final: $(BUILD)/final/$(DESIGN).gds
 
 # Equivalence of revision 3's units with revision 2
 # Every unit is built at the three-tap derivative's parameters. Revision 3 splits the capture's
-# one write gate of revision 2 into five, and the engine's coefficient and count gates also open
-# during reset, which the checker does not take as a bank's enable, so both units are compared
-# from every power-up without pairing registers. The rebuild's tidied level decode differs only
-# for a product count that no run reaches, so that unit is compared from the reset.
+# one write gate of revision 2 into five, so the capture is compared from every power-up without
+# pairing registers. The rebuild's tidied level decode differs only for a product count that no
+# run reaches, so the rebuild and the engine that holds it are compared from the reset.
 EQUIV_UNITS ?= dpd_chan_delay dpd_interp dpd_nco_mixer dpd_precorrector dpd_capture \
 	dpd_update_divider dpd_table_rebuild dpd_basis dpd_complex_mac dpd_adapt
 EQUIV_UNITS_DIR ?= build/$(DESIGN)_taps3_rev3/equiv_units
@@ -469,9 +468,9 @@ EQUIV_UNITS_SETTINGS = EQUIV_GOLDEN_FILES=rtl/files.f \
 	EQUIV_REVISED_FILES=rtl/rev3/files.f \
 	EQUIV_REVISED_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3" \
 	EQUIV_UNIT_PARAMETERS="dpd_precorrector:TAPS=3 dpd_adapt:TAPS=3 dpd_basis:TAPS=3 dpd_complex_mac:TERMS=9" \
-	EQUIV_UNPAIRED_UNITS="dpd_capture dpd_adapt" \
-	EQUIV_FROM_RESET_UNITS=dpd_table_rebuild \
-	EQUIV_RESET_GATED_UNITS=dpd_adapt \
+	EQUIV_UNPAIRED_UNITS=dpd_capture \
+	EQUIV_FROM_RESET_UNITS="dpd_table_rebuild dpd_adapt" \
+	EQUIV_WALL=1500 \
 	EQUIV_TEST_PORTS="test_enable scan_enable" \
 	EQUIV_PERIOD_NS=$(PERIOD_NS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 

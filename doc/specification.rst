@@ -638,7 +638,7 @@ In releases 1.0 to 1.2, three ``dpd_clock_gate`` instances, each wrapping
 ``sg13g2_slgcp_1``, gate the capture write logic, the adaptation engine's
 datapath and the table-write staging registers. Their enables come from
 registers in the same domain, and ``test_enable`` (``scan_en`` or
-``test_mode``) opens them in test. Revision 3 of the three-tap part has 87
+``test_mode``) opens them in test. Revision 3 of the three-tap part has 68
 gates, and its new gates open on ``scan_en`` alone (section Revision 3 of the
 three-tap part).
 
@@ -1573,6 +1573,10 @@ but it moves by 150 to 200 cells between nearly identical inputs.
    * - 51 clock gates in the engine, measured alone from 61,584
      - about 55,630
      - about -5,954
+   * - the coefficient set and update count back on the core clock with
+       their hold multiplexers (19 gates fewer)
+     -
+     - +878
    * - tidied level decode of the table rebuild (design review, DR-20)
      -
      - +56, within the noise
@@ -1580,20 +1584,20 @@ but it moves by 150 to 200 cells between nearly identical inputs.
      -
      - +537
    * - revision 3 as frozen
-     - 53,508
-     - -8,151 (-13.2%)
+     - 54,386
+     - -7,273 (-11.8%)
 
-The frozen count is 53,499 without the macros. It has 7,044 registers, which
+The frozen count is 54,377 without the macros. It has 7,044 registers, which
 are the derivative's 7,036 and the eight spare flops. The workload power of
 revision 3 is a sign-off figure and is given with the release results.
 
 Clock gates
 ~~~~~~~~~~~
 
-Revision 3 has 87 ``dpd_clock_gate`` instances (``sg13g2_slgcp_1``), which
-we counted in its synthesized netlist. Two are revision 2's, the engine's busy
-gate and the precorrector's table-write gate. The capture's one write gate of
-revision 2 is replaced by five, and 85 gates are new in all.
+Revision 3 has 68 ``dpd_clock_gate`` instances (``sg13g2_slgcp_1``). Two
+are revision 2's, the engine's busy gate and the precorrector's table-write
+gate. The capture's one write gate of revision 2 is replaced by five, and 66
+gates are new in all, 34 in the channel path and 32 in the engine.
 
 The rule for every new gate is that its enable is its bank's own load
 condition, the same decode that selected the bank's hold multiplexer in
@@ -1620,13 +1624,14 @@ busy gate keeps revision 2's test input.
 A gated bank gets no clock edge while its gate is shut. Its asynchronous
 reset clears it in silicon, but a simulator that starts with the reset
 already low sees no falling edge and leaves the bank unreset until its first
-clock. The coefficient and update-count gates therefore also open while the
-reset is asserted, because the bus can read both before their first load
-(design review, P3-08). Every other bank is loaded before it is read.
+clock. The bus reads the coefficient set and the update count before their
+first load, so both stay on the core clock with their hold multiplexers, as
+in revision 2 (design review, P3-08). They load in about 0.005% of the
+cycles, and gating them would have saved about 880 cells. Every other bank
+is loaded before it is read.
 
 The gates of registers that were on the engine's busy-gated clock sit behind
-the busy gate. The coefficient and count gates take the core clock, because
-the bus writes the coefficient set while the engine is idle.
+the busy gate.
 
 Activity below is the fraction of core cycles in which the gate is open. In
 the channel units it was measured in simulation of the workload run. ``N`` is
@@ -1787,15 +1792,6 @@ under ``u_adapt``.
      - their load conditions
      - 92, 82, 69, 32, 66
      - about 0.5% (curvature about 0.01%)
-   * - ``g_term[t].u_i_gate``, ``u_q_gate`` (18 gates, core clock)
-     - initialize, the update of term t, or a bus write of term t and part,
-       and the reset
-     - 18 each
-     - about 0.005%
-   * - ``u_count_gate`` (core clock)
-     - ``update_swapped``, and the reset
-     - 32
-     - about 0.005%
    * - ``u_sample_gate``
      - entering the capture state
      - 80

@@ -329,8 +329,48 @@ proc spare_cells_place {} {
     }
   }
   set grid_count [expr {[dict size $groups] - [llength $spots]}]
+  set grid_total $grid_count
   if {[llength $candidates] < $grid_count} {
     error "spare cells: [llength $candidates] grid points for $grid_count groups"
+  }
+
+  # Each quadrant of the core first gets groups up to its share of an eighth of all groups, since
+  # the SRAMs leave little logic in some of them, and the farthest points follow.
+  set x_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set y_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set quadrant_share [expr {[dict size $groups] / 8}]
+  foreach {east north} {0 0 1 0 0 1 1 1} {
+    set inside {}
+    foreach spot $spots {
+      lassign $spot x y
+      if {($x >= $x_middle) == $east && ($y >= $y_middle) == $north} {
+        lappend inside $spot
+      }
+    }
+    while {[llength $inside] < $quadrant_share && $grid_count > 0} {
+      set best -1
+      set best_distance -1
+      foreach candidate $candidates {
+        lassign $candidate x y
+        if {($x >= $x_middle) != $east || ($y >= $y_middle) != $north || $candidate in $spots} {
+          continue
+        }
+        set nearest Inf
+        foreach spot $spots {
+          set nearest [expr {min($nearest, hypot($x - [lindex $spot 0], $y - [lindex $spot 1]))}]
+        }
+        if {$nearest > $best_distance} {
+          set best_distance $nearest
+          set best $candidate
+        }
+      }
+      if {$best eq -1} {
+        error "spare cells: too few grid points in a quadrant of the core"
+      }
+      lappend spots $best
+      lappend inside $best
+      incr grid_count -1
+    }
   }
 
   # Farthest point first
@@ -371,7 +411,7 @@ proc spare_cells_place {} {
       incr tie_count
     }
   }
-  puts "spare cells: [dict size $groups] groups placed, $grid_count of them on the grid,\
+  puts "spare cells: [dict size $groups] groups placed, $grid_total of them on the grid,\
     with $tie_count tie cells of their own"
 
   # Revision pairs

@@ -130,13 +130,7 @@ module dpd_adapt #(
 
   // Gates of the register banks
   // The bank registers have no hold path, so their gates open for scan shift only. Test mode runs
-  // the engine as in normal operation. The gates of the coefficient set and the update count also
-  // open while the reset is asserted, because the bus reads both before their first load, and a
-  // simulator that starts with the reset already low sees no falling edge and would leave them
-  // unreset.
-  logic bank_reset;
-
-  assign bank_reset = !rst_n;
+  // the engine as in normal operation.
 
   // datapath clock
   logic gated_clk;
@@ -268,19 +262,14 @@ module dpd_adapt #(
     end
   end
 
-  logic count_clk;
-
-  dpd_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (update_swapped || bank_reset),
-    .test_enable (scan_enable),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  // The update count and the coefficient set stay on the ungated clock with their hold
+  // multiplexers. The bus reads both before their first load, and a gated bank gets no edge while
+  // the reset holds it, so a simulation that starts with the reset already low would leave them
+  // unreset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_count <= '0;
-    end else begin
+    end else if (update_swapped) begin
       update_count <= update_count + 32'd1;
     end
   end
@@ -717,8 +706,7 @@ module dpd_adapt #(
     end
   end
 
-  // Each part of each term is a bank of its own on the ungated clock, because the bus writes the set
-  // while the engine is idle. Initialize takes priority over the update, and the update over the bus.
+  // Initialize takes priority over the update, and the update over the bus.
   logic coef_initialize;
 
   assign coef_initialize = (state == STATE_IDLE) && command_initialize;
@@ -726,48 +714,32 @@ module dpd_adapt #(
   for (genvar t = 0; t < TERMS; t++) begin : g_term
     logic update_term;
     logic write_term;
-    logic coef_i_clk;
-    logic coef_q_clk;
 
     assign coef_i_read[t] = coef_i[t];
     assign coef_q_read[t] = coef_q[t];
     assign update_term    = update_apply && (term_index == TERM_BITS'(t));
     assign write_term     = !coef_initialize && !update_apply && coef_write && (coef_term == 4'(t));
 
-    dpd_clock_gate u_i_gate (
-      .clk         (clk),
-      .enable      (coef_initialize || update_term || (write_term && !coef_part) || bank_reset),
-      .test_enable (scan_enable),
-      .gated_clk   (coef_i_clk)
-    );
-
-    dpd_clock_gate u_q_gate (
-      .clk         (clk),
-      .enable      (coef_initialize || update_term || (write_term && coef_part) || bank_reset),
-      .test_enable (scan_enable),
-      .gated_clk   (coef_q_clk)
-    );
-
-    always_ff @(posedge coef_i_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         coef_i[t] <= (t == 0) ? UNITY : '0;
       end else if (coef_initialize) begin
         coef_i[t] <= (t == 0) ? UNITY : '0;
-      end else if (update_apply) begin
+      end else if (update_term) begin
         coef_i[t] <= updated_i;
-      end else begin
+      end else if (write_term && !coef_part) begin
         coef_i[t] <= coef_write_data;
       end
     end
 
-    always_ff @(posedge coef_q_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         coef_q[t] <= '0;
       end else if (coef_initialize) begin
         coef_q[t] <= '0;
-      end else if (update_apply) begin
+      end else if (update_term) begin
         coef_q[t] <= updated_q;
-      end else begin
+      end else if (write_term && coef_part) begin
         coef_q[t] <= coef_write_data;
       end
     end
