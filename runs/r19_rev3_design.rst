@@ -44,14 +44,20 @@ copy.
    * - both, with 504 spare cells and the revision field (commit 9b1f776)
      - 53,508
      - -1.08 (met by 0.13 ns by the estimate of the layout)
+   * - coefficient set and update count back on the core clock, 19 gates
+       fewer (commit c02e3f1, the RTL freeze)
+     - 54,386
+     - met by 0.16 ns by the estimate of the layout
 
 Synthesis gives the same netlist for the same input, but moves by 150 to 200
 cells between nearly identical ones, so single steps of that size were not
-judged. Revision 3 has 53,499 cells without the SRAMs, 3.6% under the locked
-bound of 55,485, and 7,044 registers, the derivative's and eight spare flops.
+judged. At its freeze revision 3 has 54,377 cells without the SRAMs, 2.0%
+under the locked bound of 55,485, and 7,044 registers, the derivative's and
+eight spare flops.
 
-The same breakdown as run 18 on revision 3 (``tools/breakdown_synth.sh
-helenium_dpd_taps3_rev3``, hierarchy kept, 54,517 cells):
+The same breakdown as run 18 on revision 3 at commit 9b1f776
+(``tools/breakdown_synth.sh helenium_dpd_taps3_rev3``, hierarchy kept, 54,517
+cells), before the coefficient set went back to the core clock:
 
 .. list-table::
    :header-rows: 1
@@ -143,21 +149,25 @@ moved to 0000,3fe6 without dac_valid"), because a bank without a hold path
 loads in every cycle while its gate is forced open. The new gates take
 ``scan_en`` alone. Without a clock during reset, Verilator runs that started
 with the reset already low left the coefficient set unreset, and the DAC read
-0,0 after the first rebuild. The coefficient and update-count gates also open
-while the reset is asserted. A first version opened every engine gate during
-reset, which made the unit proofs against revision 2 fail or stay open,
-because the checker does not take such a gate as an enable.
+0,0 after the first rebuild. A first fix opened every engine gate while the
+reset was asserted, which made the unit proofs against revision 2 fail or
+stay open, because the checker does not take such a gate as an enable. The
+second opened only the coefficient and update-count gates during reset (commit
+9b1f776), and the engine's own proof against revision 2 stayed open after 400
+seconds (run 20). The coefficient set and the count now stay on the core clock
+with their hold multiplexers, as in revision 2, for 878 cells more.
 
 Outline
 -------
 
-The first placement after the clock tree of the final RTL, on the
+The first placement after the clock tree of commit 9b1f776's RTL, on the
 derivative's outline, held 1,632,941 um2 of cells and SRAMs (629,800 of them
 the nine SRAMs). At 52% that needs 3,140,271 um2 of core, which a 2:1 die
 with the 20 um margins gives at 2,566 x 1,283 um. We fixed 2,570 x 1,285 um
 (core 2,530 x 1,245 um, die 3,302,450 um2, 3.0% under the derivative), and
-the first placement after the tree on it read 52.05%. The derivative's
-arrangement fits with room: the east stack of capture rows and tables needs
+the first placement after the tree on it read 52.05%. The outline was kept
+at the freeze, whose 878 more cells add 6,066 um2 at synthesis (run 21). The
+derivative's arrangement fits with room: the east stack of capture rows and tables needs
 under 570 um of the 1,245 um core height below the north pair, and the 80 and
 120 um channels stay. The configuration holds the outline as a die-area goal
 of its own.
@@ -165,4 +175,7 @@ of its own.
 Spare groups first went in as placed cells, and legalization spread one
 group over 25.6 um from its centre on the smaller die, which
 ``check-spare-cells`` failed. The clusters are now held FIRM on whole sites,
-stepping clear of each other, and the widest group spans under 25 um.
+stepping clear of each other, and the widest group spans under 25 um. At the
+freeze the farthest-point choice of grid spots left the south-east quadrant,
+mostly SRAMs, with 5 groups against the check's 6, so each quadrant now
+first gets its share of an eighth of the groups.

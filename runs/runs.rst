@@ -262,6 +262,33 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 911,772 base, 912,440 ECO, 912,474 revision 2, derivative as r13
+   * - r18 breakdown of the derivative's cells and power (no layout)
+     - 5a36d0f
+     - synthesis with the hierarchy kept; run 17's power per instance
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as r13
+   * - r19 revision 3, design and synthesis steps, outline from the first placement after the tree
+     - 9b1f776, c346365
+     - synthesis, placement and clock tree
+     - -1.08 at synthesis (estimate)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,003,141 after the tree (on the derivative's outline)
+   * - r20 revision 3 at c346365, make signoff (FAIL: locked testbench refuses ID 3; engine proof undecided)
+     - c346365
+     - sign-off and our checks
+     - +0.792 (sign-off)
+     - 0
+     - +0.094 (sign-off, 60 ps)
+     - none
+     - 0
+     - 1,016,108
 
 CI time
 -------
