@@ -43,6 +43,7 @@ test_ports=${EQUIV_TEST_PORTS:-test_enable}
 unpaired=${EQUIV_UNPAIRED_UNITS:-}
 reset_gated=${EQUIV_RESET_GATED_UNITS:-}
 from_reset=${EQUIV_FROM_RESET_UNITS:-}
+old_decode=${EQUIV_OLD_DECODE_UNITS:-}
 dont_use=${SYNTH_DONT_USE:-}
 period_ns=$EQUIV_PERIOD_NS
 
@@ -95,6 +96,23 @@ copy_file_list() {
         echo "$0: $from is not in $list" >&2
         return 1
     fi
+}
+
+# The table rebuild with its level decode as in revision 2 (a product count of 2 or 3), for units
+# that hold it, so that they pair with revision 2 register by register. The tidied decode itself
+# is proved from the reset in the rebuild's own proof.
+old_decode_rebuild() {
+    local original copy
+    original=$(dirname "$EQUIV_REVISED_FILES")/dpd_table_rebuild.sv
+    copy=$work/old_decode/dpd_table_rebuild.sv
+    mkdir -p "$work/old_decode"
+    sed 's/assign start_tap = product_valid \&\& (product_count == 2'"'"'d2);/assign start_tap = product_valid \&\& product_count[1];/' \
+        "$original" > "$copy"
+    if cmp -s "$original" "$copy"; then
+        echo "$0: the level decode of $original was not found" >&2
+        return 1
+    fi
+    echo "$copy"
 }
 
 # Planted fault: the NCO mixer's sample gate opens on multiply_i, in_valid one cycle late
@@ -222,6 +240,10 @@ for unit in "${units[@]}"; do
         faulty=$(plant_fault)
         copy_file_list "$EQUIV_REVISED_FILES" "$folder/revised.f" \
             "$(dirname "$EQUIV_REVISED_FILES")/dpd_nco_mixer.sv" "$faulty"
+    elif [[ " $old_decode " == *" $unit "* ]]; then
+        copy=$(old_decode_rebuild)
+        copy_file_list "$EQUIV_REVISED_FILES" "$folder/revised.f" \
+            "$(dirname "$EQUIV_REVISED_FILES")/dpd_table_rebuild.sv" "$copy"
     else
         copy_file_list "$EQUIV_REVISED_FILES" "$folder/revised.f"
     fi
