@@ -459,7 +459,8 @@ equiv-final: $(BUILD)/final/$(DESIGN).gds
 # Every unit is built at the three-tap derivative's parameters. Revision 3 splits the capture's
 # one write gate of revision 2 into five, so the capture is compared from every power-up without
 # pairing registers. The rebuild's tidied level decode differs only for a product count that no
-# run reaches, so the rebuild and the engine that holds it are compared from the reset.
+# run reaches, so the rebuild is compared from the reset, and the engine that holds it register
+# by register with that decode as in revision 2.
 EQUIV_UNITS ?= dpd_chan_delay dpd_interp dpd_nco_mixer dpd_precorrector dpd_capture \
 	dpd_update_divider dpd_table_rebuild dpd_basis dpd_complex_mac dpd_adapt
 EQUIV_UNITS_DIR ?= build/$(DESIGN)_taps3_rev3/equiv_units
@@ -469,8 +470,8 @@ EQUIV_UNITS_SETTINGS = EQUIV_GOLDEN_FILES=rtl/files.f \
 	EQUIV_REVISED_DEFINES="HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3" \
 	EQUIV_UNIT_PARAMETERS="dpd_precorrector:TAPS=3 dpd_adapt:TAPS=3 dpd_basis:TAPS=3 dpd_complex_mac:TERMS=9" \
 	EQUIV_UNPAIRED_UNITS=dpd_capture \
-	EQUIV_FROM_RESET_UNITS="dpd_table_rebuild dpd_adapt" \
-	EQUIV_WALL=1500 \
+	EQUIV_FROM_RESET_UNITS=dpd_table_rebuild \
+	EQUIV_OLD_DECODE_UNITS=dpd_adapt \
 	EQUIV_TEST_PORTS="test_enable scan_enable" \
 	EQUIV_PERIOD_NS=$(PERIOD_NS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
