@@ -1922,5 +1922,5 @@ cycle late.
      - from the reset with the registers free, because the tidied level
        decode differs only for a product count of 3 (design review, P3-10)
    * - ``dpd_adapt``
-     - given with the release results, since its coefficient and count gates
-       also open during the reset
+     - register by register, with the rebuild's level decode as in revision
+       2, since the tidied decode is proved on its own from the reset

@@ -289,6 +289,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,016,108
+   * - r21 revision 3 at its freeze, make signoff (OPEN: locked testbench refuses ID 3, every own check passes)
+     - c02e3f1
+     - sign-off and our checks
+     - +0.424 (sign-off)
+     - 0
+     - +0.099 (sign-off, 60 ps)
+     - none
+     - 0
+     - 1,021,531
 
 CI time
 -------
@@ -311,6 +320,16 @@ run of commit 7ed8f92 in a fresh clone with an empty HOME, while the release
 run of 1.2 (run 17) used 8 to 12 more threads, took 6 minutes 59 seconds
 (419 s). Revision 2's section was done at 310 s, release 1.0's at 381 s and
 the derivative's at 419 s, and every section passed.
+
+With revision 3 of the three-tap part, CI runs four configurations' sections
+side by side, each on 4 threads. Revision 3's section runs the testbench with
+its revision field at 2, the engine testbench and its failing case, the
+sign-off's lock and design checks, the stand-in's bench, coverage and mutants
+checks, and the flow through placement with its checks. The run of commit
+b7c9b69 in a fresh clone with an empty HOME, while run 21's sign-off used 10
+more threads and a unit proof 4, took 8 minutes 24 seconds (504 s). Release
+1.0's and revision 2's sections were done at 425 s, the derivative's at 466 s
+and revision 3's at 504 s, and every section passed.
 
 Mutants
 -------
@@ -381,6 +400,18 @@ show, so no test was added for them:
        products only after the last word of the tap before has been taken.
        The design review records the default arm as a finding for the next
        RTL change (DR-20).
+
+Revision 3's stand-in, with the main testbench alone (runs 20 and 21), leaves
+survivors 13 and 24 of its own draw. 13 is the capture SRAM write enable
+stuck at 0 in ``u_capture.u_fb0.read_data``'s logic, which changes the
+macro's read port only during the capture's writes, when nothing reads it,
+like release 1.0's mutant 15. 24 holds bit 2 of ``u_adapt.hist_q[146]`` at 1,
+which we read as bit 2 of the oldest history word's first order
+(``hist_q[3][0]``). That word is read only by the last tap's gradient
+operations, and a change of 4 in one basis sample of each pair moved no
+coefficient in our runs: a copy of the engine with that bit forced to 1 in
+the MAC operand passed all eight runs of the engine testbench too. No test
+was added for it, and it stays listed.
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,

@@ -14,7 +14,7 @@ SRAMs on a 2,610 x 1,305 um die, with the same ports and pin order. Release
 1.2 is revision 2 of the two-tap part, release 1.0's production layout with
 design revision 2 patched in by a functional ECO. Revision 3 of the three-tap
 part, planned as release 1.3, gates the clocks of the registers that hold
-most of the time and comes to about 53,500 cells on a 2,570 x 1,285 um die,
+most of the time and comes to about 54,400 cells on a 2,570 x 1,285 um die,
 with spare cells and a metal-programmable revision field.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
@@ -24,7 +24,7 @@ with spare cells and a metal-programmable revision field.
 
 The pictures are the routed layouts of release 1.0's ECO revision, of the
 derivative, of revision 2 of the two-tap part and of revision 3 of the
-three-tap part (commit c346365), drawn by `flow/finish.tcl` and scaled down
+three-tap part (commit c02e3f1), drawn by `flow/finish.tcl` and scaled down
 to 640 pixels. The first and the last differ in eight cells
 (6 added, 1 removed, 1 resized).
 
@@ -81,23 +81,26 @@ documents and run records.
 Revision 3 of the three-tap part is to take over production of the
 three-tap design from the derivative as release 1.3 (specification, section
 Revision 3 of the three-tap part). Its sign-off configuration is
-`signoff/helenium_dpd_taps3_rev3.toml`, its RTL froze at commit 9b1f776 and
-its outline at commit c346365. It is not signed off and not released. The
+`signoff/helenium_dpd_taps3_rev3.toml`. Its outline was derived at commit
+c346365 and its RTL froze at commit c02e3f1, with the outline kept. It is
+not signed off and not released. The
 locked testbench accepts ID revisions 1 and 2 only, so every one of its runs
 stops at the ID check on revision 3, and the sign-off's bench, coverage,
 mutant, gate-level, power, IR, fault and workload-goal checks fail on it
-(run 20). These stand as rows in `signoff/pending` with their cause, so the
+(runs 20 and 21). These stand as rows in `signoff/pending` with their cause, so the
 best verdict that revision 3 can reach while the testbench is locked is
-SIGNOFF OPEN. Every other check of the sign-off passed on its final layout,
-including the locked goals on synthesized cells and die area (run 20). The
+SIGNOFF OPEN, which run 21 gave (23 passed, 8 open). Every other check of
+the sign-off passed on its final layout, including the locked goals on
+synthesized cells and die area, and every check of our own passed, the
+proofs of all ten changed units against revision 2 among them (run 21). The
 stand-ins are `make test-revision-2`, which runs the testbench on revision 3
 with its revision field at 2 (24 of 24 pass), and configuration
 `helenium_dpd_taps3_rev3-id2`, revision 3's layout with one revision bit
 moved to its other tie cell by a metal-only change, on which the bench,
-coverage, mutant, gate-level, power, IR and fault checks passed (run 20).
-Against the derivative, revision 3 has 13.2% fewer synthesized cells (53,499
-against 61,650, locked bound 55,485) and draws 22.4% less workload power on
-the stand-in (57.68 against 74.31 mW, locked bound 66.8). Release 1.3's
+coverage, mutant, gate-level, power, IR and fault checks passed (runs 20
+and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
+cells (54,377 against 61,650, locked bound 55,485) and draws 19.4% less
+workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8). Release 1.3's
 `make signoff` of all five configurations has not been run.
 
 Each part and its design revision:
@@ -123,44 +126,44 @@ Figures of release 1.0 come from run 09, whose layouts equal those of run 06
 (base) and run 08 (ECO), and which runs 13 and 17 rebuilt. Figures of the
 derivative come from run 13, whose layout equals run 12's and 17's. Figures of
 revision 2 of the two-tap part come from run 16, whose layout equals run
-15's and 17's. Figures of revision 3 come from run 20 (commit c346365, final
-DEF `1f7432074fc61085`), those marked "stand-in" from the partial sign-off of
+15's and 17's. Figures of revision 3 come from run 21 (commit c02e3f1, final
+DEF `56c11c4981bed2a8`), those marked "stand-in" from the partial sign-off of
 configuration `helenium_dpd_taps3_rev3-id2` in the same run.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 20) | Source |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 21) | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.792 ns | sign-off, slack |
-| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.094 ns (fast) | sign-off, slack |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | sign-off, slack |
+| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | sign-off, slack |
 | Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | met | sign-off, slack, crossings |
-| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | setup +19.23 ns; chains of 880 or 881 flops with the 8 spare flops; shift simulation passes | sign-off; `make scan-shift-sim` |
-| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | 0.550 ns worst (a spare flop's scan enable) | sign-off, electrical |
-| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.229 ns | `make clock-slew` |
-| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.36% | `make hold-buffers` |
+| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | setup +19.09 ns; chains of 880 or 881 flops with the 8 spare flops; shift simulation passes | sign-off; `make scan-shift-sim` |
+| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | 0.535 ns worst | sign-off, electrical |
+| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.296 ns | `make clock-slew` |
+| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.22% | `make hold-buffers` |
 | Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | sign-off, sdc and slack |
 | Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles (unchanged path) | specification, sections Figures and Derivative; testbench |
 | Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 (stand-in) | bench figure `passthrough_cycles` |
 | Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 (stand-in) | bench figure `cycles_per_sample` |
 | Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 (stand-in) | bench figure `update_cycles` |
 | Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 (stand-in) | bench figure `taps` |
-| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.48% | sign-off, placement and goals; `make utilization` |
+| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.65% | sign-off, placement and goals; `make utilization` |
 | ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; the stand-in's metal change moves one net | sign-off, frozen and goals; `make eco-frozen` |
 | Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | | sign-off, frozen; `make eco-frozen` |
 | Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | the same names, edges and sequence | `make check-pin-order` |
 | Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | proved; each changed unit also proved against revision 2 (`make equiv-units`) | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
 | Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
-| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.075% worst rail (stand-in) | sign-off, ir |
+| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.079% worst rail (stand-in) | sign-off, ir |
 | DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
-| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 53,499 synthesized cells, 52,479 without buffers and ties | run records 01, 10 and 15 |
-| Synthesized cells (revision 3, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 53,499 | sign-off, goals |
-| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 57.68 mW (stand-in) | sign-off, power |
+| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 54,377 synthesized cells, 53,245 without buffers and ties | run records 01, 10 and 15 |
+| Synthesized cells (revision 3, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 54,377 | sign-off, goals |
+| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 59.86 mW (stand-in) | sign-off, power |
 
 Power on the workload run is 63.3 mW in both revisions of release 1.0 and in
-revision 2 of the two-tap part, 74.3 mW in the derivative and 57.7 mW in
+revision 2 of the two-tap part, 74.3 mW in the derivative and 59.9 mW in
 revision 3's stand-in. Test coverage is 99.6% of lines and 98.9% of branches
 in every configuration (99.0% of branches on revision 3's stand-in), and the
 mutant checks catch 27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on
 revision 3's stand-in with the main testbench alone (run table, section on
-surviving mutants, and run 20).
+surviving mutants, and run 21).
 
 ## Using the repository
 
@@ -235,16 +238,21 @@ and the flow platform files in `$FLOW_HOME`.
   revision 3 for the same reason. The base `make signoff` chains revision 3
   after the derivative. A rebuild from a clean clone of commit c346365 gave the four
   earlier configurations' final DEFs equal to run 17's (run 19).
-- In revision 3's unit proofs against revision 2, seven units are proved
-  register by register. The capture (its one gate of revision 2 split in
-  five) and the engine's top unit (its coefficient and count gates also open
-  during reset) are proved from every power-up with free registers, and the
-  table rebuild, whose tidied decode differs only for a product count that
-  no run reaches, from the reset (specification, section Revision 3 of the
+- In revision 3's unit proofs against revision 2, eight units are proved
+  register by register, the engine's top unit with the rebuild's level
+  decode as in revision 2. The capture (its one gate of revision 2 split in
+  five) is proved from every power-up with free registers, and the table
+  rebuild, whose tidied decode differs only for a product count that no run
+  reaches, from the reset (specification, section Revision 3 of the
   three-tap part).
+- Revision 3's outline was derived from the first placement after the tree
+  of commit 9b1f776's RTL. The freeze added 878 cells (the coefficient set
+  and update count back on the core clock), and the outline was kept, at
+  52.65% (run 19).
 - Revision 3's workload power is measured on the stand-in, whose netlist
-  differs from revision 3's in the tie connection of one revision bit. The
-  breakdown of run 18 has not yet been repeated on revision 3's power.
+  differs from revision 3's in the tie connection of one revision bit. Runs
+  20 and 21 repeat run 18's power breakdown on it, and run 19 the cell
+  breakdown at commit 9b1f776, before the freeze's last 878 cells.
 
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
