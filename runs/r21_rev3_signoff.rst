@@ -5,8 +5,10 @@ Run 21: revision 3 of the three-tap part at its RTL freeze, layout and sign-off
 SIGNOFF_FLAGS=--record`` ran on revision 3's frozen RTL (commit c02e3f1, the
 coefficient set and update count back on the core clock) and the layout of the
 same commit (final DEF ``56c11c4981bed2a8``, 67,972 placed cells, 53,236 of
-them logic). The sign-off took 36 minutes, DRC 31 of them, and wrote
-revision 3's first rows into ``runs/signoff.csv``.
+them logic). The whole make took 52 minutes and ended without an error. The
+sign-off took 36 minutes, DRC 31 of them, and wrote revision 3's first rows
+into ``runs/signoff.csv``. The unit proofs ran under the settings of commit
+26d37eb, which the make read when it reached them.
 
 Verdict::
 
@@ -121,3 +123,20 @@ The worst setup path is now one path from the bus's held write data into ``u_reg
 (+0.424 ns). The next four worst end in the same register file at +0.77 to
 +0.82 ns (``make worst-paths``). Hold stays at the SRAM pins and the scan
 inputs (+0.099 to +0.108 ns).
+
+Own checks
+----------
+
+Every check of our own passed on the final layout: the four-state reset check
+on the RTL and the final netlist, the scan-shift simulation through all eight
+chains (880 or 881 flops, 1,826 shift cycles, 7,044 registers), clock-tree
+slew at every corner and mode (worst 0.296 ns), TopMetal2 (no shape) and
+TM2.bR, utilization, hold buffers, the spare cells and revision field (3 on
+revision 3, 2 on the stand-in), the metal-change proof, the views' read-back,
+the floorplan targets, the pin order against release 1.0's and the reset
+sweep on the testbench with the field at 2. ``make test-revision-2`` passed
+24 of 24 runs and ``make test-engine`` 8 of 8. The equivalence checker proved
+the final netlist equal to revision 3's RTL, and ``make equiv-units`` proved
+all ten changed units against revision 2: eight register by register (the
+engine with the rebuild's decode as in revision 2, 11 s), the capture from
+every power-up and the rebuild from the reset. Every failing case failed.
