@@ -410,8 +410,13 @@ which we read as bit 2 of the oldest history word's first order
 (``hist_q[3][0]``). That word is read only by the last tap's gradient
 operations, and a change of 4 in one basis sample of each pair moved no
 coefficient in our runs: a copy of the engine with that bit forced to 1 in
-the MAC operand passed all eight runs of the engine testbench too. No test
-was added for it, and it stays listed.
+the MAC operand passed the engine testbench's eight runs too. A ninth run,
+test=small_signal (a tone of amplitude 100, a feedback gain of 1, a step of
+1/4 and a power floor of 1, three updates each compared with the model),
+fails on that copy at every update (the last tap's first coefficient is off by
+26 after the first) and passes on the RTL in both simulators. It belongs to
+the engine testbench, which does not count at a release, so the survivor
+stays listed for the main testbench.
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,

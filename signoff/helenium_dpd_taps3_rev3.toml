@@ -43,7 +43,8 @@ sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.scan_shift.sdc"]
 [[extra_bench]]
 top = "helenium_dpd_engine_tb"
 files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
-plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous"]
+plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous",
+  "+test=small_signal"]
 
 # Revision 3's own outline, derived from its first placement after the clock tree at 52% and
 # fixed at its RTL freeze (2,570 x 1,285 um). The configuration holds it until the locked limits

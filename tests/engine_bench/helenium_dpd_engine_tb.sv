@@ -574,6 +574,7 @@ module helenium_dpd_engine_tb;
     case (test_name)
       "stop_fit": run_stop_fit();
       "continuous": run_continuous();
+      "small_signal": run_small_signal();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(40);
@@ -823,6 +824,76 @@ module helenium_dpd_engine_tb;
     end
     if (coefficients_equal(seen, identity)) fail("the updates left the identity");
     if (!flags_split(flags[0])) fail($sformatf("term flags %h: the floor does not split the terms", flags[0]));
+  endtask
+
+
+  // Three UPDATEs from the identity with small inputs, a feedback gain of 1.0 and a large step.
+  // The basis then stays near a hundred counts while the errors stay near the reference, and a
+  // change of a few counts in one basis sample moves a coefficient by several units. Orders 3 and
+  // 5 round to zero at this level and must be flagged. Each update is modelled from the
+  // coefficients read after the one before.
+  task automatic run_small_signal();
+    localparam logic [31:0] GAIN = 32'h1000_0000;
+    localparam logic [15:0] STEP_VALUE = 16'h4000;
+    localparam logic [31:0] FLOOR_VALUE = 32'd1;
+    localparam int OFFSET = 23;
+    localparam int UPDATES = 3;
+    coef_set start = new();
+    table_set previous_tables;
+    capture_window window = new();
+    fit_result expected;
+    longint command_edge;
+
+    deadline_ns = 4_000_000;
+    fb_on = 1;
+    loop_delay = 46;
+    tone_amplitude[0] = 100.0;
+    tone_step[0] = 0.23;
+    noise_amplitude[1] = 60;
+    chan_start(0, 0, 6);
+    chan_start(1, 1, 6);
+    power_up();
+
+    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
+    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
+    reg_write(REG_FB_OFFSET, 32'(OFFSET));
+    reg_write(REG_STEP, 32'(STEP_VALUE));
+    reg_write(REG_FB_GAIN, GAIN);
+    reg_write(REG_POWER_FLOOR, FLOOR_VALUE);
+    compare_coefficients(start, "after reset");
+    previous_tables = rebuild_tables(start, taps);
+    wait_core(2400);
+
+    for (int k = 1; k <= UPDATES; k++) begin
+      string label = $sformatf("update %0d", k);
+      coef_set seen = new();
+      table_set fitted_tables;
+      reg_write(REG_STICKY, 32'h0000_01C0);
+      command(CMD_UPDATE);
+      command_edge = accept_edge;
+      wait_idle(8000);
+      if (status_value[STATUS_ACTIVE_COPY] !== 1'((k + 1) % 2))
+        fail($sformatf("STATUS %h: %s did not swap", status_value, label));
+      reg_expect(REG_UPDATE_COUNT, 32'(k), label);
+      read_window(window);
+      check_window_origin(window, command_edge, OFFSET);
+      expected = fit(start, window, GAIN, STEP_VALUE, FLOOR_VALUE);
+      read_coefficients(seen);
+      report_coefficients(seen, expected.coef, label);
+      reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags}, label);
+      if (!flags_split(expected.term_flags))
+        fail($sformatf("%s: term flags %h, expected orders 3 and 5 alone below the floor", label, expected.term_flags));
+      sticky_expect({1'b0, |expected.term_flags, 1'b1}, label);
+
+      // the first update fills copy 0, because reset leaves copy 1 active
+      fitted_tables = rebuild_tables(expected.coef, taps);
+      if (k % 2 == 1) compare_tables(fitted_tables, previous_tables, label);
+      else compare_tables(previous_tables, fitted_tables, label);
+      note($sformatf("%s: term flags %h, COEF 0 %0d,%0d, COEF 6 %0d,%0d", label, expected.term_flags,
+                     expected.coef.re[0], expected.coef.im[0], expected.coef.re[6], expected.coef.im[6]));
+      previous_tables = rebuild_tables(seen, taps);
+      start = seen;
+    end
   endtask
 
 endmodule
