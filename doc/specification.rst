@@ -1892,12 +1892,14 @@ sign-off configuration ``helenium_dpd_taps3_rev3-id2``).
 The locked testbench compares no coefficients after STOP or in continuous
 mode (design review, P3-04). The engine testbench (``make test-engine``) runs
 STOP early, in the middle and late in a fit, each followed by UPDATE, and two
-continuous updates followed by STOP, each against the model. Its 4 runs pass
-in both simulators on revision 3 and on revision 2. Its failing case (``make
-test-engine-fails``) leaves the fetch flag set at the start of a fit, as
-behind a gate that stays shut. The three stop runs fail in both simulators,
-and the continuous run passes. The twelve locked runs pass on that fault, which we showed on
-revision 2.
+continuous updates followed by STOP, each against the model. A fifth run
+(test=small_signal) makes three updates from a small signal with a large step
+against the model, so that low bits of the basis samples move the
+coefficients. The runs pass in both simulators on revision 3, and the first
+four also on revision 2. Its failing case (``make test-engine-fails``) leaves
+the fetch flag set at the start of a fit, as behind a gate that stays shut.
+The three stop runs fail in both simulators, and the other two pass. The
+twelve locked runs pass on that fault, which we showed on revision 2.
 
 ``make equiv-units`` synthesizes every changed unit of revision 3 alone and
 proves it against its own RTL, then against revision 2's RTL with each gate
