@@ -140,3 +140,9 @@ the final netlist equal to revision 3's RTL, and ``make equiv-units`` proved
 all ten changed units against revision 2: eight register by register (the
 engine with the rebuild's decode as in revision 2, 11 s), the capture from
 every power-up and the rebuild from the reset. Every failing case failed.
+
+A clean clone of commit 50fd426, built with ``make gds`` at eight threads,
+gave all five configurations' final DEFs byte for byte: release 1.0's base
+and ECO revisions (``7f397649acbfa869``, ``5958463ec856ba0f``), revision 2 of
+the two-tap part (``acf89e010c2bd417``), the derivative
+(``ab1fe0c366958270``) and revision 3 (``56c11c4981bed2a8``, this run's).

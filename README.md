@@ -75,33 +75,33 @@ every failing case failed. The earlier releases' final DEFs in that run equal
 run 13's byte for byte. A first attempt at 7ed8f92 failed revision 2's
 sign-off because nothing built its reference synthesis, which 8cbec19 fixed
 (run 17, section First attempt). `signoff run --release` then passed on
-revision 2 (run 17, section Release bars). Later commits change only
-documents and run records.
+revision 2 (run 17, section Release bars). The commits after it up to the
+revision 3 work changed only documents and run records, and the revision 3
+work leaves the earlier releases' final DEFs as they were (run 21).
 
-Revision 3 of the three-tap part is to take over production of the
-three-tap design from the derivative as release 1.3 (specification, section
-Revision 3 of the three-tap part). Its sign-off configuration is
+Revision 3 of the three-tap part is to take over production of the three-tap
+design from the derivative as release 1.3 (specification, section Revision 3
+of the three-tap part). Its sign-off configuration is
 `signoff/helenium_dpd_taps3_rev3.toml`. Its outline was derived at commit
-c346365 and its RTL froze at commit c02e3f1, with the outline kept. It is
-not signed off and not released. The
-locked testbench accepts ID revisions 1 and 2 only, so every one of its runs
-stops at the ID check on revision 3, and the sign-off's bench, coverage,
-mutant, gate-level, power, IR, fault and workload-goal checks fail on it
-(runs 20 and 21). These stand as rows in `signoff/pending` with their cause, so the
-best verdict that revision 3 can reach while the testbench is locked is
-SIGNOFF OPEN, which run 21 gave (23 passed, 8 open). Every other check of
-the sign-off passed on its final layout, including the locked goals on
-synthesized cells and die area, and every check of our own passed, the
-proofs of all ten changed units against revision 2 among them (run 21). The
-stand-ins are `make test-revision-2`, which runs the testbench on revision 3
-with its revision field at 2 (24 of 24 pass), and configuration
-`helenium_dpd_taps3_rev3-id2`, revision 3's layout with one revision bit
-moved to its other tie cell by a metal-only change, on which the bench,
-coverage, mutant, gate-level, power, IR and fault checks passed (runs 20
-and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
+c346365 and its RTL froze at commit c02e3f1, with the outline kept. It is not
+signed off and not released. The locked testbench accepts ID revisions 1 and 2
+only, so every one of its runs stops at the ID check on revision 3, and the
+sign-off's bench, coverage, mutant, gate-level, power, IR, fault and
+workload-goal checks fail on it (runs 20 and 21). These stand as rows in
+`signoff/pending` with their cause, so the best verdict that revision 3 can
+reach while the testbench is locked is SIGNOFF OPEN, which run 21 gave (23
+passed, 8 open). Every other check of the sign-off passed on its final layout,
+including the locked goals on synthesized cells and die area, and every check
+of our own passed, the proofs of all ten changed units against revision 2
+among them (run 21). The stand-ins are `make test-revision-2`, which runs the
+testbench on revision 3 with its revision field at 2 (24 of 24 pass), and
+configuration `helenium_dpd_taps3_rev3-id2`, revision 3's layout with one
+revision bit moved to its other tie cell by a metal-only change, on which the
+bench, coverage, mutant, gate-level, power, IR and fault checks passed (runs
+20 and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
 cells (54,377 against 61,650, locked bound 55,485) and draws 19.4% less
-workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8). Release 1.3's
-`make signoff` of all five configurations has not been run.
+workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8).
+Release 1.3's `make signoff` of all five configurations has not been run.
 
 Each part and its design revision:
 
@@ -236,8 +236,9 @@ and the flow platform files in `$FLOW_HOME`.
   of all five configurations from a clean checkout, then `signoff run
   --release` on revision 3) has not been run, and `--release` cannot pass on
   revision 3 for the same reason. The base `make signoff` chains revision 3
-  after the derivative. A rebuild from a clean clone of commit c346365 gave the four
-  earlier configurations' final DEFs equal to run 17's (run 19).
+  after the derivative. A rebuild from a clean clone of commit 50fd426 gave
+  the four earlier configurations' final DEFs equal to run 17's and revision
+  3's equal to run 21's (run 21).
 - In revision 3's unit proofs against revision 2, eight units are proved
   register by register, the engine's top unit with the rebuild's level
   decode as in revision 2. The capture (its one gate of revision 2 split in
