@@ -146,3 +146,19 @@ gave all five configurations' final DEFs byte for byte: release 1.0's base
 and ECO revisions (``7f397649acbfa869``, ``5958463ec856ba0f``), revision 2 of
 the two-tap part (``acf89e010c2bd417``), the derivative
 (``ab1fe0c366958270``) and revision 3 (``56c11c4981bed2a8``, this run's).
+
+Release bars
+------------
+
+``signoff run signoff/helenium_dpd_taps3_rev3.toml --release -j 12`` on the
+same layout (commit 9f991bd) took 13 minutes, since a release leaves the
+kit's extra DRC rules out::
+
+   SIGNOFF FAIL helenium_dpd_taps3_rev3 (not signed off): 24 passed; failed:
+   bench, coverage, mutants, gatesim, power, ir, goals, faults; not applicable:
+   frozen, levels
+
+A release counts no pending row, so the eight checks that the locked
+testbench's ID check stops fail here, with the same messages. Every other
+check passed, the record check too (14 of 14 figures within 2% of this run's
+rows in ``runs/signoff.csv``).

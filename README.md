@@ -101,7 +101,9 @@ bench, coverage, mutant, gate-level, power, IR and fault checks passed (runs
 20 and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
 cells (54,377 against 61,650, locked bound 55,485) and draws 19.4% less
 workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8).
-Release 1.3's `make signoff` of all five configurations has not been run.
+Release 1.3's `make signoff` of all five configurations has not been run,
+and `signoff run --release` on revision 3 failed on the same eight checks
+(run 21, section Release bars).
 
 Each part and its design revision:
 
