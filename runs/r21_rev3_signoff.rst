@@ -151,7 +151,7 @@ Release bars
 ------------
 
 ``signoff run signoff/helenium_dpd_taps3_rev3.toml --release -j 12`` on the
-same layout (commit 9f991bd) took 13 minutes, since a release leaves the
+same layout (commit 06c7a7c) took 13 minutes, since a release leaves the
 kit's extra DRC rules out::
 
    SIGNOFF FAIL helenium_dpd_taps3_rev3 (not signed off): 24 passed; failed:

@@ -329,7 +329,10 @@ checks, and the flow through placement with its checks. The run of commit
 b7c9b69 in a fresh clone with an empty HOME, while run 21's sign-off used 10
 more threads and a unit proof 4, took 8 minutes 24 seconds (504 s). Release
 1.0's and revision 2's sections were done at 425 s, the derivative's at 466 s
-and revision 3's at 504 s, and every section passed.
+and revision 3's at 504 s, and every section passed. The run of commit
+329146a, with the engine testbench's fifth run and nothing else on the
+machine, took 9 minutes 25 seconds (565 s), with revision 3's sections done
+last, and every section passed.
 
 Mutants
 -------
