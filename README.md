@@ -142,7 +142,7 @@ configuration `helenium_dpd_taps3_rev3-id2` in the same run.
 | Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.296 ns | `make clock-slew` |
 | Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.22% | `make hold-buffers` |
 | Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | sign-off, sdc and slack |
-| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles (unchanged path) | specification, sections Figures and Derivative; testbench |
+| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles (testbench on the stand-in) | specification, sections Figures and Derivative; testbench |
 | Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 (stand-in) | bench figure `passthrough_cycles` |
 | Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 (stand-in) | bench figure `cycles_per_sample` |
 | Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 (stand-in) | bench figure `update_cycles` |
@@ -202,7 +202,7 @@ targets:
 | `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`), or of the derivative or of revision 2 of the two-tap part |
 | `make picture` | the README's pictures, from each configuration's final layout |
 | `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
-| `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP), and its failing case |
+| `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP; three updates from a small signal), and its failing case |
 | `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; the stand-in that reads revision 2 by a metal-only change, and the proof that only one net changed |
 | `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part and the derivative, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
@@ -252,6 +252,15 @@ and the flow platform files in `$FLOW_HOME`.
   of commit 9b1f776's RTL. The freeze added 878 cells (the coefficient set
   and update count back on the core clock), and the outline was kept, at
   52.65% (run 19).
+- A reading of revision 3's RTL after run 21 found code that outlived the
+  gates of the coefficient set: `rtl/rev3/dpd_adapt.sv` still writes each
+  coefficient in a process of its own with packed read copies, where
+  revision 2's single process would do, its comment still speaks of a gate
+  for each term, and a bare comment heading stands above the datapath gate.
+  The engine's sub-units repeat one comment on the test input four times,
+  and the Makefile's engine-testbench file list repeats most of the main
+  one. Behaviour and proofs are unaffected; the RTL was left as frozen,
+  because any change of its text redraws the synthesis and the layout.
 - Revision 3's workload power is measured on the stand-in, whose netlist
   differs from revision 3's in the tie connection of one revision bit. Runs
   20 and 21 repeat run 18's power breakdown on it, and run 19 the cell
@@ -260,7 +269,9 @@ and the flow platform files in `$FLOW_HOME`.
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
   which the requirements state the figure, has 60,014, most of the excess in
-  the adaptation engine. The specification gives the corrected planned size. The locked
+  the adaptation engine. Revision 3 of the three-tap part brings that to
+  53,245 without buffers and ties (run 21). The specification gives the
+  corrected planned size. The locked
   sign-off limits plan 66,000 cells, twice the requirements' figure, so the
   sign-off size check passes where the requirements' figure would fail it.
   This stands as a row of our own in `signoff/pending`.
