@@ -289,7 +289,7 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,016,108
-   * - r21 revision 3 at its freeze, make signoff (OPEN: locked testbench refuses ID 3, every own check passes)
+   * - r21 revision 3 at its freeze, make signoff (OPEN: locked testbench refuses ID 3, every own check passes), then --release (FAIL on the same eight checks)
      - c02e3f1
      - sign-off and our checks
      - +0.424 (sign-off)
