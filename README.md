@@ -77,7 +77,7 @@ sign-off because nothing built its reference synthesis, which 8cbec19 fixed
 (run 17, section First attempt). `signoff run --release` then passed on
 revision 2 (run 17, section Release bars). The commits after it up to the
 revision 3 work changed only documents and run records, and the revision 3
-work leaves the earlier releases' final DEFs as they were (run 21).
+work leaves the earlier releases' final DEFs as they were (runs 21 and 22).
 
 Revision 3 of the three-tap part is to take over production of the three-tap
 design from the derivative as release 1.3 (specification, section Revision 3
@@ -101,9 +101,18 @@ bench, coverage, mutant, gate-level, power, IR and fault checks passed (runs
 20 and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
 cells (54,377 against 61,650, locked bound 55,485) and draws 19.4% less
 workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8).
-Release 1.3's `make signoff` of all five configurations has not been run,
-and `signoff run --release` on revision 3 failed on the same eight checks
-(run 21, section Release bars).
+Release 1.3's `make signoff THREADS=8 SIGNOFF_JOBS=12` ran from a clean
+checkout of commit c87098a and built all five configurations in 3 hours 54
+minutes without a failing make step (run 22). It gave SIGNOFF PASS for
+`helenium_dpd`, `helenium_dpd-eco`, `helenium_dpd-rev2` and
+`helenium_dpd_taps3`, whose final DEFs equal run 17's byte for byte, and
+SIGNOFF OPEN for revision 3 (24 passed; the same eight checks open, its final
+DEF equal to run 21's); every own check passed on each configuration and
+every failing case failed. `signoff run --release` on revision 3 then gave
+SIGNOFF FAIL on exactly those eight checks, 24 passing (run 22, section
+Release bars on revision 3). Release 1.3 is therefore not made: commit
+c87098a is its candidate, and revision 3 is released once the testbench that
+the sign-off runs accepts its ID.
 
 Each part and its design revision:
 
@@ -130,7 +139,9 @@ derivative come from run 13, whose layout equals run 12's and 17's. Figures of
 revision 2 of the two-tap part come from run 16, whose layout equals run
 15's and 17's. Figures of revision 3 come from run 21 (commit c02e3f1, final
 DEF `56c11c4981bed2a8`), those marked "stand-in" from the partial sign-off of
-configuration `helenium_dpd_taps3_rev3-id2` in the same run.
+configuration `helenium_dpd_taps3_rev3-id2` in the same run. Run 22 (commit
+c87098a, from a clean checkout) rebuilt the same final DEF and gave the same
+figures.
 
 | Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 21) | Source |
 |---|---|---|---|---|---|---|---|
@@ -234,13 +245,14 @@ and the flow platform files in `$FLOW_HOME`.
 - Revision 3 of the three-tap part cannot pass the sign-off while the
   testbench is locked, because the testbench accepts ID revisions 1 and 2
   only and revision 3 reads 3. Ten rows of `signoff/pending` hold the checks
-  that this stops, with the stand-in's figures. Release 1.3 (`make signoff`
-  of all five configurations from a clean checkout, then `signoff run
-  --release` on revision 3) has not been run, and `--release` cannot pass on
-  revision 3 for the same reason. The base `make signoff` chains revision 3
-  after the derivative. A rebuild from a clean clone of commit 50fd426 gave
-  the four earlier configurations' final DEFs equal to run 17's and revision
-  3's equal to run 21's (run 21).
+  that this stops, with the stand-in's figures. Release 1.3's `make signoff`
+  of all five configurations from a clean checkout of c87098a signed off the
+  four earlier configurations and left revision 3 at SIGNOFF OPEN, and
+  `signoff run --release` on revision 3 failed on the eight checks of those
+  rows (run 22), so release 1.3 is not made. The base `make signoff` chains
+  revision 3 after the derivative. Rebuilds from clean clones of commits
+  50fd426 (run 21) and c87098a (run 22) gave the four earlier configurations'
+  final DEFs equal to run 17's and revision 3's equal to run 21's.
 - In revision 3's unit proofs against revision 2, eight units are proved
   register by register, the engine's top unit with the rebuild's level
   decode as in revision 2. The capture (its one gate of revision 2 split in
