@@ -341,7 +341,10 @@ more threads and a unit proof 4, took 8 minutes 24 seconds (504 s). Release
 and revision 3's at 504 s, and every section passed. The run of commit
 329146a, with the engine testbench's fifth run and nothing else on the
 machine, took 9 minutes 25 seconds (565 s), with revision 3's sections done
-last, and every section passed.
+last, and every section passed. The run of commit 834857a after run 22, the
+same way with nothing else on the machine, took 8 minutes 12 seconds (492 s):
+revision 2's sections were done at 297 s, release 1.0's at 380 s, the
+derivative's at 423 s and revision 3's at 492 s, and every section passed.
 
 Mutants
 -------
