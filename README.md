@@ -25,7 +25,7 @@ with spare cells and a metal-programmable revision field.
 The pictures are the routed layouts of release 1.0's ECO revision, of the
 derivative, of revision 2 of the two-tap part and of revision 3 of the
 three-tap part (commit c02e3f1), drawn by `flow/finish.tcl` and scaled down
-to 640 pixels. The first and the last differ in eight cells
+to 640 pixels. The first and the third differ in eight cells
 (6 added, 1 removed, 1 resized).
 
 ## Status
@@ -134,10 +134,10 @@ The derivative's locked limits gained its frozen outline as a die-area goal
 Release 1.2's run signs the derivative off under the new limits.
 
 Figures of release 1.0 come from run 09, whose layouts equal those of run 06
-(base) and run 08 (ECO), and which runs 13 and 17 rebuilt. Figures of the
-derivative come from run 13, whose layout equals run 12's and 17's. Figures of
-revision 2 of the two-tap part come from run 16, whose layout equals run
-15's and 17's. Figures of revision 3 come from run 21 (commit c02e3f1, final
+(base) and run 08 (ECO), and which runs 13, 17 and 22 rebuilt. Figures of the
+derivative come from run 13, whose layout equals those of runs 12, 17 and 22. Figures of
+revision 2 of the two-tap part come from run 16, whose layout equals
+those of runs 15, 17 and 22. Figures of revision 3 come from run 21 (commit c02e3f1, final
 DEF `56c11c4981bed2a8`), those marked "stand-in" from the partial sign-off of
 configuration `helenium_dpd_taps3_rev3-id2` in the same run. Run 22 (commit
 c87098a, from a clean checkout) rebuilt the same final DEF and gave the same
@@ -215,7 +215,7 @@ targets:
 | `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
 | `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP; three updates from a small signal), and its failing case |
 | `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; the stand-in that reads revision 2 by a metal-only change, and the proof that only one net changed |
-| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part and the derivative, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
+| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part, the derivative and revision 3 of the three-tap part with its metal-only stand-in, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
 `build/` is a link to a folder outside the checkout on the development
 machines and a plain folder elsewhere. Each stage is redone when the content
@@ -245,14 +245,10 @@ and the flow platform files in `$FLOW_HOME`.
 - Revision 3 of the three-tap part cannot pass the sign-off while the
   testbench is locked, because the testbench accepts ID revisions 1 and 2
   only and revision 3 reads 3. Ten rows of `signoff/pending` hold the checks
-  that this stops, with the stand-in's figures. Release 1.3's `make signoff`
-  of all five configurations from a clean checkout of c87098a signed off the
-  four earlier configurations and left revision 3 at SIGNOFF OPEN, and
-  `signoff run --release` on revision 3 failed on the eight checks of those
-  rows (run 22), so release 1.3 is not made. The base `make signoff` chains
-  revision 3 after the derivative. Rebuilds from clean clones of commits
-  50fd426 (run 21) and c87098a (run 22) gave the four earlier configurations'
-  final DEFs equal to run 17's and revision 3's equal to run 21's.
+  that this stops, with the stand-in's figures. For the same reason
+  release 1.3 is not made: its `make signoff` left revision 3 at SIGNOFF
+  OPEN and `signoff run --release` failed on the eight checks that those rows cover (Status;
+  run 22).
 - In revision 3's unit proofs against revision 2, eight units are proved
   register by register, the engine's top unit with the rebuild's level
   decode as in revision 2. The capture (its one gate of revision 2 split in
@@ -277,7 +273,6 @@ and the flow platform files in `$FLOW_HOME`.
   differs from revision 3's in the tie connection of one revision bit. Runs
   20 and 21 repeat run 18's power breakdown on it, and run 19 the cell
   breakdown at commit 9b1f776, before the freeze's last 878 cells.
-
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
   which the requirements state the figure, has 60,014, most of the excess in
@@ -333,7 +328,8 @@ and the flow platform files in `$FLOW_HOME`.
   The ECO's constraints carry both values, the sign-off times the ECO layout
   against them, and `make eco-limits` checks the values. This stands as a
   `tool:` row in `signoff/pending`, and repeats of the trial with sign-off
-  1.6d gave the same result (runs 14 and 16). Revision 2 of the two-tap part
+  1.6d gave the same result (runs 14, 16 and 22, the last by validation
+  alone). Revision 2 of the two-tap part
   has the same row and the same stand-in check.
 - The views' Liberty models carry no derate on their clock-to-output arcs,
   rest on the flow's single extraction and are written from the functional
