@@ -125,9 +125,9 @@ max = 55485
 figure = "power_mw"
 max = 66.8
 
-# Outline: no larger than the derivative's until revision 3's own outline, 2:1 at 52%
-# utilization, is fixed at its RTL freeze and replaces this bound.
+# Outline: revision 3's own, 2,570 x 1,285 um, derived 2:1 at 52% utilization and fixed
+# at its RTL freeze.
 
 [[goal]]
 figure = "die_area_um2"
-max = 3406050
+max = 3302450
