@@ -565,6 +565,40 @@ module helenium_dpd_engine_tb;
     if (data[8:6] !== engine_bits) fail($sformatf("%s: STICKY %h, expected bits 8:6 at %b", label, data, engine_bits));
   endtask
 
+  // One UPDATE, compared with the model from the coefficients read after the update before: the
+  // swap, the count, the capture, the coefficients, the term flags, the sticky bits and both table
+  // copies. Start and previous_tables move on to what the update left.
+  task automatic modelled_update(int number, logic [31:0] gain, logic [15:0] step_value, logic [31:0] floor_value,
+                                 int offset, inout coef_set start, inout table_set previous_tables,
+                                 output fit_result expected);
+    string label = $sformatf("update %0d", number);
+    coef_set seen = new();
+    capture_window window = new();
+    table_set fitted_tables;
+    longint command_edge;
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_UPDATE);
+    command_edge = accept_edge;
+    wait_idle(8000);
+    if (status_value[STATUS_ACTIVE_COPY] !== 1'((number + 1) % 2))
+      fail($sformatf("STATUS %h: %s did not swap", status_value, label));
+    reg_expect(REG_UPDATE_COUNT, 32'(number), label);
+    read_window(window);
+    check_window_origin(window, command_edge, offset);
+    expected = fit(start, window, gain, step_value, floor_value);
+    read_coefficients(seen);
+    report_coefficients(seen, expected.coef, label);
+    reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags}, label);
+    sticky_expect({1'b0, |expected.term_flags, 1'b1}, label);
+
+    // the first update fills copy 0, because reset leaves copy 1 active
+    fitted_tables = rebuild_tables(expected.coef, taps);
+    if (number % 2 == 1) compare_tables(fitted_tables, previous_tables, label);
+    else compare_tables(previous_tables, fitted_tables, label);
+    previous_tables = rebuild_tables(seen, taps);
+    start = seen;
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Runs
 
@@ -575,6 +609,7 @@ module helenium_dpd_engine_tb;
       "stop_fit": run_stop_fit();
       "continuous": run_continuous();
       "small_signal": run_small_signal();
+      "fifth_order": run_fifth_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(40);
@@ -840,9 +875,6 @@ module helenium_dpd_engine_tb;
     localparam int UPDATES = 3;
     coef_set start = new();
     table_set previous_tables;
-    capture_window window = new();
-    fit_result expected;
-    longint command_edge;
 
     deadline_ns = 4_000_000;
     fb_on = 1;
@@ -866,33 +898,63 @@ module helenium_dpd_engine_tb;
 
     for (int k = 1; k <= UPDATES; k++) begin
       string label = $sformatf("update %0d", k);
-      coef_set seen = new();
-      table_set fitted_tables;
-      reg_write(REG_STICKY, 32'h0000_01C0);
-      command(CMD_UPDATE);
-      command_edge = accept_edge;
-      wait_idle(8000);
-      if (status_value[STATUS_ACTIVE_COPY] !== 1'((k + 1) % 2))
-        fail($sformatf("STATUS %h: %s did not swap", status_value, label));
-      reg_expect(REG_UPDATE_COUNT, 32'(k), label);
-      read_window(window);
-      check_window_origin(window, command_edge, OFFSET);
-      expected = fit(start, window, GAIN, STEP_VALUE, FLOOR_VALUE);
-      read_coefficients(seen);
-      report_coefficients(seen, expected.coef, label);
-      reg_expect(REG_TERM_FLAGS, {20'd0, expected.term_flags}, label);
+      fit_result expected;
+      modelled_update(k, GAIN, STEP_VALUE, FLOOR_VALUE, OFFSET, start, previous_tables, expected);
       if (!flags_split(expected.term_flags))
         fail($sformatf("%s: term flags %h, expected orders 3 and 5 alone below the floor", label, expected.term_flags));
-      sticky_expect({1'b0, |expected.term_flags, 1'b1}, label);
-
-      // the first update fills copy 0, because reset leaves copy 1 active
-      fitted_tables = rebuild_tables(expected.coef, taps);
-      if (k % 2 == 1) compare_tables(fitted_tables, previous_tables, label);
-      else compare_tables(previous_tables, fitted_tables, label);
       note($sformatf("%s: term flags %h, COEF 0 %0d,%0d, COEF 6 %0d,%0d", label, expected.term_flags,
                      expected.coef.re[0], expected.coef.im[0], expected.coef.re[6], expected.coef.im[6]));
-      previous_tables = rebuild_tables(seen, taps);
-      start = seen;
+    end
+  endtask
+
+  // Two UPDATEs from the identity with one tone, a feedback gain of 4.0 and a floor that every term
+  // passes. The fifth-order basis samples then stay within a few tens of counts while the term's
+  // power is far above the floor, and a change of 4 counts in one of them moves a fifth-order
+  // coefficient by several units. Each update is modelled from the coefficients read before it.
+  task automatic run_fifth_order();
+    localparam logic [31:0] GAIN = 32'h4000_0000;
+    localparam logic [15:0] STEP_VALUE = 16'h1000;
+    localparam logic [31:0] FLOOR_VALUE = 32'd1;
+    localparam int OFFSET = 23;
+    localparam int UPDATES = 2;
+    localparam longint MAX_FIFTH_RMS = 64;
+    coef_set start = new();
+    table_set previous_tables;
+
+    deadline_ns = 2_000_000;
+    fb_on = 1;
+    loop_delay = 46;
+    tone_amplitude[0] = 1000.0;
+    tone_step[0] = 0.23;
+    chan_start(0, 0, 6);
+    // channel 1 held at zero
+    chan_start(1, 2, 6);
+    power_up();
+
+    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
+    reg_write(REG_FB_OFFSET, 32'(OFFSET));
+    reg_write(REG_STEP, 32'(STEP_VALUE));
+    reg_write(REG_FB_GAIN, GAIN);
+    reg_write(REG_POWER_FLOOR, FLOOR_VALUE);
+    compare_coefficients(start, "after reset");
+    previous_tables = rebuild_tables(start, taps);
+    wait_core(2400);
+
+    for (int k = 1; k <= UPDATES; k++) begin
+      string label = $sformatf("update %0d", k);
+      fit_result expected;
+      modelled_update(k, GAIN, STEP_VALUE, FLOOR_VALUE, OFFSET, start, previous_tables, expected);
+      // fifth-order terms used, their basis small
+      for (int m = 0; m < taps; m++) begin
+        int t = 3 * m + 2;
+        if (expected.term_flags[t]) fail($sformatf("%s: fifth-order term %0d below the floor", label, t));
+        if (expected.power[t] > MAX_FIFTH_RMS * MAX_FIFTH_RMS * CAPTURE_SIZE)
+          fail($sformatf("%s: fifth-order term %0d has power %0d, above %0d counts rms", label, t,
+                         expected.power[t], MAX_FIFTH_RMS));
+      end
+      note($sformatf("%s: term flags %h, fifth-order basis %0.1f counts rms, COEF 2 %0d,%0d", label,
+                     expected.term_flags, $sqrt(real'(expected.power[2]) / CAPTURE_SIZE),
+                     expected.coef.re[2], expected.coef.im[2]));
     end
   endtask
 
