@@ -179,9 +179,8 @@ test-engine:
 	VERILATOR_OPTIONS='$(VERILATOR_OPTIONS)' SIMULATE_COMMAND='$(call simulate_command,$(ENGINE_TEST_DIR)/files.f,)' \
 		THREADS=$(THREADS) tests/engine_bench/run.sh $(ENGINE_TEST_DIR) $(ENGINE_TEST_DIR)/files.f $(PERIOD_NS) $(ENGINE_RUNS)
 
-# The testbench accepts ID revisions 1 and 2 only, so design revision 3 fails its ID check in
-# every run. This run builds revision 3 with its revision field at 2, which changes only the
-# field's tie connections, so that the testbench judges all the rest.
+# The testbench's runs on revision 3 with its revision field at 2, which changes only the field's
+# tie connections: the field read through the ID register follows its ties.
 .PHONY: test-revision-2
 test-revision-2:
 	$(MAKE) test TEST_DIR=$(BUILD)/test_revision_2 BENCH_REVISION=2
@@ -593,12 +592,11 @@ $(eval $(call eco_rounds,$(BUILD),$(BUILD)/5_rev2_patch.odb))
 rev2-patch: $(BUILD)/5_rev2_patch.odb
 endif
 
-# Revision 3 reading revision 2
-# The testbench accepts ID revisions 1 and 2 only, so the sign-off's bench, gate-level, power and
-# IR checks can't judge revision 3 itself. They run on a stand-in: revision 3's final layout with
-# bit 0 of the revision field moved from its tie-high to its tie-low cell by a metal change, and a
-# copy of revision 3's synthesized netlist with the same connection moved. Nothing else of the
-# logic, the placement or the wires changes, which make check-revision-metal proves.
+# A metal-only change of the revision field
+# The worked example of a metal-only change: revision 3's final layout with bit 0 of the revision
+# field moved from its tie-high to its tie-low cell, so that it reads 2, and a copy of revision 3's
+# synthesized netlist with the same connection moved. Nothing else of the logic, the placement or
+# the wires changes, which make check-revision-metal proves.
 ifeq ($(CONFIG),$(DESIGN)_taps3_rev3)
 METAL_BUILD := build/$(CONFIG)_id2
 METAL_FINAL := $(METAL_BUILD)/final
@@ -625,7 +623,7 @@ $(METAL_FINAL)/$(DESIGN).gds: $(METAL_FINAL)/$(DESIGN).def flow/merge_gds.py
 		|| { tail -20 $(METAL_BUILD)/logs/merge_gds.log; exit 1; }
 	python3 scripts/power_sources.py $(METAL_FINAL)/$(DESIGN).def $(METAL_FINAL)/power.toml
 
-# The sign-off reads the synthesized netlist too. Its copy trades the nets of the bit's two tie
+# The check reads the synthesized netlist too. Its copy trades the nets of the bit's two tie
 # outputs, as the metal change does, so that the open output keeps a net of its own.
 define METAL_NETLIST_EDIT
 import re, sys
@@ -648,7 +646,7 @@ $(METAL_BUILD)/synth/$(DESIGN).v: $(SYNTH_NETLIST)
 revision-metal: $(METAL_FINAL)/$(DESIGN).gds $(METAL_FINAL)/$(DESIGN).v $(METAL_BUILD)/synth/$(DESIGN).v
 
 # Same cells in the same places, one net with other pins and all other wires as they were, in the
-# DEF and in both netlists. The field must read 2 in the stand-in and 3 in revision 3.
+# DEF and in both netlists. The field must read 2 in the changed layout and 3 in revision 3.
 METAL_CHECK = python3 scripts/check_metal_change.py $(FINAL_DEF)
 METAL_BAD := $(METAL_BUILD)/checks
 
@@ -658,7 +656,7 @@ check-revision-metal: revision-metal
 	python3 scripts/check_spare_cells.py --revision $(METAL_REVISION) $(METAL_FINAL)/$(DESIGN).def | tail -n 2
 	$(SPARE_CHECK) $(FINAL_DEF) | tail -n 2
 
-# The same check must fail on a copy of the stand-in's DEF with one more cell moved by a site,
+# The same check must fail on a copy of the changed layout's DEF with one more cell moved by a site,
 # and on one with the wires of one more net changed.
 check-revision-metal-fails: revision-metal
 	@mkdir -p $(METAL_BAD)
@@ -911,20 +909,17 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
 else ifeq ($(CONFIG),$(DESIGN)_taps3_rev3)
 FAILING_CASES := check-views-fails worst-paths-fails check-floorplan-fails check-pin-order-fails \
 	reset-sweep-fails check-spare-cells-fails check-revision-metal-fails equiv-units-fails test-engine-fails
-STANDIN_SIGNOFF_CONFIG := signoff/$(CONFIG)_id2.toml
 
-# The testbench refuses ID revision 3, so its runs judge revision 3 with the revision field at 2
-# (make test-revision-2), and the sign-off's checks that run the testbench judge the stand-in
-# that a metal change makes to read 2 (make revision-metal), in a partial run of its own. The
-# reset sweep takes that testbench too.
+# The testbench runs on revision 3 itself and, with the revision field at 2, as a test of the
+# field (make test-revision-2). The metal-only change of the field is built for its own check and
+# failing case (make revision-metal).
 signoff: $(FINAL_GDS) views revision-metal
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(STANDIN_SIGNOFF_CONFIG) --only bench,coverage,mutants,gatesim,power,ir -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks worst-paths || status=1; \
-	$(MAKE) test CONFIG=$(DESIGN) && $(MAKE) test-revision-2 && $(MAKE) test-engine || status=1; \
+	$(MAKE) test CONFIG=$(DESIGN) && $(MAKE) test && $(MAKE) test-revision-2 && $(MAKE) test-engine || status=1; \
 	$(MAKE) -k equiv-final equiv-units check-views check-floorplan check-pin-order $(FAILING_CASES) || status=1; \
-	$(MAKE) reset-sweep TEST_DIR=$(BUILD)/test_revision_2 || status=1; \
+	$(MAKE) reset-sweep || status=1; \
 	exit $$status
 else
 FAILING_CASES := check-views-fails worst-paths-fails check-floorplan-fails check-pin-order-fails \

@@ -1878,28 +1878,29 @@ bank shifts. ``test_mode`` alone leaves the new gates shut.
 Verification
 ~~~~~~~~~~~~
 
-The locked testbench accepts ID revisions 1 and 2 only, so ``make test``
-fails all 24 runs on revision 3 (twelve runs in each of the two simulators)
-with ``ID 48440303`` (design review, P3-06). Its runs therefore judge
-revision 3 with the revision field at 2, which differs from revision 3 only
-in the field's tie connections. ``make test-revision-2`` passes 24 of 24. The
-workload run reads 21,560 update cycles, 2.000 cycles per sample, 2 cycles
-of pass-through and revision 2. The sign-off's checks that rest on the
-workload run the same way on a stand-in layout, revision 3's layout with
-bit 0 of the field moved by the metal change (``make revision-metal``,
-sign-off configuration ``helenium_dpd_taps3_rev3-id2``).
+The locked testbench judges revision 3 itself. ``make test`` passes its
+twelve runs in both simulators, and the workload run reads revision 3,
+21,560 update cycles, 2.000 cycles per sample and 2 cycles of pass-through.
+Until the testbench accepted ID revision 3, its runs judged revision 3 with
+the revision field at 2 (design review, P3-06). ``make test-revision-2``
+still runs them that way, as a test of the field's tie connections.
 
 The locked testbench compares no coefficients after STOP or in continuous
-mode (design review, P3-04). The engine testbench (``make test-engine``) runs
-STOP early, in the middle and late in a fit, each followed by UPDATE, and two
-continuous updates followed by STOP, each against the model. A fifth run
-(test=small_signal) makes three updates from a small signal with a large step
-against the model, so that low bits of the basis samples move the
-coefficients. The runs pass in both simulators on revision 3, and the first
-four also on revision 2. Its failing case (``make test-engine-fails``) leaves
-the fetch flag set at the start of a fit, as behind a gate that stays shut.
-The three stop runs fail in both simulators, and the other two pass. The
-twelve locked runs pass on that fault, which we showed on revision 2.
+mode (design review, P3-04). The engine testbench (``make test-engine``)
+runs STOP early, in the middle and late in a fit, each followed by UPDATE,
+and two continuous updates followed by STOP, each against the model. A fifth
+run (test=small_signal) makes three updates from a small signal with a large
+step against the model, so that low bits of the basis samples move the
+coefficients. Orders 3 and 5 fall below the power floor there, so a sixth
+run (test=fifth_order) makes two updates from one tone of 1,000 counts with
+a feedback gain of 4.0 and a floor that every term passes. Its fifth-order
+basis samples stay near 35 counts rms, so a change of 4 counts in one of
+them moves a fifth-order coefficient. The runs pass in both simulators on
+revision 3, and the first four also on revision 2. Its failing case (``make
+test-engine-fails``) leaves the fetch flag set at the start of a fit, as
+behind a gate that stays shut. The three stop runs fail in both simulators,
+and the other three pass. The twelve locked runs pass on that fault, which
+we showed on revision 2.
 
 ``make equiv-units`` synthesizes every changed unit of revision 3 alone and
 proves it against its own RTL, then against revision 2's RTL with each gate

@@ -85,6 +85,14 @@ helenium_dpd_taps3,synth_cells,61650
 helenium_dpd_taps3,timed_endpoints,40883
 helenium_dpd_taps3,update_cycles_at_three_taps,21560
 helenium_dpd_taps3,wire_length_um,3.63354e+06
+helenium_dpd_taps3_rev3,bench_both_resets_error_edges_max,3
+helenium_dpd_taps3_rev3,bench_both_resets_error_edges_min,2
+helenium_dpd_taps3_rev3,bench_cycles_per_sample,2
+helenium_dpd_taps3_rev3,bench_fabric_reset_error_edges,2
+helenium_dpd_taps3_rev3,bench_passthrough_cycles,2
+helenium_dpd_taps3_rev3,bench_revision,3
+helenium_dpd_taps3_rev3,bench_taps,3
+helenium_dpd_taps3_rev3,bench_update_cycles,21560
 helenium_dpd_taps3_rev3,cell_area_um2,1.02153e+06
 helenium_dpd_taps3_rev3,core_area_um2,3.1363e+06
 helenium_dpd_taps3_rev3,die_area_um2,3.30245e+06
@@ -93,7 +101,9 @@ helenium_dpd_taps3_rev3,exceptions,10
 helenium_dpd_taps3_rev3,hold_slack_ns,0.099389
 helenium_dpd_taps3_rev3,max_delays_ns,8.333
 helenium_dpd_taps3_rev3,period_ns,8.333
+helenium_dpd_taps3_rev3,power_mw,59.8573
 helenium_dpd_taps3_rev3,setup_slack_ns,0.423856
 helenium_dpd_taps3_rev3,synth_cells,54377
 helenium_dpd_taps3_rev3,timed_endpoints,41031
+helenium_dpd_taps3_rev3,update_cycles_at_three_taps,21560
 helenium_dpd_taps3_rev3,wire_length_um,3.42947e+06

@@ -37,21 +37,15 @@ sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/helenium_dpd_taps3_rev3/helenium_dpd.scan_shift.sdc"]
 
-# Engine runs that the locked testbench leaves out: STOP in a fit followed by UPDATE, and two
-# continuous updates followed by STOP, each compared with the model. They do not count at a
-# release, so the mutant and coverage bars are met by the locked testbench alone.
+# Engine runs that the locked testbench leaves out: STOP in a fit followed by UPDATE, two
+# continuous updates followed by STOP, and updates from small basis samples, each compared with
+# the model. They do not count at a release, so the mutant and coverage bars are met by the
+# locked testbench alone.
 [[extra_bench]]
 top = "helenium_dpd_engine_tb"
 files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
 plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous",
-  "+test=small_signal"]
-
-# Revision 3's own outline, derived from its first placement after the clock tree at 52% and
-# fixed at its RTL freeze (2,570 x 1,285 um). The configuration holds it until the locked limits
-# take it.
-[[goal]]
-figure = "die_area_um2"
-max = 3302450
+  "+test=small_signal", "+test=fifth_order"]
 
 # Faults of our own
 # The register-write latency is given in the interface description as a number, and
