@@ -307,6 +307,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,021,531 (revision 3)
+   * - r23 revision 3 judged on itself by the corrected locked testbench, whole sign-off run with --record (PASS)
+     - 12595ea
+     - sign-off
+     - +0.424 (sign-off)
+     - 0
+     - +0.099 (sign-off, 60 ps)
+     - none
+     - 0
+     - 1,021,531
 
 CI time
 -------
@@ -416,22 +425,19 @@ show, so no test was added for them:
        The design review records the default arm as a finding for the next
        RTL change (DR-20).
 
-Revision 3's stand-in, with the main testbench alone (runs 20 and 21), leaves
-survivors 13 and 24 of its own draw. 13 is the capture SRAM write enable
-stuck at 0 in ``u_capture.u_fb0.read_data``'s logic, which changes the
-macro's read port only during the capture's writes, when nothing reads it,
-like release 1.0's mutant 15. 24 holds bit 2 of ``u_adapt.hist_q[146]`` at 1,
-which we read as bit 2 of the oldest history word's first order
-(``hist_q[3][0]``). That word is read only by the last tap's gradient
-operations, and a change of 4 in one basis sample of each pair moved no
-coefficient in our runs: a copy of the engine with that bit forced to 1 in
-the MAC operand passed the engine testbench's eight runs too. A ninth run,
-test=small_signal (a tone of amplitude 100, a feedback gain of 1, a step of
-1/4 and a power floor of 1, three updates each compared with the model),
-fails on that copy at every update (the last tap's first coefficient is off by
-26 after the first) and passes on the RTL in both simulators. It belongs to
-the engine testbench, which does not count at a release, so the survivor
-stays listed for the main testbench.
+Revision 3, with the main testbench alone (run 23, and runs 20 and 21 on the
+stand-in), leaves survivors 13 and 24 of its own draw. 13 is the capture SRAM
+write enable stuck at 0 in ``u_capture.u_fb0.read_data``'s logic, which
+changes the macro's read port only during the capture's writes, when nothing
+reads it, like release 1.0's mutant 15. 24 holds bit 2 of
+``u_adapt.hist_q[146]`` at 1, which is bit 2 of the newest fifth-order
+quadrature history word (``hist_q[0][2]``), shifted on into every older copy.
+Runs 20 and 21 read it as the oldest word's first order, wrongly, and
+test=small_signal does not catch it, because orders 3 and 5 fall below the
+power floor there. The engine testbench's run test=fifth_order keeps the
+fifth-order basis samples near 35 counts rms above the floor and catches it
+in the sign-off's mutants check (run 23). The engine testbench does not count
+at a release, so the survivor stays listed for the main testbench.
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,
