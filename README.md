@@ -83,36 +83,18 @@ Revision 3 of the three-tap part is to take over production of the three-tap
 design from the derivative as release 1.3 (specification, section Revision 3
 of the three-tap part). Its sign-off configuration is
 `signoff/helenium_dpd_taps3_rev3.toml`. Its outline was derived at commit
-c346365 and its RTL froze at commit c02e3f1, with the outline kept. It is not
-signed off and not released. The locked testbench accepts ID revisions 1 and 2
-only, so every one of its runs stops at the ID check on revision 3, and the
-sign-off's bench, coverage, mutant, gate-level, power, IR, fault and
-workload-goal checks fail on it (runs 20 and 21). These stand as rows in
-`signoff/pending` with their cause, so the best verdict that revision 3 can
-reach while the testbench is locked is SIGNOFF OPEN, which run 21 gave (23
-passed, 8 open). Every other check of the sign-off passed on its final layout,
-including the locked goals on synthesized cells and die area, and every check
-of our own passed, the proofs of all ten changed units against revision 2
-among them (run 21). The stand-ins are `make test-revision-2`, which runs the
-testbench on revision 3 with its revision field at 2 (24 of 24 pass), and
-configuration `helenium_dpd_taps3_rev3-id2`, revision 3's layout with one
-revision bit moved to its other tie cell by a metal-only change, on which the
-bench, coverage, mutant, gate-level, power, IR and fault checks passed (runs
-20 and 21). Against the derivative, revision 3 has 11.8% fewer synthesized
-cells (54,377 against 61,650, locked bound 55,485) and draws 19.4% less
-workload power on the stand-in (59.86 against 74.31 mW, locked bound 66.8).
-Release 1.3's `make signoff THREADS=8 SIGNOFF_JOBS=12` ran from a clean
-checkout of commit c87098a and built all five configurations in 3 hours 54
-minutes without a failing make step (run 22). It gave SIGNOFF PASS for
-`helenium_dpd`, `helenium_dpd-eco`, `helenium_dpd-rev2` and
-`helenium_dpd_taps3`, whose final DEFs equal run 17's byte for byte, and
-SIGNOFF OPEN for revision 3 (24 passed; the same eight checks open, its final
-DEF equal to run 21's); every own check passed on each configuration and
-every failing case failed. `signoff run --release` on revision 3 then gave
-SIGNOFF FAIL on exactly those eight checks, 24 passing (run 22, section
-Release bars on revision 3). Release 1.3 is therefore not made: commit
-c87098a is its candidate, and revision 3 is released once the testbench that
-the sign-off runs accepts its ID.
+c346365 and its RTL froze at commit c02e3f1, with the outline kept. Runs 20
+to 22 left it at SIGNOFF OPEN, because the locked testbench accepted ID
+revisions 1 and 2 only and stopped every run at revision 3's ID. The locked
+testbench now accepts revision 3, and nothing of the design changed. Run 23
+signed revision 3 off on its development build with its layout as built
+(final DEF `56c11c4981bed2a8`): `SIGNOFF PASS helenium_dpd_taps3_rev3: 31
+passed`, with the locked goals met on revision 3 itself. Against the
+derivative, revision 3 has 11.8% fewer synthesized cells (54,377 against
+61,650, locked bound 55,485) and draws 19.4% less workload power (59.86
+against 74.31 mW, locked bound 66.8). Release 1.3 is not made yet. Commit
+12595ea is its candidate, and its `make signoff` from a clean checkout (run
+24) had not finished when this was written.
 
 Each part and its design revision:
 
@@ -137,13 +119,13 @@ Figures of release 1.0 come from run 09, whose layouts equal those of run 06
 (base) and run 08 (ECO), and which runs 13, 17 and 22 rebuilt. Figures of the
 derivative come from run 13, whose layout equals those of runs 12, 17 and 22. Figures of
 revision 2 of the two-tap part come from run 16, whose layout equals
-those of runs 15, 17 and 22. Figures of revision 3 come from run 21 (commit c02e3f1, final
-DEF `56c11c4981bed2a8`), those marked "stand-in" from the partial sign-off of
-configuration `helenium_dpd_taps3_rev3-id2` in the same run. Run 22 (commit
-c87098a, from a clean checkout) rebuilt the same final DEF and gave the same
-figures.
+those of runs 15, 17 and 22. Figures of revision 3 come from run 23, the
+sign-off of its development build (RTL of commit c02e3f1, final DEF
+`56c11c4981bed2a8`) by the corrected testbench, and its clock slew, hold
+buffers and utilization from run 22, which rebuilt the same final DEF from a
+clean checkout.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 21) | Source |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 23) | Source |
 |---|---|---|---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | sign-off, slack |
 | Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | sign-off, slack |
@@ -153,30 +135,29 @@ figures.
 | Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.296 ns | `make clock-slew` |
 | Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.22% | `make hold-buffers` |
 | Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | sign-off, sdc and slack |
-| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles (testbench on the stand-in) | specification, sections Figures and Derivative; testbench |
-| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 (stand-in) | bench figure `passthrough_cycles` |
-| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 (stand-in) | bench figure `cycles_per_sample` |
-| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 (stand-in) | bench figure `update_cycles` |
-| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 (stand-in) | bench figure `taps` |
+| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
+| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 | bench figure `passthrough_cycles` |
+| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 | bench figure `cycles_per_sample` |
+| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
+| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 | bench figure `taps` |
 | Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.65% | sign-off, placement and goals; `make utilization` |
-| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; the stand-in's metal change moves one net | sign-off, frozen and goals; `make eco-frozen` |
+| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; `make revision-metal` shows a metal-only change of one net | sign-off, frozen and goals; `make eco-frozen` |
 | Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | | sign-off, frozen; `make eco-frozen` |
 | Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | the same names, edges and sequence | `make check-pin-order` |
 | Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | proved; each changed unit also proved against revision 2 (`make equiv-units`) | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
 | Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
-| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.079% worst rail (stand-in) | sign-off, ir |
+| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.07% VDD, 0.08% VSS | sign-off, ir |
 | DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
 | Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 54,377 synthesized cells, 53,245 without buffers and ties | run records 01, 10 and 15 |
 | Synthesized cells (revision 3, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 54,377 | sign-off, goals |
-| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 59.86 mW (stand-in) | sign-off, power |
+| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 59.86 mW | sign-off, power |
 
 Power on the workload run is 63.3 mW in both revisions of release 1.0 and in
 revision 2 of the two-tap part, 74.3 mW in the derivative and 59.9 mW in
-revision 3's stand-in. Test coverage is 99.6% of lines and 98.9% of branches
-in every configuration (99.0% of branches on revision 3's stand-in), and the
-mutant checks catch 27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on
-revision 3's stand-in with the main testbench alone (run table, section on
-surviving mutants, and run 21).
+revision 3. Test coverage is 99.6% of lines and 98.9% of branches in every
+configuration (99.0% of branches on revision 3), and the mutant checks catch
+27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on revision 3, with the main
+testbench alone (run table, section on surviving mutants, and run 23).
 
 ## Using the repository
 
@@ -195,11 +176,10 @@ of the two-tap part, which builds into `build/helenium_dpd_rev2/` from
 `CONFIG=helenium_dpd_taps3_rev3` for revision 3 of the three-tap part, which
 builds into `build/helenium_dpd_taps3_rev3/` from `rtl/rev3/files.f`,
 `designs/helenium_dpd_taps3_rev3.json` and
-`constraints/helenium_dpd_taps3_rev3/`. On revision 3, `make test` fails every
-run at the testbench's ID check (open points), and `make test-revision-2`
-runs the same testbench with the revision field at 2. CI (`.ci/run`) runs the
-configurations' sections side by side (run table, section CI time). Other
-targets:
+`constraints/helenium_dpd_taps3_rev3/`. On revision 3, `make test-revision-2`
+runs the same testbench with the revision field at 2, as a test of the field.
+CI (`.ci/run`) runs the configurations' sections side by side (run table,
+section CI time). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -213,9 +193,9 @@ targets:
 | `make views` | the hand-off views of both revisions, each in its own folder (`views-base`, `views-eco`), or of the derivative or of revision 2 of the two-tap part |
 | `make picture` | the README's pictures, from each configuration's final layout |
 | `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
-| `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP; three updates from a small signal), and its failing case |
-| `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; the stand-in that reads revision 2 by a metal-only change, and the proof that only one net changed |
-| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part, the derivative and revision 3 of the three-tap part with its metal-only stand-in, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
+| `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP; three updates from a small signal; two updates with small fifth-order basis samples), and its failing case |
+| `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; a copy of the final layout that reads revision 2 by a metal-only change, and the proof that only one net changed |
+| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part, the derivative and revision 3 of the three-tap part with its metal-only change of the revision field, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
 `build/` is a link to a folder outside the checkout on the development
 machines and a plain folder elsewhere. Each stage is redone when the content
@@ -242,13 +222,6 @@ and the flow platform files in `$FLOW_HOME`.
 
 ## Open points
 
-- Revision 3 of the three-tap part cannot pass the sign-off while the
-  testbench is locked, because the testbench accepts ID revisions 1 and 2
-  only and revision 3 reads 3. Ten rows of `signoff/pending` hold the checks
-  that this stops, with the stand-in's figures. For the same reason
-  release 1.3 is not made: its `make signoff` left revision 3 at SIGNOFF
-  OPEN and `signoff run --release` failed on the eight checks that those rows cover (Status;
-  run 22).
 - In revision 3's unit proofs against revision 2, eight units are proved
   register by register, the engine's top unit with the rebuild's level
   decode as in revision 2. The capture (its one gate of revision 2 split in
@@ -269,10 +242,11 @@ and the flow platform files in `$FLOW_HOME`.
   and the Makefile's engine-testbench file list repeats most of the main
   one. Behaviour and proofs are unaffected; the RTL was left as frozen,
   because any change of its text redraws the synthesis and the layout.
-- Revision 3's workload power is measured on the stand-in, whose netlist
-  differs from revision 3's in the tie connection of one revision bit. Runs
-  20 and 21 repeat run 18's power breakdown on it, and run 19 the cell
-  breakdown at commit 9b1f776, before the freeze's last 878 cells.
+- Revision 3's power breakdown by unit was made in runs 20 and 21 on the
+  stand-in of that time, whose netlist differed from revision 3's in the tie
+  connection of one revision bit, and its cell breakdown in run 19 at commit
+  9b1f776, before the freeze's last 878 cells. Neither was repeated on
+  revision 3 as frozen. Its workload power, 59.86 mW, is its own (run 23).
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
   which the requirements state the figure, has 60,014, most of the excess in
@@ -286,9 +260,12 @@ and the flow platform files in `$FLOW_HOME`.
   legal inputs in the run table. One of them points at a decode in the table
   rebuild (review finding DR-20). Revision 2 of the two-tap part is a patch of
   the bridge fix alone on a signed-off layout, so the decode was left as it
-  is there too. Revision 3 of the three-tap part tidies it, and on its
-  stand-in the mutants check catches 28 of 30 with survivors 13 (a capture
-  SRAM's write enable) and 24 (a history bit of the engine) left to argue.
+  is there too. Revision 3 of the three-tap part tidies it. On revision 3 the
+  locked testbench alone catches 28 of 30. Survivor 13 (a capture SRAM's
+  write enable) is argued in the run table, and survivor 24 (a bit of the
+  engine's newest fifth-order history word) is caught by the engine
+  testbench's run test=fifth_order, which does not count at a release (run
+  23).
 - Release 1.0 keeps the bridge erratum of DR-23, since its layouts are signed
   off and must stay as they are. Engineering samples and the first production
   parts carry it, and revision 2 of the two-tap part replaces the latter. Its
@@ -328,8 +305,8 @@ and the flow platform files in `$FLOW_HOME`.
   The ECO's constraints carry both values, the sign-off times the ECO layout
   against them, and `make eco-limits` checks the values. This stands as a
   `tool:` row in `signoff/pending`, and repeats of the trial with sign-off
-  1.6d gave the same result (runs 14, 16 and 22, the last by validation
-  alone). Revision 2 of the two-tap part
+  1.6d gave the same result (runs 14, 16, 22 and 23, the last two by
+  validation alone). Revision 2 of the two-tap part
   has the same row and the same stand-in check.
 - The views' Liberty models carry no derate on their clock-to-output arcs,
   rest on the flow's single extraction and are written from the functional
