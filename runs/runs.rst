@@ -355,6 +355,15 @@ same way with nothing else on the machine, took 8 minutes 12 seconds (492 s):
 revision 2's sections were done at 297 s, release 1.0's at 380 s, the
 derivative's at 423 s and revision 3's at 492 s, and every section passed.
 
+Since the testbench accepts revision 3, revision 3's section runs the
+testbench on revision 3 itself, the engine testbench and its failing case,
+and the sign-off's lock, design, bench, coverage and mutants checks of its
+own configuration, then the flow through placement with its checks. The run
+of commit 6567e89 in a fresh clone with an empty HOME, while the release run
+of 1.3 (run 24) used 8 more threads, took 11 minutes 20 seconds (680 s).
+Revision 2's sections were done at 402 s, release 1.0's at 494 s, the
+derivative's at 547 s and revision 3's at 680 s, and every section passed.
+
 Mutants
 -------
 
