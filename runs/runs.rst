@@ -316,6 +316,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,021,531
+   * - r24 release 1.3's make signoff of all five configurations from a clean checkout (five PASS), then --release on revision 3 (PASS)
+     - 12595ea
+     - sign-off and our checks, five configurations
+     - +0.424 (revision 3, sign-off)
+     - 0
+     - +0.099 (revision 3, sign-off, 60 ps)
+     - none
+     - 0
+     - 1,021,531 (revision 3)
 
 CI time
 -------
