@@ -13,9 +13,9 @@ carries the same outline and pins. Revision 2 of the two-tap part (release
 1.2) keeps them too (section Revision 2 of the two-tap part). The three-tap
 derivative (release 1.1) is a block of its own outline with the same pins in
 the same order (section Three-tap derivative). Revision 3 of the three-tap
-part (planned as release 1.3) is to replace it in production with a smaller
-outline and the same pins in the same order (section Revision 3 of the
-three-tap part).
+part (release 1.3) replaces it in production with a smaller outline and the
+same pins in the same order (section Revision 3 of the three-tap part).
+Release 1.1 stays buildable from the same checkout.
 
 
 Parts
@@ -696,8 +696,8 @@ workload run is 63.3 mW, as in release 1.0.
 Revision 3 of the three-tap part
 ================================
 
-Revision 3 of the three-tap part (planned as release 1.3) is the three-tap
-design at design revision 3. It gates the clocks of most register banks where
+Revision 3 of the three-tap part (release 1.3) is the three-tap design at
+design revision 3, and the production part of the three-tap design. It gates the clocks of most register banks where
 the derivative recirculated them through hold multiplexers, and it adds spare
 cells and a revision field that a metal change can set (specification, section
 Revision 3 of the three-tap part). At the ports it behaves as the derivative

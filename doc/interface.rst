@@ -426,7 +426,7 @@ Byte addresses are ``ahb_haddr[15:0]``. Every access is a 32-bit word. In the
 ID, RR is the design revision and TT is the value of TAPS. RR is 1 in release
 1.0, and 2 in revision 2 of the two-tap part (release 1.2) and in the
 three-tap derivative (release 1.1). RR is 3 in revision 3 of the three-tap
-part (planned as release 1.3), which reads 0x4844_0303 and otherwise answers every
+part (release 1.3), which reads 0x4844_0303 and otherwise answers every
 register as the derivative does.
 
 .. list-table::

@@ -1515,9 +1515,8 @@ together with a limit of one removed cell.
 Revision 3 of the three-tap part
 ================================
 
-Revision 3 of the three-tap part (planned as release 1.3) is to take over
-production of the three-tap design from the derivative (release 1.1). It has
-to take 10% off both the cell count and the workload power of the derivative
+Revision 3 of the three-tap part (release 1.3) takes over production of the
+three-tap design from the derivative (release 1.1). It has to take 10% off both the cell count and the workload power of the derivative
 at design revision 2. It is design revision 3 at three taps and reads
 0x4844_0303 in the ID register. Nothing else changes at the ports. The
 register map, the bus timing, the latencies of section Figures at three taps

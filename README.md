@@ -13,9 +13,10 @@ die. The three-tap derivative, release 1.1, has about 60,000 cells and nine
 SRAMs on a 2,610 x 1,305 um die, with the same ports and pin order. Release
 1.2 is revision 2 of the two-tap part, release 1.0's production layout with
 design revision 2 patched in by a functional ECO. Revision 3 of the three-tap
-part, planned as release 1.3, gates the clocks of the registers that hold
-most of the time and comes to about 54,400 cells on a 2,570 x 1,285 um die,
-with spare cells and a metal-programmable revision field.
+part, release 1.3, takes over production of the three-tap design. It gates
+the clocks of the registers that hold most of the time and comes to about
+54,400 cells on a 2,570 x 1,285 um die, with spare cells and a
+metal-programmable revision field.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
 ![Routed layout of the three-tap derivative](doc/images/layout_helenium_dpd_taps3.png)
@@ -79,7 +80,7 @@ revision 2 (run 17, section Release bars). The commits after it up to the
 revision 3 work changed only documents and run records, and the revision 3
 work leaves the earlier releases' final DEFs as they were (runs 21 and 22).
 
-Revision 3 of the three-tap part is to take over production of the three-tap
+Revision 3 of the three-tap part takes over production of the three-tap
 design from the derivative as release 1.3 (specification, section Revision 3
 of the three-tap part). Its sign-off configuration is
 `signoff/helenium_dpd_taps3_rev3.toml`. Its outline was derived at commit
@@ -92,9 +93,23 @@ signed revision 3 off on its development build with its layout as built
 passed`, with the locked goals met on revision 3 itself. Against the
 derivative, revision 3 has 11.8% fewer synthesized cells (54,377 against
 61,650, locked bound 55,485) and draws 19.4% less workload power (59.86
-against 74.31 mW, locked bound 66.8). Release 1.3 is not made yet. Commit
-12595ea is its candidate, and its `make signoff` from a clean checkout (run
-24) had not finished when this was written.
+against 74.31 mW, locked bound 66.8), each figure its own (run 24). Release
+1.3 is commit 12595ea. `make signoff THREADS=8 SIGNOFF_JOBS=12` from a clean
+checkout of it (run 24, 3 hours 45 minutes) built all five configurations and
+gave `SIGNOFF PASS helenium_dpd: 32 passed`, `SIGNOFF PASS helenium_dpd-eco:
+33 passed`, `SIGNOFF PASS helenium_dpd-rev2: 33 passed`, `SIGNOFF PASS
+helenium_dpd_taps3: 32 passed` and `SIGNOFF PASS helenium_dpd_taps3_rev3: 32
+passed`. Every check of our own passed on each configuration, every failing
+case failed, and all five final DEFs equal run 22's byte for byte. `signoff
+run --release` then passed on revision 3 (run 24, section Release bars on
+revision 3). Release 1.1 stays buildable from the same checkout.
+
+| Release | Commit | Configurations | Release run |
+|---|---|---|---|
+| 1.0 | 8930482 | `helenium_dpd` (base and ECO revisions) | run 09 |
+| 1.1 | c8c6b4b | `helenium_dpd_taps3` | run 13 |
+| 1.2 | 8cbec19 | `helenium_dpd_rev2` | run 17 |
+| 1.3 | 12595ea | `helenium_dpd_taps3_rev3` | run 24 |
 
 Each part and its design revision:
 
@@ -104,7 +119,7 @@ Each part and its design revision:
 | first production parts, two taps | 1.0, ECO revision | `helenium_dpd` (`make eco`) | 1 (with erratum DR-23) | 0x4844_0102 |
 | production, two taps | 1.2, revision 2 of the two-tap part | `helenium_dpd_rev2` | 2 | 0x4844_0202 |
 | three-tap derivative | 1.1 | `helenium_dpd_taps3` | 2 | 0x4844_0203 |
-| production, three taps (planned) | 1.3, revision 3 of the three-tap part, not yet released | `helenium_dpd_taps3_rev3` | 3 | 0x4844_0303 |
+| production, three taps | 1.3, revision 3 of the three-tap part | `helenium_dpd_taps3_rev3` | 3 | 0x4844_0303 |
 
 Revision 2 answers ERROR for about two fabric edges after each reset, where
 revision 1 answered OKAY. Software that waits four `fabric_clk` cycles after
@@ -116,16 +131,14 @@ The derivative's locked limits gained its frozen outline as a die-area goal
 Release 1.2's run signs the derivative off under the new limits.
 
 Figures of release 1.0 come from run 09, whose layouts equal those of run 06
-(base) and run 08 (ECO), and which runs 13, 17 and 22 rebuilt. Figures of the
-derivative come from run 13, whose layout equals those of runs 12, 17 and 22. Figures of
-revision 2 of the two-tap part come from run 16, whose layout equals
-those of runs 15, 17 and 22. Figures of revision 3 come from run 23, the
-sign-off of its development build (RTL of commit c02e3f1, final DEF
-`56c11c4981bed2a8`) by the corrected testbench, and its clock slew, hold
-buffers and utilization from run 22, which rebuilt the same final DEF from a
-clean checkout.
+(base) and run 08 (ECO), and which runs 13, 17, 22 and 24 rebuilt. Figures of
+the derivative come from run 13, whose layout equals those of runs 12, 17, 22
+and 24. Figures of revision 2 of the two-tap part come from run 16, whose
+layout equals those of runs 15, 17, 22 and 24. Figures of revision 3 come from run 24,
+release 1.3's run from a clean checkout of commit 12595ea (final DEF
+`56c11c4981bed2a8`, the same as runs 21 to 23).
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (run 23) | Source |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Source |
 |---|---|---|---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | sign-off, slack |
 | Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | sign-off, slack |
@@ -157,7 +170,7 @@ revision 2 of the two-tap part, 74.3 mW in the derivative and 59.9 mW in
 revision 3. Test coverage is 99.6% of lines and 98.9% of branches in every
 configuration (99.0% of branches on revision 3), and the mutant checks catch
 27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on revision 3, with the main
-testbench alone (run table, section on surviving mutants, and run 23).
+testbench alone (run table, section on surviving mutants, and run 24).
 
 ## Using the repository
 
@@ -246,7 +259,7 @@ and the flow platform files in `$FLOW_HOME`.
   stand-in of that time, whose netlist differed from revision 3's in the tie
   connection of one revision bit, and its cell breakdown in run 19 at commit
   9b1f776, before the freeze's last 878 cells. Neither was repeated on
-  revision 3 as frozen. Its workload power, 59.86 mW, is its own (run 23).
+  revision 3 as frozen. Its workload power, 59.86 mW, is its own (runs 23 and 24).
 - The planned size of about 33,000 cells is not met. At the smallest accepted
   tap count the block has 52,743 cells, and the derivative at three taps, for
   which the requirements state the figure, has 60,014, most of the excess in
