@@ -372,6 +372,10 @@ of commit 6567e89 in a fresh clone with an empty HOME, while the release run
 of 1.3 (run 24) used 8 more threads, took 11 minutes 20 seconds (680 s).
 Revision 2's sections were done at 402 s, release 1.0's at 494 s, the
 derivative's at 547 s and revision 3's at 680 s, and every section passed.
+The run of commit e3c982a after run 24, the same way with nothing else on the
+machine, took 9 minutes 17 seconds (557 s): revision 2's sections were done
+at 293 s, release 1.0's at 362 s, the derivative's at 407 s and revision 3's
+at 557 s, and every section passed.
 
 Mutants
 -------
