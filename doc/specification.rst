@@ -1516,14 +1516,14 @@ Revision 3 of the three-tap part
 ================================
 
 Revision 3 of the three-tap part (release 1.3) takes over production of the
-three-tap design from the derivative (release 1.1). It has to take 10% off both the cell count and the workload power of the derivative
-at design revision 2. It is design revision 3 at three taps and reads
-0x4844_0303 in the ID register. Nothing else changes at the ports. The
-register map, the bus timing, the latencies of section Figures at three taps
-and the update schedule are the derivative's. ``make
-CONFIG=helenium_dpd_taps3_rev3`` builds it from the RTL in ``rtl/rev3/`` (file
-list ``rtl/rev3/files.f``), with constraints of its own that hold the
-derivative's values, and its sign-off configuration is
+three-tap design from the derivative (release 1.1). It has to take 10% off
+both the cell count and the workload power of the derivative at design
+revision 2. It is design revision 3 at three taps and reads 0x4844_0303 in the
+ID register. Nothing else changes at the ports. The register map, the bus
+timing, the latencies of section Figures at three taps and the update schedule
+are the derivative's. ``make CONFIG=helenium_dpd_taps3_rev3`` builds it from
+the RTL in ``rtl/rev3/`` (file list ``rtl/rev3/files.f``), with constraints of
+its own that hold the derivative's values, and its sign-off configuration is
 ``helenium_dpd_taps3_rev3``. The derivative still builds from the same
 checkout.
 

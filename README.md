@@ -134,8 +134,8 @@ Figures of release 1.0 come from run 09, whose layouts equal those of run 06
 (base) and run 08 (ECO), and which runs 13, 17, 22 and 24 rebuilt. Figures of
 the derivative come from run 13, whose layout equals those of runs 12, 17, 22
 and 24. Figures of revision 2 of the two-tap part come from run 16, whose
-layout equals those of runs 15, 17, 22 and 24. Figures of revision 3 come from run 24,
-release 1.3's run from a clean checkout of commit 12595ea (final DEF
+layout equals those of runs 15, 17, 22 and 24. Figures of revision 3 come from
+run 24, release 1.3's run from a clean checkout of commit 12595ea (final DEF
 `56c11c4981bed2a8`, the same as runs 21 to 23).
 
 | Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Source |
