@@ -697,12 +697,12 @@ Revision 3 of the three-tap part
 ================================
 
 Revision 3 of the three-tap part (release 1.3) is the production part of the
-three-tap design, at design revision 3. It gates
-the clocks of most register banks where the derivative recirculated them
-through hold multiplexers, and it adds spare cells and a revision field that a
-metal change can set (specification, section Revision 3 of the three-tap
-part). At the ports it behaves as the derivative does, apart from the ID
-register. It is built to the same production limits.
+three-tap design, at design revision 3. It gates the clocks of most register
+banks where the derivative recirculated them through hold multiplexers, and it
+adds spare cells and a revision field that a metal change can set
+(specification, section Revision 3 of the three-tap part). At the ports it
+behaves as the derivative does, apart from the ID register. It is built to the
+same production limits.
 
 .. list-table::
    :header-rows: 1
