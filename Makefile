@@ -36,12 +36,18 @@ CONSTRAINTS_DIR := constraints/$(CONFIG)
 DESIGN_JSON := designs/$(CONFIG).json
 RTL_DEFINES := HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=3
 SIGNOFF_NAME := $(CONFIG)
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+TAPS := 3
+CONSTRAINTS_DIR := constraints/$(DESIGN)_taps3_rev3
+DESIGN_JSON := designs/$(CONFIG).json
+RTL_DEFINES := HELENIUM_DPD_TAPS=3 HELENIUM_DPD_REVISION=4
+SIGNOFF_NAME := $(CONFIG)
 else
-$(error CONFIG is $(CONFIG), expected $(DESIGN), $(DESIGN)_taps3, $(DESIGN)_rev2 or $(DESIGN)_taps3_rev3)
+$(error CONFIG is $(CONFIG), expected $(DESIGN), $(DESIGN)_taps3, $(DESIGN)_rev2, $(DESIGN)_taps3_rev3 or $(DESIGN)_taps3_rev4)
 endif
 BUILD := build/$(CONFIG)
 ECO_BUILD := build/$(DESIGN)_eco
-LAYOUT_CONFIG := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),$(DESIGN),$(CONFIG))
+LAYOUT_CONFIG := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),$(DESIGN),$(if $(filter $(DESIGN)_taps3_rev4,$(CONFIG)),$(DESIGN)_taps3_rev3,$(CONFIG)))
 SCAN_ORDER := build/$(LAYOUT_CONFIG)/scan_order.txt
 
 SHELL := /bin/bash
@@ -60,8 +66,26 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 
+# Revision 4 of the three-tap part
+# Its RTL is revision 3's with eco/rev4_rtl.patch applied to copies of the units that it changes,
+# which make writes into the build folder. Its file list is revision 3's with those copies.
+REV4_RTL_DIR := build/$(DESIGN)_taps3_rev4/rtl
+REV4_PATCHED := dpd_capture.sv dpd_spare_cells.sv helenium_dpd.sv
+REV4_FILE_LIST := $(REV4_RTL_DIR)/files.f
+
+$(REV4_FILE_LIST): rtl/rev3/files.f eco/rev4_rtl.patch $(addprefix rtl/rev3/,$(REV4_PATCHED))
+	rm -rf $(REV4_RTL_DIR)
+	@mkdir -p $(REV4_RTL_DIR)
+	cp $(addprefix rtl/rev3/,$(REV4_PATCHED)) $(REV4_RTL_DIR)/
+	cd $(REV4_RTL_DIR) && patch -s -p0 < $(abspath eco/rev4_rtl.patch)
+	sed $(foreach file,$(REV4_PATCHED),-e 's|^rtl/rev3/$(file)$$|$(REV4_RTL_DIR)/$(file)|') rtl/rev3/files.f > $@
+	test "$$(grep -c '^$(REV4_RTL_DIR)/' $@)" -eq $(words $(REV4_PATCHED))
+
+.PHONY: rev4-rtl
+rev4-rtl: $(REV4_FILE_LIST)
+
 # Sources and constraints
-RTL_FILE_LIST := $(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),rtl/rev3/files.f,rtl/files.f)
+RTL_FILE_LIST := $(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),rtl/rev3/files.f,$(if $(filter $(DESIGN)_taps3_rev4,$(CONFIG)),$(REV4_FILE_LIST),rtl/files.f))
 RTL_FILES = $(shell sed -e 's|//.*||' -e '/^\s*+/d' -e '/^\s*-/d' $(RTL_FILE_LIST) 2>/dev/null)
 FUNC_SDC := $(CONSTRAINTS_DIR)/$(DESIGN).func.sdc
 SCAN_SDC := $(CONSTRAINTS_DIR)/$(DESIGN).scan_shift.sdc
@@ -136,9 +160,10 @@ endef
 TEST_MODELS := $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
 	tb/models/sg13g2_slgcp_1.sv \
-	$(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),tests/models/sg13g2_cells.sv)
+	$(if $(filter $(DESIGN)_taps3_rev3 $(DESIGN)_taps3_rev4,$(CONFIG)),tests/models/sg13g2_cells.sv)
+RTL_COPY := $(if $(filter $(DESIGN)_taps3_rev4,$(CONFIG)),$(REV4_FILE_LIST))
 
-test:
+test: $(RTL_COPY)
 	@mkdir -p $(TEST_DIR)
 	@{ echo +define+FUNCTIONAL; printf '%s\n' $(TEST_MODELS); $(call bench_field,$(BENCH_LIST)); } > $(TEST_DIR)/files.f
 	@$(call bench_field,"\n".join(b["plusargs"] or [""])) > $(TEST_DIR)/runs.txt
@@ -173,7 +198,7 @@ ENGINE_BENCH_LIST = "\n".join([("$(ENGINE_ADAPT)" if "$(ENGINE_ADAPT)" and f.end
 
 .PHONY: test-engine
 test-engine: BENCH_TOP := helenium_dpd_engine_tb
-test-engine:
+test-engine: $(RTL_COPY)
 	@mkdir -p $(ENGINE_TEST_DIR)
 	@{ echo +define+FUNCTIONAL; printf '%s\n' $(TEST_MODELS); $(call bench_field,$(ENGINE_BENCH_LIST)); } > $(ENGINE_TEST_DIR)/files.f
 	VERILATOR_OPTIONS='$(VERILATOR_OPTIONS)' SIMULATE_COMMAND='$(call simulate_command,$(ENGINE_TEST_DIR)/files.f,)' \
@@ -216,11 +241,17 @@ export SYNTH_LIKE := build/$(DESIGN)/synth/choices.txt
 
 $(SYNTH_LIKE): FORCE
 	$(MAKE) synth CONFIG=$(DESIGN)
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+# Revision 4 of the three-tap part takes revision 3's operator choices in the same way.
+export SYNTH_LIKE := build/$(DESIGN)_taps3_rev3/synth/choices.txt
+
+$(SYNTH_LIKE): FORCE
+	$(MAKE) synth CONFIG=$(DESIGN)_taps3_rev3
 else
 export SYNTH_LIKE :=
 endif
 
-$(STAMPS)/synth.sha: $(SYNTH_LIKE) FORCE
+$(STAMPS)/synth.sha: $(SYNTH_LIKE) $(RTL_COPY) FORCE
 	$(call stamp,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(SYNTH_LIKE),\
 		RTL_DEFINES=$(RTL_DEFINES) $(STDCELL_LIB) $(SRAM_LIBS) $(SYNTH_DONT_USE))
 
@@ -274,8 +305,14 @@ $(BUILD)/$(3): $(STAMPS)/$(1).sha
 $(1): $(BUILD)/$(3)
 endef
 
-ifneq ($(CONFIG),$(DESIGN)_rev2)
+ifeq ($(filter $(DESIGN)_rev2 $(DESIGN)_taps3_rev4,$(CONFIG)),)
 $(foreach entry,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(call stage_field,$(entry),1),$(call stage_field,$(entry),2),$(call stage_field,$(entry),3),$(call stage_field,$(entry),4),$(call stage_field,$(entry),5))))
+endif
+
+# Revision 4 of the three-tap part has no layout stages of its own: its final database is revision
+# 3's changed in metal.
+ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+finish_CHECKPOINT := $(BUILD)/final/$(DESIGN).odb
 endif
 
 PLACED_DEF := $(BUILD)/3_place.def
@@ -407,7 +444,8 @@ check-floorplan-fails: $(PLACED_DEF)
 # the RTL's defines set.
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_REVISION = $(patsubst HELENIUM_DPD_REVISION=%,%,$(filter HELENIUM_DPD_REVISION=%,$(RTL_DEFINES)))
-SPARE_CHECK = python3 scripts/check_spare_cells.py --revision $(SPARE_REVISION)
+SPARE_PLAN := $(if $(filter $(DESIGN)_taps3_rev4,$(CONFIG)),eco/rev4_plan.tcl)
+SPARE_CHECK = python3 scripts/check_spare_cells.py --revision $(SPARE_REVISION) $(if $(SPARE_PLAN),--used $(SPARE_PLAN))
 SPARE_BAD := $(BUILD)/checks/spare_cells
 
 .PHONY: check-spare-cells check-spare-cells-fails
@@ -415,7 +453,7 @@ check-spare-cells: $(SPARE_DEF)
 	$(SPARE_CHECK) $(SPARE_DEF)
 
 # The same check must fail with bit 2 wired to its other tie cell, with one spare multiplexer
-# taken out, and without the NETS section.
+# taken out, and without the NETS section, and for revision 4 with a used cell left off the plan.
 check-spare-cells-fails: $(SPARE_DEF)
 	@mkdir -p $(SPARE_BAD)
 	sed -e 's/( u_revision_field\.bit2_low L_LO )/( flipped )/' \
@@ -430,6 +468,13 @@ check-spare-cells-fails: $(SPARE_DEF)
 	sed '/^NETS /,/^END NETS/d' $(SPARE_DEF) > $(SPARE_BAD)/no_nets.def
 	! $(SPARE_CHECK) $(SPARE_BAD)/no_nets.def > $(SPARE_BAD)/no_nets.log
 	grep -F "no NETS section" $(SPARE_BAD)/no_nets.log
+ifneq ($(SPARE_PLAN),)
+	grep -v 'u_spare_cells\.group23_mux0 ' $(SPARE_PLAN) > $(SPARE_BAD)/plan.tcl
+	! cmp -s $(SPARE_PLAN) $(SPARE_BAD)/plan.tcl
+	! python3 scripts/check_spare_cells.py --revision $(SPARE_REVISION) --used $(SPARE_BAD)/plan.tcl $(SPARE_DEF) \
+		> $(SPARE_BAD)/unlisted.log
+	grep -F "FAIL u_spare_cells.group23_mux0 drives a net, and the plan does not use the cell" $(SPARE_BAD)/unlisted.log
+endif
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_DIR ?= $(BUILD)/equiv
@@ -592,6 +637,80 @@ $(eval $(call eco_rounds,$(BUILD),$(BUILD)/5_rev2_patch.odb))
 rev2-patch: $(BUILD)/5_rev2_patch.odb
 endif
 
+# Revision 4 of the three-tap part
+# A metal-only change of revision 3's final layout: eco/rev4_capture_metal.tcl connects the spare
+# cells that eco/rev4_plan.tcl names and routes the changed nets. The plan is generated by
+# eco/rev4_plan.py from a listing of revision 3's database (make rev4-plan), and its mapping
+# report gives the new nets' lengths, transitions and paths before any change (make rev4-map).
+ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+REV3_BUILD := build/$(DESIGN)_taps3_rev3
+REV3_FINAL := $(REV3_BUILD)/final/$(DESIGN).odb
+REV4_INPUTS := eco/rev4_capture_metal.tcl eco/rev4_apply.tcl eco/rev4_plan.tcl tools/eco_net_layers.tcl
+REV4_ENVIRONMENT := CONFIG=$(LAYOUT_CONFIG) RESULTS_DIR=$(BUILD)
+
+$(REV3_FINAL): FORCE
+	$(MAKE) gds CONFIG=$(DESIGN)_taps3_rev3
+
+$(STAMPS)/rev4_metal.sha: $(REV3_FINAL) FORCE
+	$(call stamp,$(REV3_FINAL) $(REV4_INPUTS) $(FUNC_SDC) $(FLOW_SETTINGS))
+
+$(finish_CHECKPOINT): $(STAMPS)/rev4_metal.sha
+	@echo "== rev4_metal"
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	$(REV4_ENVIRONMENT) ECO_INPUT=$(REV3_FINAL) \
+		$(call router_command,eco/rev4_capture_metal.tcl,$(LOGS)/rev4_metal.log) > /dev/null \
+		|| { tail -30 $(LOGS)/rev4_metal.log; exit 1; }
+	@grep "^rev4 metal:" $(LOGS)/rev4_metal.log
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DIR)/$(DESIGN).spef: $(finish_CHECKPOINT)
+	@test -f $@ || { echo "eco/rev4_capture_metal.tcl wrote no $@"; exit 1; }
+
+.PHONY: rev4-metal rev4-dump rev4-plan rev4-map check-operator-choices check-operator-choices-fails
+rev4-metal: $(finish_CHECKPOINT)
+
+# Every operator of revision 3's synthesis is built with the same choice in revision 4's, so that
+# the proofs against the changed layout pair the same multipliers and adders. The check must fail
+# on a copy of revision 3's choices with one choice changed.
+REV3_CHOICES := $(REV3_BUILD)/synth/choices.txt
+CHOICES_BAD := $(BUILD)/checks/choices
+choices_missing = comm -23 <(sort $(1)) <(sort $(SYNTH_DIR)/choices.txt)
+
+check-operator-choices: $(SYNTH_NETLIST)
+	@test -s $(REV3_CHOICES) && test -s $(SYNTH_DIR)/choices.txt
+	@echo "$$(wc -l < $(REV3_CHOICES)) operator choices in revision 3, $$(wc -l < $(SYNTH_DIR)/choices.txt) in revision 4"
+	test -z "$$($(call choices_missing,$(REV3_CHOICES)))"
+
+check-operator-choices-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(CHOICES_BAD)
+	awk 'NR == 1 { $$3 = $$3 + 1 } { print }' $(REV3_CHOICES) > $(CHOICES_BAD)/choices.txt
+	! cmp -s $(REV3_CHOICES) $(CHOICES_BAD)/choices.txt
+	test -n "$$($(call choices_missing,$(CHOICES_BAD)/choices.txt))"
+
+# The plan again from revision 3's database, which must equal the committed one
+REV4_DUMP := $(BUILD)/map/rev4_dump.txt
+REV4_VARIANT := upper_registered
+
+rev4-dump: $(REV3_FINAL)
+	@mkdir -p $(BUILD)/map
+	$(REV4_ENVIRONMENT) ECO_INPUT=$(REV3_FINAL) REV4_DUMP=$(REV4_DUMP) \
+		$(call router_command,eco/rev4_dump.tcl,$(BUILD)/map/rev4_dump.log) > /dev/null
+
+rev4-plan: rev4-dump
+	python3 eco/rev4_plan.py $(REV4_DUMP) $(REV4_VARIANT) $(BUILD)/map/rev4_plan.tcl
+	cmp eco/rev4_plan.tcl $(BUILD)/map/rev4_plan.tcl
+
+# Mapping of a plan on revision 3's database, read only: REV4_VARIANT picks the plan, which is
+# generated again for any variant but the committed one.
+rev4-map: rev4-dump
+	@mkdir -p $(BUILD)/map/$(REV4_VARIANT)
+	python3 eco/rev4_plan.py $(REV4_DUMP) $(REV4_VARIANT) $(BUILD)/map/$(REV4_VARIANT)/plan.tcl
+	$(REV4_ENVIRONMENT) RESULTS_DIR=$(BUILD)/map/$(REV4_VARIANT) ECO_INPUT=$(REV3_FINAL) \
+		REV4_PLAN=$(BUILD)/map/$(REV4_VARIANT)/plan.tcl REV4_MAP_REPORT=$(BUILD)/map/$(REV4_VARIANT)/map.rpt \
+		$(call router_command,eco/rev4_map.tcl,$(BUILD)/map/$(REV4_VARIANT)/map.log) > /dev/null
+	grep "^rev4 map:" $(BUILD)/map/$(REV4_VARIANT)/map.rpt
+endif
+
 # A metal-only change of the revision field
 # The worked example of a metal-only change: revision 3's final layout with bit 0 of the revision
 # field moved from its tie-high to its tie-low cell, so that it reads 2, and a copy of revision 3's
@@ -703,7 +822,8 @@ CHECK_BUILD := $(BUILD)
 CHECK_SIGNOFF_NAME := $(SIGNOFF_NAME)
 CHECK_SDC_DIR := $(CONSTRAINTS_DIR)
 REVISION_CHECKS := $(if $(filter $(DESIGN)_rev2,$(CONFIG)),eco-frozen eco-limits gate-reset-fabric) \
-	$(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),check-spare-cells check-revision-metal)
+	$(if $(filter $(DESIGN)_taps3_rev3,$(CONFIG)),check-spare-cells check-revision-metal) \
+	$(if $(filter $(DESIGN)_taps3_rev4,$(CONFIG)),check-spare-cells check-scan-drivers)
 endif
 CHECK_FINAL := $(CHECK_BUILD)/final
 CHECK_GDS := $(CHECK_FINAL)/$(DESIGN).gds
@@ -831,6 +951,41 @@ gate-reset-fabric-fails: $(ECO_BUILD)/final/$(DESIGN).gds
 		-- $(call gate_bench_command,$(CHECKS_DIR)/gate_reset_fabric_eco/files.f) > $(CHECKS_DIR)/gate_reset_fabric_eco.log 2>&1
 	grep -m 3 "BENCH FAIL" $(CHECKS_DIR)/gate_reset_fabric_eco/sim.log
 
+# Scan drivers of revision 4 against revision 3: every scan input, lock-up latch input and scan-out
+# keeps its driver. The check must fail on a copy of the changed DEF with one scan input moved to the
+# net of the next one in the NETS section.
+.PHONY: check-scan-drivers check-scan-drivers-fails
+SCAN_DRIVERS = python3 scripts/check_scan_drivers.py build/$(DESIGN)_taps3_rev3/final/$(DESIGN).def
+SCAN_DRIVERS_BAD := $(CHECKS_DIR)/scan_drivers
+
+define SCAN_INPUT_MOVE
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+start = text.index("\nNETS ")
+pins = list(re.finditer(r"\( (\S+) SCD \)", text[start:]))
+if len(pins) < 2:
+    sys.exit(f"{source}: fewer than two scan inputs in NETS")
+first, second = pins[0], pins[1]
+moved = first.group(0)
+body = text[start:]
+body = body[:first.start()] + body[first.end():]
+at = body.index(second.group(0))
+body = body[:at] + moved + " " + body[at:]
+open(target, "w").write(text[:start] + body)
+print(f"moved {first.group(1)}/SCD to the net of {second.group(1)}/SCD")
+endef
+export SCAN_INPUT_MOVE
+
+check-scan-drivers: $(CHECK_GDS)
+	$(SCAN_DRIVERS) $(CHECK_DEF)
+
+check-scan-drivers-fails: $(CHECK_GDS)
+	@mkdir -p $(SCAN_DRIVERS_BAD)
+	python3 -c "$$SCAN_INPUT_MOVE" $(CHECK_DEF) $(SCAN_DRIVERS_BAD)/moved.def
+	! $(SCAN_DRIVERS) $(SCAN_DRIVERS_BAD)/moved.def > $(SCAN_DRIVERS_BAD)/moved.log
+	grep -F "SCAN DRIVERS FAIL" $(SCAN_DRIVERS_BAD)/moved.log | grep -F "/SCD was driven by"
+
 project-checks: reset-xcheck reset-xcheck-netlist scan-shift-sim clock-slew tm2-spacing utilization hold-buffers $(REVISION_CHECKS)
 
 # Release with both resets
@@ -919,6 +1074,21 @@ signoff: $(FINAL_GDS) views revision-metal
 	$(MAKE) -k project-checks worst-paths || status=1; \
 	$(MAKE) test CONFIG=$(DESIGN) && $(MAKE) test && $(MAKE) test-revision-2 && $(MAKE) test-engine || status=1; \
 	$(MAKE) -k equiv-final equiv-units check-views check-floorplan check-pin-order $(FAILING_CASES) || status=1; \
+	$(MAKE) reset-sweep || status=1; \
+	exit $$status
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+FAILING_CASES := check-views-fails worst-paths-fails check-pin-order-fails reset-sweep-fails \
+	check-spare-cells-fails check-scan-drivers-fails check-operator-choices-fails test-engine-fails
+
+# The change is checked against revision 3's final layout, which the recipe builds first. The
+# capture testbench runs on the RTL and on the synthesized and final netlists.
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k project-checks worst-paths || status=1; \
+	test -x $(RELEASE_BENCH) || $(MAKE) test CONFIG=$(DESIGN) || status=1; \
+	$(MAKE) test && $(MAKE) test-engine || status=1; \
+	$(MAKE) -k equiv-final check-views check-pin-order rev4-plan check-operator-choices $(FAILING_CASES) || status=1; \
 	$(MAKE) reset-sweep || status=1; \
 	exit $$status
 else

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--unit-minimum", type=int, default=4, help="groups near each unit")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--used", help="plan of a metal-only change that names the spare cells it uses")
     arguments = parser.parse_args()
 
     try:
@@ -149,6 +150,19 @@ def main():
         return 1
 
     failures = []
+    used = {}
+    if arguments.used:
+        try:
+            with open(arguments.used) as handle:
+                plan = handle.read()
+        except OSError as error:
+            print(f"FAIL {arguments.used}: {error}")
+            return 1
+        for match in re.finditer(r"^\s*\{(u_spare_cells\.\S+)\s+(\S+)\s+(\S+)\s+\{", plan, re.M):
+            used[match.group(1)] = (match.group(2), match.group(3))
+        if not used:
+            print(f"FAIL {arguments.used} names no spare cell")
+            return 1
     dbu = design["dbu"]
     components = design["components"]
     names = {plain(name): name for name in components}
@@ -200,6 +214,36 @@ def main():
         gates = [member for member in members if SPARE_NAME.match(plain(member)).group(2) != "flop"]
         if len(gates) != sum(per_group for _, per_group in GROUP_KINDS.values()):
             failures.append(f"group {group} holds {len(gates)} gates")
+
+    # Unused spares keep their ties and open outputs; used ones drive their new nets
+    tied = 0
+    for name, raw in sorted(names.items()):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) == "flop":
+            continue
+        pins = [pin for (instance, pin) in design["pin_net"] if instance == raw]
+        inputs = [pin for pin in pins if pin not in OUTPUT_PINS]
+        outputs = [pin for pin in pins if pin in OUTPUT_PINS]
+        if name in used:
+            if not any(connected(raw, pin) for pin in outputs):
+                failures.append(f"{name}, used as {used[name][1]}, drives nothing")
+            continue
+        for pin in inputs:
+            net = design["pin_net"][(raw, pin)]
+            if not is_tie(design, driver(design, net)):
+                failures.append(f"{name}/{pin} is not tied, and the plan does not use the cell")
+        if any(connected(raw, pin) for pin in outputs):
+            failures.append(f"{name} drives a net, and the plan does not use the cell")
+        else:
+            tied += 1
+    missing = sorted(set(used) - set(names))
+    if missing:
+        failures.append(f"the plan uses spare cells that the layout lacks: {missing[:5]}")
+    if arguments.used:
+        print(f"Spare cells used by {arguments.used}: {len(used)}")
+        for name, (kind, role) in sorted(used.items()):
+            print(f"  {name:32} {kind:6} {role}")
+    print(f"Unused spare gates with tied inputs and open outputs: {tied}")
 
     # Clusters
     group_centres = {}
