@@ -31,6 +31,9 @@ reset_xcheck_netlist_command = poppy sim --threads 1 -nospecify -f $(1) --top re
 # One testbench run on a routed netlist: $(1) is the file list that scripts/gate_bench.sh writes
 gate_bench_command = poppy sim --threads 1 -nospecify -f $(1) --top helenium_dpd_tb --seed 1
 
+# One run of BENCH_TOP on a netlist without timing: $(1) is the file list, $(2) the plusargs
+gate_simulate_command = poppy sim --threads 1 -nospecify -f $(1) --top $(BENCH_TOP) --seed 1 $(2)
+
 # Clock tree
 # A bound on skew, so that the tree builder spends none of it on timing
 export CTS_ARGS := -max_skew 0.15
