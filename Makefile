@@ -1028,11 +1028,14 @@ check-pin-order-fails: $(BUILD)/views/SHA256SUMS scripts/compare_pin_order.py
 # Each revision's sign-off run comes ahead of its own checks, since the clock-slew check
 # and the worst-path tables read its parasitics. The checks of the views, the equivalence
 # proof of the final netlist and each own check's failing case follow. Release 1.0's make
-# goes on to revision 2 of the two-tap part, the derivative and its revision 3, whose own
-# makes build them and run the same.
+# goes on to revision 2 of the two-tap part, the derivative and its revisions 3 and 4, whose own
+# makes build them and run the same. Revision 2 of the two-tap part shares nothing with the
+# derivative's build, so the two run side by side, and revision 2's output is printed when both
+# have ended. Revision 4 starts from revision 3's final layout and follows it.
 SIGNOFF_FLAGS ?=
 # The layouts repeat exactly only at a fixed THREADS; the sign-off's own job count may differ.
 SIGNOFF_JOBS ?= $(THREADS)
+REV2_SIGNOFF_LOG := build/logs/signoff_$(DESIGN)_rev2.log
 
 ifeq ($(CONFIG),$(DESIGN))
 FAILING_CASES := eco-frozen-fails eco-limits-fails check-views-fails check-lef-frozen-fails worst-paths-fails
@@ -1044,9 +1047,15 @@ signoff: $(FINAL_GDS) eco views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths REVISION=eco || status=1; \
 	$(MAKE) -k equiv-eco check-views check-lef-frozen $(FAILING_CASES) || status=1; \
-	$(MAKE) signoff CONFIG=$(DESIGN)_rev2 || status=1; \
+	mkdir -p build/logs; \
+	{ $(MAKE) signoff CONFIG=$(DESIGN)_rev2 > $(REV2_SIGNOFF_LOG) 2>&1; echo $$? > $(REV2_SIGNOFF_LOG).status; } & \
 	$(MAKE) signoff CONFIG=$(DESIGN)_taps3 || status=1; \
+	wait; \
+	echo "== make signoff CONFIG=$(DESIGN)_rev2, run beside the derivative's"; \
+	cat $(REV2_SIGNOFF_LOG); \
+	test "$$(cat $(REV2_SIGNOFF_LOG).status)" = 0 || status=1; \
 	$(MAKE) signoff CONFIG=$(DESIGN)_taps3_rev3 || status=1; \
+	$(MAKE) signoff CONFIG=$(DESIGN)_taps3_rev4 || status=1; \
 	exit $$status
 else ifeq ($(CONFIG),$(DESIGN)_rev2)
 FAILING_CASES := eco-frozen-fails check-views-fails check-lef-frozen-fails check-pin-order-fails worst-paths-fails \
@@ -1078,7 +1087,7 @@ signoff: $(FINAL_GDS) views revision-metal
 	exit $$status
 else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
 FAILING_CASES := check-views-fails worst-paths-fails check-pin-order-fails reset-sweep-fails \
-	check-spare-cells-fails check-scan-drivers-fails check-operator-choices-fails test-engine-fails
+	check-spare-cells-fails check-scan-drivers-fails check-operator-choices-fails test-engine-fails test-capture-fails
 
 # The change is checked against revision 3's final layout, which the recipe builds first. The
 # capture testbench runs on the RTL and on the synthesized and final netlists.
@@ -1087,7 +1096,8 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks worst-paths || status=1; \
 	test -x $(RELEASE_BENCH) || $(MAKE) test CONFIG=$(DESIGN) || status=1; \
-	$(MAKE) test && $(MAKE) test-engine || status=1; \
+	$(MAKE) test && $(MAKE) test-engine && $(MAKE) test-capture || status=1; \
+	$(MAKE) -k test-capture-synth test-capture-final || status=1; \
 	$(MAKE) -k equiv-final check-views check-pin-order rev4-plan check-operator-choices $(FAILING_CASES) || status=1; \
 	$(MAKE) reset-sweep || status=1; \
 	exit $$status
@@ -1104,6 +1114,9 @@ signoff: $(FINAL_GDS) views
 	$(MAKE) -k equiv-final check-views check-floorplan check-pin-order reset-sweep $(FAILING_CASES) || status=1; \
 	exit $$status
 endif
+
+# Capture read-back testbench of revision 4
+include tests/capture_bench/capture_bench.mk
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) build/$(DESIGN)_rev2 $(TEST_DIR) build/ci

@@ -159,9 +159,12 @@ def upper_placed(registered):
             cell(far, "mux0", "mux2", "fb_reached", {"S": n("count10_n"), "A1": n("below9_n")}, "fb_reached_n")
         cell(far, "buf0", "buf", f"{stream}_reached_buf", {"A": n("reached_n")}, f"{stream}_reached_n_far")
     if registered:
+        # The feedback stream's result runs round the SRAMs from the channel's east end, so group
+        # 25's buffer, by the channel's west end, relays it.
+        cell(25, "buf0", "buf", "fb_reached_relay", {"A": new("fb_reached_n_far")}, "fb_reached_n_relay")
         cell(37, "buf0", "buf", "stream_buf", {"A": ("read_stream", 0)}, "read_stream_far")
         cell(34, "mux0", "mux2", "select", {"S": new("read_stream_far"), "A0": new("ref_reached_n_far"),
-                                            "A1": new("fb_reached_n_far")}, "reached_n_next")
+                                            "A1": new("fb_reached_n_relay")}, "reached_n_next")
         cell(30, "inv0", "inv", "reached_inv", {"A": new("reached_n_next")}, "reached_next")
         cell(30, "flop0", "flop", "reached_register", {"D": new("reached_next")}, "reached_held")
         cell(30, "buf0", "buf", "reached_buf", {"A": new("reached_held")}, "reached_far")
@@ -321,8 +324,7 @@ def main():
             connections.append(f"{OUTPUT.get(item['kind'], 'Y')} eco4_{item['out'][1]}")
         lines.append(f"  {{{item['cell']} {item['kind']} {item['name']} {{{' '.join(connections)}}}}}")
     lines.append("}")
-    # The one net that leaves the channel's far end runs round the SRAMs, about 1,000 um, on the
-    # upper layers.
+    # The net that leaves the channel's east end runs round the SRAMs on the upper layers.
     long_nets = ["eco4_fb_reached_n_far"] if variant in ("upper_placed", "upper_registered") else []
     lines.append(f"set plan_long_nets {{{' '.join(long_nets)}}}")
     open(out, "w").write("\n".join(lines) + "\n")

@@ -73,6 +73,16 @@ files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
 plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous",
   "+test=small_signal", "+test=fifth_order"]
 
+[[extra_bench]]
+top = "helenium_dpd_capture_tb"
+files = ["tb/dpd_model_pkg.sv", "tests/capture_bench/helenium_dpd_capture_tb.sv"]
+plusargs = ["+test=stopped_capture", "+test=feedback_absent",
+  "+test=stop_count +count=0", "+test=stop_count +count=1",
+  "+test=stop_count +count=31", "+test=stop_count +count=32", "+test=stop_count +count=33",
+  "+test=stop_count +count=95", "+test=stop_count +count=96",
+  "+test=stop_count +count=511", "+test=stop_count +count=512", "+test=stop_count +count=1023",
+  "+test=completed_then_stopped", "+test=core_reset", "+test=update_after_stop", "+test=stopped_twice"]
+
 # Faults of our own
 # The register-write latency fault on revision 3's copy of the register file, which revision 4
 # shares.
