@@ -799,6 +799,12 @@ endif
 ifeq ($(CONFIG),$(DESIGN))
 picture: $(ECO_BUILD)/final/$(DESIGN).gds
 	magick $(ECO_BUILD)/reports/6_final.png -strip -resize 640x -colors 256 doc/images/layout.png
+else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
+# Revision 4's picture shows the nets that the metal change routed again over the placement.
+picture: $(FINAL_GDS) scripts/rev4_picture.tcl
+	QT_QPA_PLATFORM=offscreen REV4_PICTURE_DEF=$(FINAL_DEF) REV4_PICTURE_NETS=$(BUILD)/reports/rev4_nets.rpt \
+		REV4_PICTURE_OUT=$(BUILD)/reports/rev4_nets.png $(CHECK_OPENROAD) scripts/rev4_picture.tcl
+	magick $(BUILD)/reports/rev4_nets.png -strip -resize 640x -colors 256 doc/images/layout_$(CONFIG).png
 else
 picture: $(FINAL_GDS)
 	magick $(BUILD)/reports/6_final.png -strip -resize 640x -colors 256 doc/images/layout_$(CONFIG).png
@@ -954,6 +960,20 @@ gate-reset-fabric-fails: $(ECO_BUILD)/final/$(DESIGN).gds
 # Scan drivers of revision 4 against revision 3: every scan input, lock-up latch input and scan-out
 # keeps its driver. The check must fail on a copy of the changed DEF with one scan input moved to the
 # net of the next one in the NETS section.
+# Revision 4's new logic on the sign-off's parasitics, for the run record: the transitions of the
+# used spare cells' nets, the paths through them and hold on the read-back flag's scan path. The
+# report must fail without parasitics.
+.PHONY: rev4-paths rev4-paths-fails
+REV4_PATHS = REV4_PATHS_DEF=$(CHECK_DEF) REV4_PATHS_SDC_DIR=$(CHECK_SDC_DIR) REV4_PATHS_PLAN=eco/rev4_plan.tcl \
+	$(CHECK_OPENROAD) scripts/rev4_paths.tcl
+
+rev4-paths:
+	REV4_PATHS_SPEF_DIR=build/signoff/$(CHECK_SIGNOFF_NAME)/parasitics REV4_PATHS_OUT=$(CHECKS_DIR)/rev4_paths.txt $(REV4_PATHS)
+
+rev4-paths-fails:
+	@mkdir -p $(CHECKS_DIR)/rev4_paths_bad
+	! REV4_PATHS_SPEF_DIR=$(CHECKS_DIR)/rev4_paths_bad/none REV4_PATHS_OUT=$(CHECKS_DIR)/rev4_paths_bad/paths.txt $(REV4_PATHS)
+
 .PHONY: check-scan-drivers check-scan-drivers-fails
 SCAN_DRIVERS = python3 scripts/check_scan_drivers.py build/$(DESIGN)_taps3_rev3/final/$(DESIGN).def
 SCAN_DRIVERS_BAD := $(CHECKS_DIR)/scan_drivers
@@ -1087,14 +1107,15 @@ signoff: $(FINAL_GDS) views revision-metal
 	exit $$status
 else ifeq ($(CONFIG),$(DESIGN)_taps3_rev4)
 FAILING_CASES := check-views-fails worst-paths-fails check-pin-order-fails reset-sweep-fails \
-	check-spare-cells-fails check-scan-drivers-fails check-operator-choices-fails test-engine-fails test-capture-fails
+	check-spare-cells-fails check-scan-drivers-fails check-operator-choices-fails test-engine-fails test-capture-fails \
+	rev4-paths-fails
 
 # The change is checked against revision 3's final layout, which the recipe builds first. The
 # capture testbench runs on the RTL and on the synthesized and final netlists.
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k project-checks worst-paths || status=1; \
+	$(MAKE) -k project-checks worst-paths rev4-paths || status=1; \
 	test -x $(RELEASE_BENCH) || $(MAKE) test CONFIG=$(DESIGN) || status=1; \
 	$(MAKE) test && $(MAKE) test-engine && $(MAKE) test-capture || status=1; \
 	$(MAKE) -k test-capture-synth test-capture-final || status=1; \
