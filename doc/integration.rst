@@ -13,9 +13,12 @@ carries the same outline and pins. Revision 2 of the two-tap part (release
 1.2) keeps them too (section Revision 2 of the two-tap part). The three-tap
 derivative (release 1.1) is a block of its own outline with the same pins in
 the same order (section Three-tap derivative). Revision 3 of the three-tap
-part (release 1.3) replaces it in production with a smaller outline and the
+part (release 1.3) replaced it in production with a smaller outline and the
 same pins in the same order (section Revision 3 of the three-tap part).
-Release 1.1 stays buildable from the same checkout.
+Revision 4 of the three-tap part (release 1.4) now takes over production. It
+is revision 3's layout changed in metal only, with the same LEF outline, pins
+and pin order (section Revision 4 of the three-tap part). Releases 1.1 and 1.3
+stay buildable from the same checkout.
 
 
 Parts
@@ -53,16 +56,22 @@ tells the design revisions apart by the ID register.
      - ``helenium_dpd_taps3``
      - 2
      - 0x4844_0203
-   * - revision 3 of the three-tap part, production
+   * - revision 3 of the three-tap part
      - 1.3
      - ``helenium_dpd_taps3_rev3``
      - 3
      - 0x4844_0303
+   * - revision 4 of the three-tap part, production
+     - 1.4
+     - ``helenium_dpd_taps3_rev4``
+     - 4
+     - 0x4844_0403
 
 The two revisions of release 1.0 read the same ID, so software cannot tell
 engineering samples from the first production parts. Production of the
-three-tap part moves from the derivative to revision 3. The derivative stays
-buildable from the same checkout.
+three-tap part moved from the derivative to revision 3 and now moves to
+revision 4. The derivative and revision 3 stay buildable from the same
+checkout.
 
 
 Clocks and resets
@@ -696,13 +705,13 @@ workload run is 63.3 mW, as in release 1.0.
 Revision 3 of the three-tap part
 ================================
 
-Revision 3 of the three-tap part (release 1.3) is the production part of the
-three-tap design, at design revision 3. It gates the clocks of most register
-banks where the derivative recirculated them through hold multiplexers, and it
-adds spare cells and a revision field that a metal change can set
-(specification, section Revision 3 of the three-tap part). At the ports it
-behaves as the derivative does, apart from the ID register. It is built to the
-same production limits.
+Revision 3 of the three-tap part (release 1.3) is design revision 3, and it
+was the production part of the three-tap design until revision 4. It gates the
+clocks of most register banks where the derivative recirculated them through
+hold multiplexers, and it adds spare cells and a revision field that a metal
+change can set (specification, section Revision 3 of the three-tap part).
+At the ports it behaves as the derivative does, apart from the ID register.
+It is built to the same production limits.
 
 .. list-table::
    :header-rows: 1
@@ -789,3 +798,81 @@ of section Hand-off.
      - revision 3's own, with the spare flops and the lock-up latches
    * - pin order
      - revision 3's positions in release 1.0's sequence
+
+
+Revision 4 of the three-tap part
+================================
+
+Revision 4 of the three-tap part (release 1.4) is the production part of the
+three-tap design, at design revision 4. It is revision 3's final layout with a
+change in metal only. Spare cells of revision 3 are connected so that the
+capture windows return what a stopped capture wrote, and the revision field
+is moved to 4 (specification, section Revision 4 of the three-tap part). No
+cell is added, removed, moved or resized. Nothing changes at the pins, and the
+production limits, the constraints and the scan order are revision 3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision 3
+     - Revision 4
+   * - ID register
+     - 0x4844_0303
+     - 0x4844_0403
+   * - capture windows after a core reset, before a capture has completed
+     - every word reads 0 (erratum below)
+     - words that the last capture reached in whole blocks of 32 samples
+       return their samples (interface description, section Windows)
+   * - outline, signal pins and supply pins in the LEF
+     - 2,570 x 1,285 um, as in section Revision 3 of the three-tap part
+     - the same
+   * - pin order
+     - ``doc/pin_order_taps3_rev3.txt``
+     - the same file
+   * - layers
+     - own
+     - revision 3's base layers and TopMetal1, so only Metal1 to Metal5 and
+       their vias differ
+   * - LEF obstructions
+     - own
+     - may differ where nets were routed again
+   * - scan order
+     - own
+     - revision 3's
+   * - GDS, netlist, SPEF, Liberty and SDC
+     - own
+     - own, to be used together
+
+A chip floorplanned for revision 3 takes revision 4 in the same place with
+the same pin connections. It must still take revision 4's views, since the
+GDS, the netlist, the parasitics and the timing models are new.
+
+Its views are built by ``make views CONFIG=helenium_dpd_taps3_rev4`` into
+``build/helenium_dpd_taps3_rev4/views/`` and read back by ``make check-views
+CONFIG=helenium_dpd_taps3_rev4``. The set is revision 3's. The sign-off's
+frozen table holds the outline, pins, pin order and base layers against
+revision 3's final layout, and the pin order file is compared with
+``doc/pin_order_taps3_rev3.txt``. The sign-off figures of revision 4 are in
+the run record of run 26.
+
+Erratum of revisions 1 to 3
+---------------------------
+
+Every part before revision 4 of the three-tap part (design revisions 1 to 3)
+reads 0 from every word of CAPTURE_REF and CAPTURE_FB after a core reset until
+one capture has completed. That includes the words that a stopped capture
+wrote. A bring-up sequence that starts a capture with the observation receiver
+not yet aligned, sees it never complete and stops it therefore reads nothing
+back, not even the reference stream, which did fill (design review, R4-01 and
+M4-04).
+
+After each core reset, software must let one capture complete before it
+relies on the windows of a stopped capture. A capture completes only when both
+streams are full, and the feedback count moves only on ``fb_valid``, so the
+observation receiver must be presenting ``fb_valid``. Any data will do, and
+FB_OFFSET 0 completes soonest. With no feedback at all, both windows read 0
+on these parts. Revision 4 needs no workaround, although it returns a stopped
+capture's words only in whole blocks of 32 samples until a capture has
+completed.

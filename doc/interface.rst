@@ -119,8 +119,8 @@ value of an output while its domain is in reset.
      -
      - scan shift enable and test mode, both 0 in functional operation.
        The clock gates open on ``scan_en``. In releases 1.0 to 1.2
-       ``test_mode`` opens them as well, and in revision 3 it opens only the
-       engine's busy gate.
+       ``test_mode`` opens them as well, and in revisions 3 and 4 it opens
+       only the engine's busy gate.
    * - ``scan_in``
      - in
      - 8
@@ -304,8 +304,8 @@ entered in the same row, in ``fabric_clk`` cycles. For the window after a
 core reset, F1 is the first rising edge of ``fabric_clk`` after the start of
 core cycle 0, and F2, F3 and F4 are the edges after it. Rows for revision 2
 hold for both parts of that revision, revision 2 of the two-tap part and the
-three-tap derivative, and for revision 3 of the three-tap part, whose bridges
-are the same.
+three-tap derivative, and for revisions 3 and 4 of the three-tap part, whose
+bridges are the same.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,9 @@ ID, RR is the design revision and TT is the value of TAPS. RR is 1 in release
 1.0, and 2 in revision 2 of the two-tap part (release 1.2) and in the
 three-tap derivative (release 1.1). RR is 3 in revision 3 of the three-tap
 part (release 1.3), which reads 0x4844_0303 and otherwise answers every
-register as the derivative does.
+register as the derivative does. RR is 4 in revision 4 of the three-tap part
+(release 1.4), which reads 0x4844_0403 and differs from revision 3 only in
+what the capture windows return after a stopped capture (section Windows).
 
 .. list-table::
    :header-rows: 1
@@ -658,10 +660,42 @@ the coefficient only. The tables follow at the next REBUILD or update.
 active. Half h = 0 returns bits 63:32 of the word (G_I in 31:16, G_Q in
 15:0) and h = 1 returns bits 31:0 (S_I, S_Q).
 
-*CAPTURE_REF and CAPTURE_FB.* Word k holds sample k of the last capture, I and
-Q sign-extended to 16 bits. Samples that a stopped capture did not reach keep
-their earlier value, and a word that no capture has written since the core
-reset reads 0.
+*CAPTURE_REF and CAPTURE_FB, revision 4.* Word k holds sample k of the last
+capture, I and Q sign-extended to 16 bits. Samples that a stopped capture did
+not reach keep their earlier value. Until a capture has completed since the
+core reset, word k returns its sample only when the last capture reached it in
+whole blocks of 32 samples, that is when k < 32 x floor(n / 32), where n is
+the number of samples that the last capture wrote into the stream read. Other
+words read 0. The count holds after STOP until the next start, and a stream
+that filled (n = 1024) returns every word. Once a capture has completed since
+the core reset, every word returns its sample.
+
+For example, a capture stopped at n = 100 samples after a core reset returns
+words 0 to 95, and words 96 to 1023 read 0, although 96 to 99 were written.
+With n below 32 nothing is returned, n = 511 returns words 0 to 479, n = 512
+returns 0 to 511 and n = 1023 returns 0 to 991. A capture stopped with no
+feedback at all after the reference stream filled returns the whole reference
+window, and the feedback window reads 0. After a completed capture, a shorter
+stopped one leaves the words that it did not reach with the completed
+capture's samples. Two stopped captures in a row after a core reset are a
+case of their own. The count is the second capture's, so words that the
+second did not reach read 0 even where the first wrote them.
+
+*CAPTURE_REF and CAPTURE_FB, revisions 1 to 3.* Word k holds sample k of the
+last capture, I and Q sign-extended to 16 bits. Samples that a stopped capture
+did not reach keep their earlier value, and a word that no capture has written
+since the core reset reads 0.
+
+Erratum of revisions 1 to 3 (design review, M4-04). After a core reset every
+word of both windows reads 0 until one capture has completed, including the
+words that a stopped capture wrote. For example, after a core reset, CAPTURE,
+about 100 DAC and feedback samples and STOP (OKAY, STICKY bit 8 set, block
+idle), CAPTURE_REF 5 and CAPTURE_FB 5 read 0 instead of sample 5. Software
+must let one capture complete after each core reset before it relies on the
+windows of a stopped capture. A capture completes only when both streams are
+full, and the feedback count moves only on ``fb_valid``, so this needs the
+feedback valid running. Any data will do, and FB_OFFSET 0 completes soonest.
+With no feedback at all, both windows read 0.
 
 
 Where requests meet

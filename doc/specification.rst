@@ -116,8 +116,9 @@ There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
 ``scan_shift`` one 25 MHz tester clock (40 ns) drives both clock ports, and
 ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the core reset
 synchronizer, and in releases 1.0 to 1.2 it also forces the clock gates on
-(revision 3: section Revision 3 of the three-tap part). It is static in functional
-operation (integration notes, section Clocks and resets).
+(revisions 3 and 4 of the three-tap part: section Revision 3 of the three-tap
+part). It is static in functional operation (integration notes, section Clocks
+and resets).
 
 
 Sample timing
@@ -409,7 +410,11 @@ clock gate, which is enabled while the capture is busy.
 
 The bus reads capture words only while the capture and the engine are idle.
 A word not written since reset must not reach the bus, so the unit returns 0
-for any word that no capture has written since reset.
+for any word that no capture has written since reset. Revisions 1 to 3 return
+0 for every word until a capture has completed since reset, even for words
+that a stopped capture wrote. Revision 4 also returns the words that a
+stopped capture reached in whole blocks of 32 samples (section Revision 4 of
+the three-tap part).
 
 
 Adaptation
@@ -638,17 +643,18 @@ In releases 1.0 to 1.2, three ``dpd_clock_gate`` instances, each wrapping
 ``sg13g2_slgcp_1``, gate the capture write logic, the adaptation engine's
 datapath and the table-write staging registers. Their enables come from
 registers in the same domain, and ``test_enable`` (``scan_en`` or
-``test_mode``) opens them in test. Revision 3 of the three-tap part has 68
-gates, and its new gates open on ``scan_en`` alone (section Revision 3 of the
-three-tap part).
+``test_mode``) opens them in test. Revisions 3 and 4 of the three-tap part
+have 68 gates, and the new gates open on ``scan_en`` alone (section Revision 3
+of the three-tap part).
 
 Every flip-flop is a scan flop on one of eight chains, stitched by location
 after the first global placement and balanced to within one flop. Where a
 chain passes from one clock tree to the other, a lock-up latch
 (``sg13g2_dllrq_1``) is inserted. No chain ends on a synchronizer's first
 stage. The scan order is frozen for the ECO and for revision 2 of the
-two-tap part. The RTL declares the scan ports
-and ties ``scan_out`` low until the chains are stitched.
+two-tap part, and revision 4 of the three-tap part keeps revision 3's. The
+RTL declares the scan ports and ties ``scan_out`` low until the chains are
+stitched.
 
 
 Sizing
@@ -1927,3 +1933,358 @@ cycle late.
    * - ``dpd_adapt``
      - register by register, with the rebuild's level decode as in revision
        2, since the tidied decode is proved on its own from the reset
+
+
+Revision 4 of the three-tap part
+================================
+
+Revision 4 of the three-tap part (release 1.4) takes over production of the
+three-tap design from revision 3. It is design revision 4 at three taps and
+reads 0x4844_0403 in the ID register. It corrects what the bus reads from the
+capture windows after a stopped capture (design review, R4-01), and it is
+made as a metal-only change of revision 3's final layout (release 1.3, final
+DEF 56c11c4981bed2a8). The top module, its ports, pins and pin order, the
+clocks, modes, SRAMs, outline, clock tree, grid, scan order and the place of
+every cell are revision 3's. Its constraints are revision 3's, and its locked
+limits are revision 3's with the revision byte at 4.
+
+``make gds CONFIG=helenium_dpd_taps3_rev4`` builds it in
+``build/helenium_dpd_taps3_rev4`` from revision 3's final database, which it
+builds first if needed. The design description is
+``designs/helenium_dpd_taps3_rev4.json``, and the sign-off configuration is
+``helenium_dpd_taps3_rev4`` with its locked limits. The RTL is revision 3's
+with ``eco/rev4_rtl.patch`` applied, and make writes the patched copies of
+the three files that it changes into the build folder.
+
+Read-back after a stopped capture
+---------------------------------
+
+In revisions 1 to 3 the bus data of a window is gated by the flag
+``captured``, which is set only when a capture completes. After a core reset
+every window word therefore reads 0 until one capture has completed, including
+the words that a stopped capture has written since. That is the bring-up
+case. A chip whose observation receiver is not yet aligned starts a
+capture, sees it never complete, stops it, and reads nothing back, not even
+the reference stream, which did fill.
+
+Revision 4 keeps the rule that word k holds sample k of the last capture and
+that words a stopped capture did not reach keep their earlier value. Until a
+capture has completed since the core reset, word k returns its sample only
+when the last capture reached it in whole blocks of 32 samples, that is when
+
+::
+
+   k < 32 x floor(n / 32)
+
+with n the number of samples that the last capture wrote into the stream read.
+Other words read 0. The counts hold after STOP until the next start, and a
+stream that filled (n = 1,024) returns every word. Once a capture has completed
+since the core reset, every word returns its SRAM word as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Samples reached after a core reset (n)
+     - Words returned
+     - Words that read 0
+   * - 0 to 31
+     - none
+     - 0 to 1023
+   * - 100
+     - 0 to 95
+     - 96 to 1023 (96 to 99 were written)
+   * - 511
+     - 0 to 479
+     - 480 to 1023
+   * - 512
+     - 0 to 511
+     - 512 to 1023
+   * - 1023
+     - 0 to 991
+     - 992 to 1023
+   * - 1024 (stream full)
+     - 0 to 1023
+     - none
+
+After a completed capture, a shorter stopped one leaves the words that it did
+not reach with the completed capture's samples (design review, M4-05).
+
+The rule differs in two ways from what the interface description promised
+for revisions 1 to 3. The first is the rounding to blocks of 32 samples,
+explained below. The second is two stopped captures in a row after a reset.
+The counts are those of the last capture, so words that the second capture
+did not reach read 0 even where the first one wrote them. The exact rule
+would need a high-water mark of the counts, about 22 flops, and revision 3
+has eight spare flops.
+
+Logic
+-----
+
+Bits 9 to 5 of the read index, ``{read_half, ref_address[8:5]}``, are
+compared with bits 10 to 5 of each stream's count. Both address registers
+(``ref_address`` and ``fb_address``) load the read index in every cycle
+without a write, and no capture runs while a read is served, because a window
+access with the capture or the engine busy gets ERROR. In the cycles before
+the acknowledge both registers therefore hold the index, and the reference
+stream's register serves both streams. ``read_stream`` selects the result of
+the stream read, and the spare flop ``u_spare_cells.group30_flop0`` holds it
+in the cycle before the acknowledge (``bus_reached``). The bus data is gated
+by ``captured | bus_reached`` in place of ``captured``.
+
+Every new path is an ordinary single-cycle ``core_clk`` path, with no timing
+exception. The flag ``captured`` keeps its own next-state logic and its scan
+load. Only its load in the read-back gating (input B of cell ``_048427_``)
+moves to the output of the new gate.
+
+The patch changes three files. ``dpd_capture`` gets the comparison and the
+new gating, ``dpd_spare_cells`` gives group 30's flop the comparison through
+two new ports, and ``helenium_dpd`` wires the two together. The held result
+has to be the spare flop itself in the RTL, because the sign-off's rtl proof
+pairs registers by name. With the register written in ``dpd_capture`` the
+proof found the next state of ``u_spare_cells.group30_flop0`` different from
+the RTL's (run 25).
+
+Why the comparison is rounded and held
+--------------------------------------
+
+The count registers are 1x flops (``sg13g2_sdfrbpq_1``), and at the slow
+corner one of them drives only about 350 um of wire within the 0.6 ns
+transition limit. The capture logic sits in the 120 um channel between the
+capture SRAM rows, with ``u_fb0`` and ``u_fb1`` on the south side and
+``u_ref0``, ``u_ref1`` and tap 1's table on the north side. The core edge
+closes the channel on the east, so every net leaves it at its west end. Only
+groups 23 and 26 (20 cells) stand within reach of the count registers. A full
+comparison needs all 22 count bits (0 to 10 of both streams) at gates near
+the registers, and it cannot close (design review, M4-01).
+
+The read-back gate's input must also arrive within about 2.8 ns of the count
+registers' clock edge, because the read-data path from the gate to the
+bridge's response register takes about 4.2 ns of the 8.333 ns period. The
+comparison of bits 9 to 5 alone still missed it by 0.26 ns at the sign-off.
+Held one cycle ahead in group 30's flop, it has the whole cycle. Run 25 mapped each attempt
+on revision 3's database before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 20 22
+
+   * - Comparison
+     - Spare cells
+     - Worst setup (ns)
+     - New or changed nets over the transition target
+   * - all 22 count bits, combinational
+     - 66 in 12 groups
+     - -7.69
+     - 33
+   * - all 22 count bits, result held in a flop
+     - 69 in 13 groups
+     - -3.89
+     - 34
+   * - bits 9 to 5, combinational, spares chosen by distance
+     - 39 in 6 groups
+     - -1.85
+     - 10
+   * - bits 9 to 5, combinational, spares placed by hand along the channel
+     - 39 in 5 groups
+     - +0.13 at global route, -0.264 at the sign-off after routing
+     - 1 (0.616 ns at the sign-off)
+   * - bits 9 to 5, held in group 30's flop (revision 4)
+     - 45 in 8 groups
+     - +2.51
+     - none
+
+Spare cells
+-----------
+
+The change uses 45 spare cells in eight groups. ``eco/rev4_plan.tcl`` lists
+each cell with its role and the net on each pin. Cell names below are short
+for ``u_spare_cells.group<N>_<cell>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Group
+     - Cells
+     - Role
+   * - 23
+     - ``inv0``, ``nand0``, ``nand1``, ``nor0``, ``aoi0``, ``nor1``,
+       ``oai0``, ``mux0``, ``buf0``, ``inv1``
+     - index bit 5 inverted for both streams (``inv0``), the reference
+       stream's bits 5 to 7 (``oai0`` used as a NAND2), and count bits 8 and
+       9 carried to group 27 (``buf0``, ``inv1``)
+   * - 27
+     - ``nand0``, ``nor0``, ``aoi0``, ``nor1``, ``nand1``, ``oai0``,
+       ``mux0``, ``buf0``
+     - the reference stream's bits 8 to 10, and the buffer of its result
+   * - 26
+     - ``nand0``, ``nand1``, ``nor0``, ``aoi0``, ``nor1``, ``oai0``,
+       ``mux0``, ``buf0``, ``inv0``, ``inv1``
+     - the feedback stream's bits 5 to 7, and count bits 8, 9 and 10 carried
+       to group 22
+   * - 22
+     - ``nand0``, ``nor0``, ``aoi0``, ``nor1``, ``nand1``, ``oai0``,
+       ``mux0``, ``buf0``
+     - the feedback stream's bits 8 to 10, and the buffer of its result
+   * - 25
+     - ``buf0``
+     - relay of the feedback stream's result by the channel's west end
+   * - 34
+     - ``mux0``
+     - stream select
+   * - 30
+     - ``inv0``, ``flop0``, ``buf0``
+     - the held result
+   * - 37
+     - ``buf0``, ``inv0``, ``inv1``, ``nand0``
+     - ``read_stream`` to the select, ``captured`` inverted, the held result
+       inverted, and the read-back flag ``captured | bus_reached``
+
+``make check-spare-cells`` is given the plan (``--used eco/rev4_plan.tcl``).
+It checks that every cell the plan names drives its net and that every other
+spare is still tied, with its output open. Its failing cases are revision 3's
+and a plan with ``group23_mux0`` left out.
+
+The revision field moves bits 0 and 1 to their tie-low cells and bit 2 to its
+tie-high cell, so the revision byte reads 4 instead of 3.
+
+Metal-only stage
+----------------
+
+``eco/rev4_capture_metal.tcl`` works on revision 3's final database. It lifts
+``dont_touch`` from the cells and nets it needs, reconnects them as the plan
+says, moves the revision field, routes only the changed nets and puts
+``dont_touch`` back. The stage stops on any cell added, removed, moved or
+resized, on any DRC marker or antenna violation, and on any unrouted net. The
+long net ``eco4_fb_reached_n_far``, from group 22's buffer round the SRAMs to
+group 25's relay, is kept to Metal4 and Metal5, whose capacitance per micron
+is lower (``tools/eco_net_layers.tcl``). Without the relay it ran on to the
+select in group 34 and reached 0.6165 ns of transition at the sign-off's slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result of the stage (run 26)
+     - Value
+   * - instances
+     - 196,352, none added, removed, moved or resized
+   * - spare cells used
+     - 45
+   * - new nets
+     - 44
+   * - nets routed again
+     - 76
+   * - antenna violations, DRC markers
+     - 0, 0
+
+The 76 nets are the 44 new ones and the existing nets that gained or lost a
+pin. Those are the copies of the count and address bits, ``read_half``,
+``captured``, the revision bits and the tie nets of the used spares. Their
+lengths are in ``build/helenium_dpd_taps3_rev4/reports/rev4_nets.rpt``, and
+the longest are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 10 40
+
+   * - Net
+     - Length (um)
+     - Pins
+     - Connects
+   * - ``net4185``
+     - 954.0
+     - 6
+     - inverted copy of address bit 8, now also to groups 27 and 22
+   * - ``u_capture.read_half``
+     - 927.9
+     - 9
+     - index bit 9, now also to groups 27 and 22
+   * - ``eco4_fb_reached_n_far``
+     - 925.3
+     - 2
+     - group 22's buffer to group 25's relay, on Metal4 and Metal5
+   * - ``eco4_ref_reached_n_far``
+     - 736.0
+     - 2
+     - group 27's buffer to the select
+   * - ``eco4_reached_far``
+     - 604.0
+     - 2
+     - group 30's buffer to group 37
+
+The sign-off figures of the changed layout (slack, transitions, antenna and
+DRC) are in the run record of run 26.
+
+Scan
+----
+
+The metal change must leave the chains shifting as in revision 3 (design
+review, M4-02). The Q of ``captured`` keeps its scan load, a hold buffer to
+the next cell's scan input. Group 30's flop keeps its scan input, its scan
+enable and its place in its chain. Only its D input and a new load on its Q
+change. ``make
+check-scan-drivers`` compares the changed DEF with revision 3's and checks
+that every scan input (7,044), lock-up latch input (5) and scan-out (8) keeps
+its driver. Its failing case moves one scan input to the next one's net. The
+scan-shift simulation runs through all eight chains on the final netlist.
+
+Equivalence
+-----------
+
+Revision 4's reference synthesis takes revision 3's operator choices
+(``SYNTH_LIKE``), as revision 2 took release 1.0's (design review, F2-03), so
+that the proofs pair the same multipliers and adders (M4-03). ``make
+check-operator-choices`` confirms that all 92 of revision 3's choices are
+among revision 4's 93, the new one being the comparison. Its failing case
+changes one of revision 3's choices. The sign-off's equiv check (final netlist
+against revision 4's synthesized RTL) and its rtl check (against revision 4's
+RTL) pass.
+
+Verification
+------------
+
+The capture testbench (``tests/capture_bench``, top
+``helenium_dpd_capture_tb``) holds the failing case of R4-01 and its
+variants, and each run goes through both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Case
+   * - ``+test=stopped_capture``
+     - core reset, CAPTURE, about 100 samples of each stream, STOP, then
+       CAPTURE_REF 5 and CAPTURE_FB 5 and both windows against the rule
+   * - ``+test=feedback_absent``
+     - CAPTURE with no feedback at all, STOP after more than 1,024 DAC
+       samples. The reference window is full and the feedback window reads 0.
+   * - ``+test=stop_count +count=N`` (N = 0, 1, 31, 32, 33, 95, 96, 511,
+       512, 1023)
+     - a capture stopped after exactly N feedback samples and, where a STOP
+       can come that early (N of 16 or more), one stopped after exactly N
+       reference samples, each after its own core reset. Words from
+       32 x floor(N/32) to N - 1 were written and must read 0.
+   * - ``+test=completed_then_stopped``
+     - a completed capture with FB_OFFSET 23, then a shorter stopped one
+   * - ``+test=core_reset``
+     - a completed capture, a core reset, after which every word reads 0,
+       then a stopped capture
+   * - ``+test=update_after_stop``
+     - a stopped CAPTURE, then an UPDATE to completion, whose capture both
+       windows then hold
+   * - ``+test=stopped_twice``
+     - two stopped captures after a reset, the second shorter
+
+``make test-capture`` runs them on the RTL, and ``make test-capture-synth``
+and ``make test-capture-final`` on the synthesized and final netlists. They
+pass on all three (run 26). ``make test-capture-fails`` runs the first two on revision 3's
+RTL, where both fail in both simulators, each on its own message.
+
+Beyond that, revision 4 is checked as revision 3 is. The locked testbench
+passes its twelve runs and the reset sweep at revision 4, and the engine
+testbench, the gate-level runs, the four-state reset check and ``make
+check-spare-cells`` with its failing cases run on revision 4 as well.

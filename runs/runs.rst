@@ -325,6 +325,24 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,021,531 (revision 3)
+   * - r25 mapping of revision 4's read-back comparison onto revision 3's spare cells, five variants, and a routed trial of the combinational one (FAIL at the sign-off's slack and electrical checks)
+     - ac83b69
+     - global route in memory; one trial to sign-off slack and electrical
+     - -7.69 to +2.51 through the new cells (global route); -0.264 (trial, sign-off)
+     - not recorded
+     - +0.18 to +0.88 through the new cells
+     - none
+     - 0 (trial)
+     - 1,021,531
+   * - r26 revision 4 of the three-tap part, metal-only change of revision 3's layout, make signoff of its configuration with --record (PASS)
+     - ac83b69
+     - metal-only change, sign-off and our checks
+     - +0.424 (sign-off)
+     - 0
+     - +0.100 (sign-off, 60 ps)
+     - none
+     - 0
+     - 1,021,531
 
 CI time
 -------
@@ -460,6 +478,18 @@ power floor there. The engine testbench's run test=fifth_order keeps the
 fifth-order basis samples near 35 counts rms above the floor and catches it
 in the sign-off's mutants check (run 23). The engine testbench does not count
 at a release, so the survivor stays listed for the main testbench.
+
+Revision 4 (run 26), with the main testbench alone, leaves three survivors of
+its own draw, and its extra testbenches catch two of them. 13 is the same
+capture SRAM write enable as revision 3's and stays argued as above. 24 holds
+the clock of group 30's spare flop at 0, which is the new register that holds
+the read-back comparison. The main testbench reads no capture window after a
+stopped capture, and after a completed one the flag ``captured`` returns every
+word whatever the flop holds, so no run of it can see the flop. The capture
+testbench's run test=feedback_absent catches it. 25 is a bit of the engine's
+fifth-order history, like revision 3's 24, and the engine testbench's run
+test=fifth_order catches it. Neither extra testbench counts at a release, so
+27 of 30 stand for the main testbench alone there, above the bar.
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,

@@ -107,3 +107,25 @@ helenium_dpd_taps3_rev3,synth_cells,54377
 helenium_dpd_taps3_rev3,timed_endpoints,41031
 helenium_dpd_taps3_rev3,update_cycles_at_three_taps,21560
 helenium_dpd_taps3_rev3,wire_length_um,3.42947e+06
+helenium_dpd_taps3_rev4,bench_both_resets_error_edges_max,3
+helenium_dpd_taps3_rev4,bench_both_resets_error_edges_min,2
+helenium_dpd_taps3_rev4,bench_cycles_per_sample,2
+helenium_dpd_taps3_rev4,bench_fabric_reset_error_edges,2
+helenium_dpd_taps3_rev4,bench_passthrough_cycles,2
+helenium_dpd_taps3_rev4,bench_revision,4
+helenium_dpd_taps3_rev4,bench_taps,3
+helenium_dpd_taps3_rev4,bench_update_cycles,21560
+helenium_dpd_taps3_rev4,cell_area_um2,1.02153e+06
+helenium_dpd_taps3_rev4,core_area_um2,3.1363e+06
+helenium_dpd_taps3_rev4,die_area_um2,3.30245e+06
+helenium_dpd_taps3_rev4,excepted_endpoints,1304
+helenium_dpd_taps3_rev4,exceptions,10
+helenium_dpd_taps3_rev4,hold_slack_ns,0.099592
+helenium_dpd_taps3_rev4,max_delays_ns,8.333
+helenium_dpd_taps3_rev4,period_ns,8.333
+helenium_dpd_taps3_rev4,power_mw,59.8699
+helenium_dpd_taps3_rev4,setup_slack_ns,0.423856
+helenium_dpd_taps3_rev4,synth_cells,54337
+helenium_dpd_taps3_rev4,timed_endpoints,41033
+helenium_dpd_taps3_rev4,update_cycles_at_three_taps,21560
+helenium_dpd_taps3_rev4,wire_length_um,3.43996e+06

@@ -16,18 +16,27 @@ design revision 2 patched in by a functional ECO. Revision 3 of the three-tap
 part, release 1.3, takes over production of the three-tap design. It gates
 the clocks of the registers that hold most of the time and comes to about
 54,400 cells on a 2,570 x 1,285 um die, with spare cells and a
-metal-programmable revision field.
+metal-programmable revision field. Revision 4 of the three-tap part, to be
+release 1.4, is revision 3's layout changed in metal only, with 45 of its
+spare cells, so that the capture windows read back what a stopped capture
+wrote.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
 ![Routed layout of the three-tap derivative](doc/images/layout_helenium_dpd_taps3.png)
 ![Routed layout of revision 2 of the two-tap part](doc/images/layout_helenium_dpd_rev2.png)
 ![Routed layout of revision 3 of the three-tap part](doc/images/layout_helenium_dpd_taps3_rev3.png)
+![Nets routed again by revision 4's metal-only change](doc/images/layout_helenium_dpd_taps3_rev4.png)
 
 The pictures are the routed layouts of release 1.0's ECO revision, of the
 derivative, of revision 2 of the two-tap part and of revision 3 of the
 three-tap part (commit c02e3f1), drawn by `flow/finish.tcl` and scaled down
 to 640 pixels. The first and the third differ in eight cells
-(6 added, 1 removed, 1 resized).
+(6 added, 1 removed, 1 resized). The fifth is revision 4's final layout
+(run 26, commit ac83b69's layout) with only the 76 nets that its metal-only
+change routed again drawn over the placement, by `make picture
+CONFIG=helenium_dpd_taps3_rev4`. They run in the capture channel in the
+south-east and out of its west end to the spare flop and the read-back gate
+in the north.
 
 ## Status
 
@@ -104,6 +113,29 @@ case failed, and all five final DEFs equal run 22's byte for byte. `signoff
 run --release` then passed on revision 3 (run 24, section Release bars on
 revision 3). Release 1.1 stays buildable from the same checkout.
 
+Revision 4 of the three-tap part (design revision 4, ID 0x4844_0403) fixes
+the capture read-back of every earlier revision, which reads every window
+word as 0 after a core reset until a capture has completed, so that a
+stopped capture cannot be read back (design review, R4-01; the interface
+description gives the erratum of revisions 1 to 3 and its workaround). It is
+a metal-only change of revision 3's final layout: 45 spare cells connected,
+the revision field moved from 3 to 4, 76 nets routed again, no cell added,
+removed, moved or resized (specification, section Revision 4 of the
+three-tap part). The plan's full comparison of the read index with the
+counts did not close in the spare cells, in timing or in transition, and
+neither did the comparison of index bits 9 to 5 as gates alone (run 25).
+Revision 4 therefore returns a stopped capture's words in whole blocks of 32
+samples, and holds the comparison one cycle ahead of the acknowledge in
+group 30's spare flop. Its sign-off configuration is
+`signoff/helenium_dpd_taps3_rev4.toml`. Run 26 signed it off on the
+development build at commit ac83b69 (final DEF `036d428110432eba`): `SIGNOFF
+PASS helenium_dpd_taps3_rev4: 32 passed`, with the frozen base layers, clock
+tree, pins and outline unchanged against revision 3 and the change's goals
+(cells added, removed, moved and resized) at 0. Release 1.4 is not made yet.
+Its run, `make signoff` of all six configurations from a clean checkout and
+`signoff run --release` on revision 4, is still to come, and until then
+revision 3 stays the production part.
+
 | Release | Commit | Configurations | Release run |
 |---|---|---|---|
 | 1.0 | 8930482 | `helenium_dpd` (base and ECO revisions) | run 09 |
@@ -119,7 +151,11 @@ Each part and its design revision:
 | first production parts, two taps | 1.0, ECO revision | `helenium_dpd` (`make eco`) | 1 (with erratum DR-23) | 0x4844_0102 |
 | production, two taps | 1.2, revision 2 of the two-tap part | `helenium_dpd_rev2` | 2 | 0x4844_0202 |
 | three-tap derivative | 1.1 | `helenium_dpd_taps3` | 2 | 0x4844_0203 |
-| production, three taps | 1.3, revision 3 of the three-tap part | `helenium_dpd_taps3_rev3` | 3 | 0x4844_0303 |
+| production, three taps | 1.3, revision 3 of the three-tap part | `helenium_dpd_taps3_rev3` | 3 (with the read-back erratum of R4-01) | 0x4844_0303 |
+| production, three taps, from release 1.4 | 1.4 (not yet made), revision 4 of the three-tap part | `helenium_dpd_taps3_rev4` | 4 | 0x4844_0403 |
+
+Every part before revision 4 reads a stopped capture's windows as 0 until a
+capture has completed after the core reset (design review, R4-01 and M4-04).
 
 Revision 2 answers ERROR for about two fabric edges after each reset, where
 revision 1 answered OKAY. Software that waits four `fabric_clk` cycles after
@@ -136,41 +172,48 @@ the derivative come from run 13, whose layout equals those of runs 12, 17, 22
 and 24. Figures of revision 2 of the two-tap part come from run 16, whose
 layout equals those of runs 15, 17, 22 and 24. Figures of revision 3 come from
 run 24, release 1.3's run from a clean checkout of commit 12595ea (final DEF
-`56c11c4981bed2a8`, the same as runs 21 to 23).
+`56c11c4981bed2a8`, the same as runs 21 to 23). Figures of revision 4 come
+from run 26 on the development build of commit ac83b69 (final DEF
+`036d428110432eba`), since release 1.4 is not made yet.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | sign-off, slack |
-| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | sign-off, slack |
-| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | met | sign-off, slack, crossings |
-| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | setup +19.09 ns; chains of 880 or 881 flops with the 8 spare flops; shift simulation passes | sign-off; `make scan-shift-sim` |
-| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | 0.535 ns worst | sign-off, electrical |
-| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.296 ns | `make clock-slew` |
-| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.22% | `make hold-buffers` |
-| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | sign-off, sdc and slack |
-| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
-| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 | bench figure `passthrough_cycles` |
-| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 | bench figure `cycles_per_sample` |
-| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
-| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 | bench figure `taps` |
-| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.65% | sign-off, placement and goals; `make utilization` |
-| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; `make revision-metal` shows a metal-only change of one net | sign-off, frozen and goals; `make eco-frozen` |
-| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | | sign-off, frozen; `make eco-frozen` |
-| Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | the same names, edges and sequence | `make check-pin-order` |
-| Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | proved; each changed unit also proved against revision 2 (`make equiv-units`) | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
-| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
-| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.07% VDD, 0.08% VSS | sign-off, ir |
-| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
-| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 54,377 synthesized cells, 53,245 without buffers and ties | run records 01, 10 and 15 |
-| Synthesized cells (revision 3, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 54,377 | sign-off, goals |
-| Workload power (revision 3, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 59.86 mW | sign-off, power |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Revision 4, three taps (run 26) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | +0.424 ns | sign-off, slack |
+| Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | +0.100 ns (fast) | sign-off, slack |
+| Fabric clock, asynchronous | 16.666 ns | met, crossings bounded to 8.333 ns | met | met | met | met | met | sign-off, slack, crossings |
+| Scan shift, eight chains | 40 ns | setup +18.87 ns; chains of 758 to 760 flops; shift simulation passes | the same | setup +18.87 ns; the same chains; shift simulation passes | setup +17.86 ns; chains of 879 or 880 flops; shift simulation passes | setup +19.09 ns; chains of 880 or 881 flops with the 8 spare flops; shift simulation passes | setup +19.09 ns; revision 3's chains, every scan input's driver kept; shift simulation passes | sign-off; `make scan-shift-sim` |
+| Max transition (data) | 1.0 ns (ECO, revision 2 and derivative: 0.6 ns) | 0.816 ns worst, slow corner (run 08, under the ECO configuration) | 0.525 ns worst | 0.525 ns worst | 0.551 ns worst | 0.535 ns worst | 0.535 ns worst; 0.525 ns on the nets of the used spare cells | sign-off, electrical |
+| Clock-tree slew | 0.4 ns | 0.231 ns | 0.231 ns | 0.231 ns | 0.226 ns | 0.296 ns | 0.297 ns | `make clock-slew` |
+| Hold buffers | < 8% of cell area | 0.75% | 0.75% | 0.76% | 0.87% | 1.22% | 1.22% | `make hold-buffers` |
+| Port budgets (channels 3.3, feedback 4.2, pass-through 4.6/4.2, DAC 3.8, AHB 8.3 ns) | as given | met, from the mean clock arrival | met | met | met | met | met | sign-off, sdc and slack |
+| Combiner output to DAC port | ≤ 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | specification, sections Figures and Derivative; testbench |
+| Pass-through | 2 cycles | 2 | 2 | 2 | 2 | 2 | 2 | bench figure `passthrough_cycles` |
+| Throughput | 1 sample / 2 cycles | 2.000 cycles per sample | the same RTL | 2.000 | 2.000 | 2.000 | 2.000 | bench figure `cycles_per_sample` |
+| Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles at TAPS = 2 (22,860 scaled to three taps) | the same RTL | 15,240 cycles at TAPS = 2 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 | 21,560 cycles at TAPS = 3 | bench figure `update_cycles` |
+| Tap count | 3 for the derivative | 2 | 2 | 2 | 3 | 3 | 3 | bench figure `taps` |
+| Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.86% | 52.88% | 52.88% | 2,610 x 1,305 um, 52.47% | 2,570 x 1,285 um, 52.65% | 2,570 x 1,285 um, 52.65% | sign-off, placement and goals; `make utilization` |
+| ECO changes | ≤ 3% of instances added or moved | | 69 added, 17 moved (0.14% of 63,506), 51 resized | 6 added, 1 removed, 1 resized, 0 moved (0.0094% of the ECO revision); 0.14% of the base revision cumulatively | no ECO | no ECO; `make revision-metal` shows a metal-only change of one net | metal only: 0 added, 0 removed, 0 moved, 0 resized; 45 spare cells used; 87 nets routed again (sign-off) | sign-off, frozen and goals; `make eco-frozen` |
+| Frozen clock tree, SRAMs, pins, grid, scan order | unchanged | | unchanged | unchanged against the ECO revision; one listed removal | | | base layers, clock tree, pins, pin order and outline unchanged against revision 3; every scan driver kept | sign-off, frozen; `make eco-frozen`, `make check-scan-drivers` |
+| Pin order | release 1.0's | | the same | the same | the same names, edges and sequence | the same names, edges and sequence | revision 3's | `make check-pin-order` |
+| Equivalence to the RTL | proved | proved | proved | proved against revision 2 (reference with release 1.0's operators, and the RTL) | proved | proved; each changed unit also proved against revision 2 (`make equiv-units`) | proved against revision 4's reference (revision 3's operators) and its RTL | sign-off, equiv and rtl; `make equiv-eco`, `make equiv-final` |
+| Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | the same | the same | the same | the same | sign-off, routing; `make tm2-spacing` |
+| Static IR drop per rail | 2% | 0.08% VDD, 0.08% VSS (fed at the chip's TopMetal2 crossings) | 0.08% | 0.08% VDD, 0.08% VSS | 0.07% VDD, 0.09% VSS | 0.07% VDD, 0.08% VSS | 0.07% VDD, 0.08% VSS | sign-off, ir |
+| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
+| Size | about 33,000 cells (requirements) | 52,743 synthesized cells without buffers and ties | the same netlist | 52,387 in the revision-2 reference synthesis; the layout keeps release 1.0's netlist with 6 cells added and 1 removed | 60,014 at run 10 (revision 1), 59,692 at revision 2 | 54,377 synthesized cells, 53,245 without buffers and ties | 54,337 synthesized cells, 53,421 without buffers and ties | run records 01, 10 and 15 |
+| Synthesized cells (revisions 3 and 4, locked goal) | ≤ 55,485 | | | | 61,650 (run 13) | 54,377 | 54,337 | sign-off, goals |
+| Workload power (revisions 3 and 4, locked goal) | ≤ 66.8 mW | 63.3 mW | 63.3 mW | 63.3 mW | 74.3 mW | 59.86 mW | 59.87 mW | sign-off, power |
 
 Power on the workload run is 63.3 mW in both revisions of release 1.0 and in
 revision 2 of the two-tap part, 74.3 mW in the derivative and 59.9 mW in
-revision 3. Test coverage is 99.6% of lines and 98.9% of branches in every
-configuration (99.0% of branches on revision 3), and the mutant checks catch
-27 of 30 and 20 of 20, and 28 of 30 and 20 of 20 on revision 3, with the main
-testbench alone (run table, section on surviving mutants, and run 24).
+revisions 3 and 4. Test coverage is 99.6% of lines and 98.9% of branches in
+every configuration (99.0% of branches on revisions 3 and 4), and the mutant
+checks catch 27 of 30 and 20 of 20, 28 of 30 and 20 of 20 on revision 3 and
+27 of 30 and 20 of 20 on revision 4, with the main testbench alone (run
+table, section on surviving mutants, and runs 24 and 26). On revision 4 the
+extra testbenches catch two of the three that the main one lets through:
+mutant 24, the clock of group 30's flop stuck at 0, by the capture
+testbench's run feedback_absent, and mutant 25, an engine history bit, by the
+engine testbench's run fifth_order.
 
 ## Using the repository
 
@@ -191,6 +234,10 @@ builds into `build/helenium_dpd_taps3_rev3/` from `rtl/rev3/files.f`,
 `designs/helenium_dpd_taps3_rev3.json` and
 `constraints/helenium_dpd_taps3_rev3/`. On revision 3, `make test-revision-2`
 runs the same testbench with the revision field at 2, as a test of the field.
+`CONFIG=helenium_dpd_taps3_rev4` is revision 4 of the three-tap part, whose
+RTL make writes into `build/helenium_dpd_taps3_rev4/rtl/` from revision 3's
+with `eco/rev4_rtl.patch`, and whose layout `eco/rev4_capture_metal.tcl`
+makes from revision 3's final database.
 CI (`.ci/run`) runs the configurations' sections side by side (run table,
 section CI time). Other targets:
 
@@ -208,7 +255,8 @@ section CI time). Other targets:
 | `make check-pin-order`, `make reset-sweep` | a configuration's pin order against release 1.0's, and the bench's reset sweep on its own bench |
 | `make test-revision-2`, `make test-engine`, `make test-engine-fails` (`CONFIG=helenium_dpd_taps3_rev3`) | the testbench on revision 3 with its revision field at 2; the engine testbench (STOP in a fit, then UPDATE; two continuous updates, then STOP; three updates from a small signal; two updates with small fifth-order basis samples), and its failing case |
 | `make equiv-units`, `make check-spare-cells`, `make revision-metal`, `make check-revision-metal` (`CONFIG=helenium_dpd_taps3_rev3`) | each changed unit proved against revision 2; the spare cells and the revision field in the final DEF; a copy of the final layout that reads revision 2 by a metal-only change, and the proof that only one net changed |
-| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part, the derivative and revision 3 of the three-tap part with its metal-only change of the revision field, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
+| `make rev4-map`, `make rev4-plan`, `make test-capture`, `make test-capture-fails`, `make check-scan-drivers`, `make check-operator-choices`, `make rev4-paths` (`CONFIG=helenium_dpd_taps3_rev4`) | the read-only mapping of a plan of spare cells (`REV4_VARIANT`) on revision 3's database; the committed plan generated again; the capture testbench on the RTL (`test-capture-synth`, `test-capture-final` on the netlists) and failing on revision 3; every scan driver against revision 3; revision 3's operator choices in revision 4's synthesis; the new logic's transitions and paths on the sign-off's parasitics |
+| `make signoff` | everything from a clean checkout: release 1.0's two revisions, then revision 2 of the two-tap part beside the derivative, revision 3 of the three-tap part with its metal-only change of the revision field and revision 4 of the three-tap part, their views, the sign-off command on each configuration and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
 
 `build/` is a link to a folder outside the checkout on the development
 machines and a plain folder elsewhere. Each stage is redone when the content
@@ -230,11 +278,45 @@ and the flow platform files in `$FLOW_HOME`.
 - `doc/integration.rst`: what the chip must provide, which part uses which
   revision, the hand-off views of each revision and of the derivative, what
   differs between them, and release 1.0's erratum.
-- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/design_review.rst`: the review findings and what covers each, with
+  revision 4's R4-01 and M4-01 to M4-05.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Open points
 
+- Release 1.4 is not made. Its run, `make signoff THREADS=8 SIGNOFF_JOBS=12`
+  from a clean checkout for all six configurations with revision 2 of the
+  two-tap part beside the derivative, then `signoff run --release` on
+  revision 4, has not run, so the arrangement of `make signoff` is untried and
+  the earlier releases' final DEFs are not yet compared with run 24's from a
+  clean checkout of this state. On the development build, revision 3's final
+  DEF is still `56c11c4981bed2a8`, and revision 4's repeats at eight threads
+  (`036d428110432eba` in two runs).
+- Revision 4's read-back rule is coarser than the plan's. A stopped capture's
+  words come back in whole blocks of 32 samples, so words 32 x floor(n/32)
+  to n - 1 were written but read 0 (for n = 100, words 96 to 99), and a
+  capture stopped below 32 samples returns nothing. The exact rule of
+  revision 3's description also fails for two stopped captures in a row.
+  The full comparison did not close in the spare cells (run 25).
+- Revision 4 holds the comparison in group 30's spare flop, one cycle ahead
+  of the acknowledge, where the plan had gates alone. The flop has no reset,
+  like the capture's read-data registers, and loads in every cycle. Because
+  the sign-off's rtl proof pairs registers by name, `eco/rev4_rtl.patch`
+  changes `dpd_spare_cells` and `helenium_dpd` as well as `dpd_capture`, where
+  the plan named `dpd_capture` alone. The comparison takes both streams'
+  index from the reference stream's address register, which holds the same
+  read index as the feedback stream's in those cycles.
+- The metal-only change leaves the old output nets of the used spare cells
+  in the database with no pin, and ten spare tie nets with their tie cell
+  alone. The sign-off counts 87 nets routed again: the 76 that the stage
+  changed, the ten tie nets and one net that the router moved to make room.
+- The capture testbench cannot stop the reference stream at 0 or 1 samples
+  from the ports, since the earliest STOP leaves 10. For those two counts it
+  checks the boundary that the reference stream reaches, and the exact counts
+  in the feedback stream.
+- In run 25 the global route read the combinational comparison 0.4 ns better
+  than the sign-off did after routing, so a mapping at global route is not
+  enough margin for such a change; run 25 gives both.
 - In revision 3's unit proofs against revision 2, eight units are proved
   register by register, the engine's top unit with the rebuild's level
   decode as in revision 2. The capture (its one gate of revision 2 split in
