@@ -302,3 +302,16 @@ which failed as it must without parasitics.
 
 The layout picture with the rerouted nets is ``doc/images/layout_helenium_dpd_taps3_rev4.png``
 (``make picture CONFIG=helenium_dpd_taps3_rev4``).
+
+Earlier layouts on the development build
+----------------------------------------
+
+After the run, at commit 291425e, ``make gds eco THREADS=8`` and ``make gds
+THREADS=8`` of ``helenium_dpd_rev2``, ``helenium_dpd_taps3`` and
+``helenium_dpd_taps3_rev3`` redid release 1.0's base flow from synthesis, its
+ECO rounds, revision 2's patch and rounds and the derivative's flow from
+synthesis, since ``tools/tools.mk``, one of their synthesis inputs, had
+changed. Revision 3's layout was up to date. The five final DEFs equal run
+24's: ``7f397649acbfa869``, ``5958463ec856ba0f``, ``acf89e010c2bd417``,
+``ab1fe0c366958270`` and ``56c11c4981bed2a8``. This is not the release's
+check from a clean checkout, which is still to run.

@@ -395,6 +395,21 @@ machine, took 9 minutes 17 seconds (557 s): revision 2's sections were done
 at 293 s, release 1.0's at 362 s, the derivative's at 407 s and revision 3's
 at 557 s, and every section passed.
 
+With revision 4 of the three-tap part, CI runs five configurations' sections
+side by side, each on 4 threads, and revision 4's sign-off lock, design,
+bench, coverage and mutants checks as a sixth job. Revision 4's section runs
+the testbench, the engine testbench, the capture testbench and its failing
+case on revision 3; after all jobs, revision 4's operator choices are checked
+against revision 3's. The run of commit 291425e in a fresh clone with an
+empty HOME, with revision 4's sign-off checks inside its section and a
+rebuild of four layouts on 8 more threads beside it, took 19 minutes 6
+seconds (1,146 s), every section passing. With the sign-off checks as a job of
+their own, the run of commit f0f4252 the same way with nothing else on the
+machine took 10 minutes 46 seconds (646 s): revision 2's sections were done at
+335 s, release 1.0's at 432 s, the derivative's at 487 s, revision 4's
+sign-off checks at 511 s, revision 4's section at 623 s, revision 3's at
+639 s and the operator choices at 646 s, and every section passed.
+
 Mutants
 -------
 

@@ -289,9 +289,13 @@ and the flow platform files in `$FLOW_HOME`.
   two-tap part beside the derivative, then `signoff run --release` on
   revision 4, has not run, so the arrangement of `make signoff` is untried and
   the earlier releases' final DEFs are not yet compared with run 24's from a
-  clean checkout of this state. On the development build, revision 3's final
-  DEF is still `56c11c4981bed2a8`, and revision 4's repeats at eight threads
-  (`036d428110432eba` in two runs).
+  clean checkout of this state. On the development build at commit 291425e,
+  `make gds eco` and `make gds` of revision 2 of the two-tap part, the
+  derivative and revision 3 redid the layouts of release 1.0, its ECO
+  revision, revision 2 and the derivative (a tools file among their synthesis
+  inputs had changed), found revision 3's up to date, and all five final DEFs
+  came out equal to run 24's. Revision 4's
+  repeats at eight threads (`036d428110432eba` in two runs).
 - Revision 4's read-back rule is coarser than the plan's. A stopped capture's
   words come back in whole blocks of 32 samples, so words 32 x floor(n/32)
   to n - 1 were written but read 0 (for n = 100, words 96 to 99), and a
