@@ -237,8 +237,12 @@ was added, failed the electrical check on one net::
 
 That net now ends at group 25's buffer, and the two halves are 925 and 486 um
 long. The flag's scan path keeps its hold buffer and reads +0.174 ns in
-``scan_shift`` at the fast corner. It was not timed on revision 3 for
-comparison.
+``scan_shift`` at the fast corner. The same path on revision 3's sign-off
+parasitics (run 23, the same layout as run 24), timed by hand in one
+OpenROAD session at the fast corner with the scan_shift constraints, reads
++0.146 ns. The flag lost the read-back gate's input but gained the input of
+group 37's inverter, about 100 um away, so its Q is slower and the hold slack
+grew by 28 ps.
 
 Our own checks
 --------------
