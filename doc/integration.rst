@@ -15,7 +15,7 @@ derivative (release 1.1) is a block of its own outline with the same pins in
 the same order (section Three-tap derivative). Revision 3 of the three-tap
 part (release 1.3) replaced it in production with a smaller outline and the
 same pins in the same order (section Revision 3 of the three-tap part).
-Revision 4 of the three-tap part (release 1.4) now takes over production. It
+Revision 4 of the three-tap part (release 1.4) takes over production. It
 is revision 3's layout changed in metal only, with the same LEF outline, pins
 and pin order (section Revision 4 of the three-tap part). Releases 1.1 and 1.3
 stay buildable from the same checkout.
@@ -803,8 +803,8 @@ of section Hand-off.
 Revision 4 of the three-tap part
 ================================
 
-Revision 4 of the three-tap part (release 1.4) is the production part of the
-three-tap design, at design revision 4. It is revision 3's final layout with a
+Revision 4 of the three-tap part (release 1.4) takes over production of the
+three-tap design from revision 3, at design revision 4. It is revision 3's final layout with a
 change in metal only. Spare cells of revision 3 are connected so that the
 capture windows return what a stopped capture wrote, and the revision field
 is moved to 4 (specification, section Revision 4 of the three-tap part). No

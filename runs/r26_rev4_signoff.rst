@@ -319,3 +319,21 @@ changed. Revision 3's layout was up to date. The five final DEFs equal run
 24's: ``7f397649acbfa869``, ``5958463ec856ba0f``, ``acf89e010c2bd417``,
 ``ab1fe0c366958270`` and ``56c11c4981bed2a8``. This is not the release's
 check from a clean checkout, which is still to run.
+
+Release bars, as a trial on the development build
+-------------------------------------------------
+
+After the run, ``signoff run signoff/helenium_dpd_taps3_rev4.toml --release
+-j 12`` ran on the same development build and layout, with an output folder
+of its own, as a trial of the release bars ahead of release 1.4's run. It took
+12 minutes 24 seconds::
+
+   PASS  mutants      2 of 2 items passed, 374 s
+   PASS  drc          3 of 3 items passed, 618 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS helenium_dpd_taps3_rev4: 33 passed; not applicable: levels
+
+At release the extra testbenches do not count, and the mutants check left
+survivors 13, 24 and 25 of 30 (27 caught), within its bar. This is not the
+release: that needs a clean checkout and the whole ``make signoff`` first.
