@@ -131,7 +131,8 @@ group 30's spare flop. Its sign-off configuration is
 development build at commit ac83b69 (final DEF `036d428110432eba`): `SIGNOFF
 PASS helenium_dpd_taps3_rev4: 32 passed`, with the frozen base layers, clock
 tree, pins and outline unchanged against revision 3 and the change's goals
-(cells added, removed, moved and resized) at 0. Release 1.4 is not made yet.
+(cells added, removed, moved and resized) at 0. A trial of `signoff run
+--release` on that build passed too (33 passed). Release 1.4 is not made yet.
 Its run, `make signoff` of all six configurations from a clean checkout and
 `signoff run --release` on revision 4, is still to come, and until then
 revision 3 stays the production part.
