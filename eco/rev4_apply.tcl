@@ -26,6 +26,15 @@ proc rev4_net {name} {
   return $net
 }
 
+proc rev4_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  rev4_fail "[$inst getName] has no output"
+}
+
 # Functional loads of the flag
 # The flag's Q net has three kinds of load: the flag's own next-state gate, whose output reaches
 # its D pin, the scan path to the next cell's scan input, and the read-back gate. Only the last
@@ -44,15 +53,14 @@ proc rev4_flag_loads {} {
       continue
     }
     set inst [$iterm getInst]
-    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    set out_net [$output getNet]
+    set out_net [[rev4_output $inst] getNet]
     if {$out_net ne "NULL" && [$out_net getName] eq $own_d} {
       continue
     }
     set scan 0
     set probe $inst
     while {[regexp {^sg13g2_(buf|dlygate)} [[$probe getMaster] getName]]} {
-      set next_net [[lindex [lmap term [$probe getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+      set next_net [[rev4_output $probe] getNet]
       set sinks [lmap term [$next_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       if {[llength $sinks] != 1} {
         break
@@ -127,8 +135,8 @@ proc rev4_apply {} {
     set from [expr {$to eq "low" ? "high" : "low"}]
     set from_inst [$block findInst u_revision_field.bit${bit}_$from]
     set to_inst [$block findInst u_revision_field.bit${bit}_$to]
-    set from_pin [lindex [lmap term [$from_inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    set to_pin [lindex [lmap term [$to_inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set from_pin [rev4_output $from_inst]
+    set to_pin [rev4_output $to_inst]
     set bit_net [$from_pin getNet]
     set open_net [$to_pin getNet]
     if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
@@ -149,6 +157,25 @@ proc rev4_apply {} {
   }
   set ::rev4_cells $cells
   return [dict keys $touched]
+}
+
+# Reconnect in an incremental global route session: the plan is applied, the nets whose pins
+# changed lose their wires, and the plan's long nets keep to the upper layers, whose capacitance
+# per micron is lower. The caller closes the session with global_route -end_incremental.
+proc rev4_reconnect {} {
+  global_route -start_incremental
+  set touched [rev4_apply]
+  foreach name $touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[info exists ::plan_long_nets] && $::plan_long_nets ne {}} {
+    source tools/eco_net_layers.tcl
+    eco_net_layers $::plan_long_nets Metal4 Metal5
+  }
+  return $touched
 }
 
 # Dont-touch back on every spare cell used, the field's cells and the nets that they touch

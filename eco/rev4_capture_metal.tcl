@@ -38,21 +38,7 @@ foreach net [$block getNets] {
 }
 
 # Reconnect
-global_route -start_incremental
-set touched [rev4_apply]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Long nets of the plan keep to the upper layers, whose capacitance per micron is lower.
-if {[info exists plan_long_nets] && $plan_long_nets ne {}} {
-  source tools/eco_net_layers.tcl
-  eco_net_layers $plan_long_nets Metal4 Metal5
-}
-
+set touched [rev4_reconnect]
 set congestion_report $report_dir/rev4_congestion.rpt
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

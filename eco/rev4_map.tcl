@@ -22,24 +22,12 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 source eco/rev4_apply.tcl
 source $plan_file
 
-# Timing of the start, from the same estimates
-global_route -start_incremental
-set touched [rev4_apply]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {[info exists plan_long_nets] && $plan_long_nets ne {}} {
-  source tools/eco_net_layers.tcl
-  eco_net_layers $plan_long_nets Metal4 Metal5
-}
+# Reconnect and route globally
+set touched [rev4_reconnect]
 global_route -end_incremental -allow_congestion -congestion_report_file $results_dir/reports/rev4_map_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slacks "rev4 map"
