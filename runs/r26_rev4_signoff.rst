@@ -337,3 +337,10 @@ of its own, as a trial of the release bars ahead of release 1.4's run. It took
 At release the extra testbenches do not count, and the mutants check left
 survivors 13, 24 and 25 of 30 (27 caught), within its bar. This is not the
 release: that needs a clean checkout and the whole ``make signoff`` first.
+
+After the run, commit cb80120 moved the reconnect steps that the stage and the
+mapping script both wrote into one procedure of ``eco/rev4_apply.tcl``. The
+stage run again at eight threads gave the same final DEF
+(``036d428110432eba``), and ``make rev4-map REV4_VARIANT=upper_registered`` the
+same figures (+2.51 ns setup through the new cells, worst transition 0.477 ns
+at global route).
