@@ -296,7 +296,8 @@ and the flow platform files in `$FLOW_HOME`.
   revision, revision 2 and the derivative (a tools file among their synthesis
   inputs had changed), found revision 3's up to date, and all five final DEFs
   came out equal to run 24's. Revision 4's
-  repeats at eight threads (`036d428110432eba` in two runs).
+  repeats at eight threads (`036d428110432eba` in three runs, the last at
+  commit cb80120).
 - Revision 4's read-back rule is coarser than the plan's. A stopped capture's
   words come back in whole blocks of 32 samples, so words 32 x floor(n/32)
   to n - 1 were written but read 0 (for n = 100, words 96 to 99), and a
@@ -319,6 +320,10 @@ and the flow platform files in `$FLOW_HOME`.
   from the ports, since the earliest STOP leaves 10. For those two counts it
   checks the boundary that the reference stream reaches, and the exact counts
   in the feedback stream.
+- The capture testbench repeats the clock, reset and bus harness of the
+  locked and engine testbenches (the locked one cannot be changed), its
+  runner repeats the engine testbench's, and `scripts/rev4_paths.tcl`
+  repeats the view loading of `scripts/worst_paths.tcl`.
 - In run 25 the global route read the combinational comparison 0.4 ns better
   than the sign-off did after routing, so a mapping at global route is not
   enough margin for such a change; run 25 gives both.
