@@ -855,7 +855,8 @@ CONFIG=helenium_dpd_taps3_rev4``. The set is revision 3's. The sign-off's
 frozen table holds the outline, pins, pin order and base layers against
 revision 3's final layout, and the pin order file is compared with
 ``doc/pin_order_taps3_rev3.txt``. The sign-off figures of revision 4 are in
-the run record of run 26.
+the run records of run 26 and of release 1.4's run 27, which gave the same
+final layout and figures from a clean checkout.
 
 Erratum of revisions 1 to 3
 ---------------------------

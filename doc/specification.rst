@@ -2216,7 +2216,8 @@ the longest are these.
      - group 30's buffer to group 37
 
 The sign-off figures of the changed layout (slack, transitions, antenna and
-DRC) are in the run record of run 26.
+DRC) are in the run record of run 26; release 1.4's run 27 gave the same
+final layout and figures from a clean checkout.
 
 Scan
 ----

@@ -343,6 +343,15 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,021,531
+   * - r27 release 1.4's make signoff of all six configurations from a clean checkout (six PASS), then --release on revision 4 (PASS)
+     - b3823e8
+     - sign-off and our checks, six configurations
+     - +0.424 (revision 4, sign-off)
+     - 0
+     - +0.0996 (revision 4, sign-off, 60 ps)
+     - none
+     - 0
+     - 1,021,531 (revision 4)
 
 CI time
 -------
@@ -504,7 +513,9 @@ word whatever the flop holds, so no run of it can see the flop. The capture
 testbench's run test=feedback_absent catches it. 25 is a bit of the engine's
 fifth-order history, like revision 3's 24, and the engine testbench's run
 test=fifth_order catches it. Neither extra testbench counts at a release, so
-27 of 30 stand for the main testbench alone there, above the bar.
+27 of 30 stand for the main testbench alone there, above the bar. Release
+1.4's run (run 27) drew the same mutants and gave the same verdicts: 29 of 30
+with the extra testbenches in the make run, 27 of 30 at the release bars.
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,

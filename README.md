@@ -16,10 +16,10 @@ design revision 2 patched in by a functional ECO. Revision 3 of the three-tap
 part, release 1.3, takes over production of the three-tap design. It gates
 the clocks of the registers that hold most of the time and comes to about
 54,400 cells on a 2,570 x 1,285 um die, with spare cells and a
-metal-programmable revision field. Revision 4 of the three-tap part, to be
-release 1.4, is revision 3's layout changed in metal only, with 45 of its
-spare cells, so that the capture windows read back what a stopped capture
-wrote.
+metal-programmable revision field. Revision 4 of the three-tap part,
+release 1.4, takes over production of the three-tap design from revision 3.
+It is revision 3's layout changed in metal only, with 45 of its spare cells,
+so that the capture windows read back what a stopped capture wrote.
 
 ![Routed layout of the ECO revision](doc/images/layout.png)
 ![Routed layout of the three-tap derivative](doc/images/layout_helenium_dpd_taps3.png)
@@ -132,10 +132,19 @@ development build at commit ac83b69 (final DEF `036d428110432eba`): `SIGNOFF
 PASS helenium_dpd_taps3_rev4: 32 passed`, with the frozen base layers, clock
 tree, pins and outline unchanged against revision 3 and the change's goals
 (cells added, removed, moved and resized) at 0. A trial of `signoff run
---release` on that build passed too (33 passed). Release 1.4 is not made yet.
-Its run, `make signoff` of all six configurations from a clean checkout and
-`signoff run --release` on revision 4, is still to come, and until then
-revision 3 stays the production part.
+--release` on that build passed too (33 passed). Release 1.4 is commit
+b3823e8. `make signoff THREADS=8 SIGNOFF_JOBS=12` from a clean checkout of it
+(run 27, 4 hours 1 minute, with revision 2 of the two-tap part beside the
+derivative) built all six configurations and gave `SIGNOFF PASS helenium_dpd:
+32 passed`, `SIGNOFF PASS helenium_dpd-eco: 33 passed`, `SIGNOFF PASS
+helenium_dpd-rev2: 33 passed`, `SIGNOFF PASS helenium_dpd_taps3: 32 passed`,
+`SIGNOFF PASS helenium_dpd_taps3_rev3: 32 passed` and `SIGNOFF PASS
+helenium_dpd_taps3_rev4: 33 passed`. Every check of our own passed on each
+configuration, every failing case failed, the five earlier final DEFs equal
+run 24's byte for byte and revision 4's equals run 26's
+(`036d428110432eba`). `signoff run --release` then passed on revision 4
+(run 27, section Release bars on revision 4: 33 passed), and revision 4 is
+the production part of the three-tap design.
 
 | Release | Commit | Configurations | Release run |
 |---|---|---|---|
@@ -143,6 +152,7 @@ revision 3 stays the production part.
 | 1.1 | c8c6b4b | `helenium_dpd_taps3` | run 13 |
 | 1.2 | 8cbec19 | `helenium_dpd_rev2` | run 17 |
 | 1.3 | 12595ea | `helenium_dpd_taps3_rev3` | run 24 |
+| 1.4 | b3823e8 | `helenium_dpd_taps3_rev4` | run 27 |
 
 Each part and its design revision:
 
@@ -152,8 +162,8 @@ Each part and its design revision:
 | first production parts, two taps | 1.0, ECO revision | `helenium_dpd` (`make eco`) | 1 (with erratum DR-23) | 0x4844_0102 |
 | production, two taps | 1.2, revision 2 of the two-tap part | `helenium_dpd_rev2` | 2 | 0x4844_0202 |
 | three-tap derivative | 1.1 | `helenium_dpd_taps3` | 2 | 0x4844_0203 |
-| production, three taps | 1.3, revision 3 of the three-tap part | `helenium_dpd_taps3_rev3` | 3 (with the read-back erratum of R4-01) | 0x4844_0303 |
-| production, three taps, from release 1.4 | 1.4 (not yet made), revision 4 of the three-tap part | `helenium_dpd_taps3_rev4` | 4 | 0x4844_0403 |
+| production, three taps, up to release 1.4 | 1.3, revision 3 of the three-tap part | `helenium_dpd_taps3_rev3` | 3 (with the read-back erratum of R4-01) | 0x4844_0303 |
+| production, three taps, from release 1.4 | 1.4, revision 4 of the three-tap part | `helenium_dpd_taps3_rev4` | 4 | 0x4844_0403 |
 
 Every part before revision 4 reads a stopped capture's windows as 0 until a
 capture has completed after the core reset (design review, R4-01 and M4-04).
@@ -175,9 +185,10 @@ layout equals those of runs 15, 17, 22 and 24. Figures of revision 3 come from
 run 24, release 1.3's run from a clean checkout of commit 12595ea (final DEF
 `56c11c4981bed2a8`, the same as runs 21 to 23). Figures of revision 4 come
 from run 26 on the development build of commit ac83b69 (final DEF
-`036d428110432eba`), since release 1.4 is not made yet.
+`036d428110432eba`), and release 1.4's run 27 from a clean checkout of
+commit b3823e8 gave the same final DEF and the same figures.
 
-| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Revision 4, three taps (run 26) | Source |
+| Target | Limit | Release 1.0 base | Release 1.0 ECO | Revision 2, two taps (release 1.2) | Derivative (release 1.1) | Revision 3, three taps (release 1.3, run 24) | Revision 4, three taps (release 1.4, runs 26 and 27) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps setup uncertainty | 8.333 ns | setup WNS +0.755 ns | +0.761 ns | +0.761 ns | +0.982 ns | +0.424 ns | +0.424 ns | sign-off, slack |
 | Hold, slow and fast, both modes | 40 ps uncertainty (ECO, revision 2 and derivative: 60 ps) | +0.093 ns (fast) | +0.073 ns (fast) | +0.073 ns (fast) | +0.094 ns (fast) | +0.099 ns (fast) | +0.100 ns (fast) | sign-off, slack |
@@ -285,19 +296,6 @@ and the flow platform files in `$FLOW_HOME`.
 
 ## Open points
 
-- Release 1.4 is not made. Its run, `make signoff THREADS=8 SIGNOFF_JOBS=12`
-  from a clean checkout for all six configurations with revision 2 of the
-  two-tap part beside the derivative, then `signoff run --release` on
-  revision 4, has not run, so the arrangement of `make signoff` is untried and
-  the earlier releases' final DEFs are not yet compared with run 24's from a
-  clean checkout of this state. On the development build at commit 291425e,
-  `make gds eco` and `make gds` of revision 2 of the two-tap part, the
-  derivative and revision 3 redid the layouts of release 1.0, its ECO
-  revision, revision 2 and the derivative (a tools file among their synthesis
-  inputs had changed), found revision 3's up to date, and all five final DEFs
-  came out equal to run 24's. Revision 4's
-  repeats at eight threads (`036d428110432eba` in three runs, the last at
-  commit cb80120).
 - Revision 4's read-back rule is coarser than the plan's. A stopped capture's
   words come back in whole blocks of 32 samples, so words 32 x floor(n/32)
   to n - 1 were written but read 0 (for n = 100, words 96 to 99), and a
@@ -410,7 +408,7 @@ and the flow platform files in `$FLOW_HOME`.
   The ECO's constraints carry both values, the sign-off times the ECO layout
   against them, and `make eco-limits` checks the values. This stands as a
   `tool:` row in `signoff/pending`, and repeats of the trial with sign-off
-  1.6d gave the same result (runs 14, 16, 22 and 23, the last two by
+  1.6d gave the same result (runs 14, 16, 22, 23 and 27, the last three by
   validation alone). Revision 2 of the two-tap part
   has the same row and the same stand-in check.
 - The views' Liberty models carry no derate on their clock-to-output arcs,
