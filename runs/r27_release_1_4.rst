@@ -5,7 +5,8 @@ Run 27: release 1.4's make signoff of all six configurations from a clean checko
 commit b3823e8 with an empty build folder, beside the locked limits, so the
 lock comparison ran (``signoff lock``: LOCK PASS before the start). It took
 4 hours 1 minute 12 seconds (14,472 s) of wall-clock time and ended with exit
-status 0: no make step failed. Nothing else ran on the machine. It built
+status 0: no make step failed. No other build, test or sign-off ran on the
+machine meanwhile. It built
 release 1.0's base revision from synthesis to the GDS and its ECO revision,
 then revision 2 of the two-tap part (its reference synthesis, the patch, the
 ECO rounds and the finish) beside the derivative, as ``make signoff`` now
@@ -115,8 +116,8 @@ Excerpts of the sign-off command's output in this run::
    SIGNOFF PASS helenium_dpd_taps3_rev4: 33 passed; not applicable: levels
 
 All six configurations are signed off. Revision 4 counts 33 passed here
-against 32 in run 26, which wrote its record there (``--record``) and
-compared it here. Revision 4's figures from this run equal run 26's:
+against 32 in run 26, where the record check was not applicable because that
+run wrote revision 4's row (``--record``); here it compared the row. Revision 4's figures from this run equal run 26's:
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,10 @@ against revision 3 (``make check-scan-drivers``, 7,044 scan inputs and 8
 scan-out ports); the operator choices of revision 4's reference synthesis
 against revision 3's (92 in revision 3, 93 in revision 4, each built alike);
 the committed plan against the one the generator writes (``make rev4-plan``);
-the testbenches of every configuration in both simulators; the engine
-testbench and its planted fault; the capture testbench's sixteen runs on
+the testbenches of release 1.0, revision 2, the derivative, revision 3
+(also with its revision field at 2, ``make test-revision-2``) and revision 4,
+in both simulators; the engine testbench on revisions 3 and 4 and its planted
+fault; the capture testbench's sixteen runs on
 revision 4's RTL, synthesized and final netlists in both simulators, and its
 failing case on revision 3; and the reset sweeps.
 

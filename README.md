@@ -32,7 +32,8 @@ derivative, of revision 2 of the two-tap part and of revision 3 of the
 three-tap part (commit c02e3f1), drawn by `flow/finish.tcl` and scaled down
 to 640 pixels. The first and the third differ in eight cells
 (6 added, 1 removed, 1 resized). The fifth is revision 4's final layout
-(run 26, commit ac83b69's layout) with only the 76 nets that its metal-only
+(run 26, commit ac83b69's layout, the same final DEF as release 1.4's run 27)
+with only the 76 nets that its metal-only
 change routed again drawn over the placement, by `make picture
 CONFIG=helenium_dpd_taps3_rev4`. They run in the capture channel in the
 south-east and out of its west end to the spare flop and the read-back gate
