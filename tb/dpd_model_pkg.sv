@@ -26,7 +26,7 @@ package dpd_model_pkg;
   // ID: 0x4844, the design revision, the tap count
   localparam logic [31:0] ID_UPPER = 32'h4844_0000;
   localparam int FIRST_REVISION = 1;
-  localparam int LAST_REVISION = 4;
+  localparam int LAST_REVISION = 5;
 
   // Command bits
   localparam int CMD_UPDATE     = 0;
