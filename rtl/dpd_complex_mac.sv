@@ -125,17 +125,22 @@ module dpd_complex_mac #(
   assign pending = operand_valid || product_valid || sum_valid;
 
   // estimate accumulator
+  // The adds and the done pulse are held off in the flush cycle, because the engine's clock can stop
+  // right after a result of a stopped fit is registered, and the result stands until the next
+  // command opens the clock again.
   logic estimate_add;
+  logic estimate_last;
 
-  assign estimate_add = sum_valid && !sum_gradient;
+  assign estimate_add  = sum_valid && !sum_gradient && !flush;
+  assign estimate_done = estimate_last && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_i    <= '0;
       estimate_q    <= '0;
-      estimate_done <= 1'b0;
+      estimate_last <= 1'b0;
     end else begin
-      estimate_done <= estimate_add && sum_last && !flush;
+      estimate_last <= estimate_add && sum_last;
       if (estimate_add) begin
         if (sum_first) begin
           estimate_i <= {{5{sum_i[34]}}, sum_i};
@@ -157,7 +162,7 @@ module dpd_complex_mac #(
   logic signed [34:0] ring_addend_i;
   logic signed [34:0] ring_addend_q;
 
-  assign gradient_add  = sum_valid && sum_gradient;
+  assign gradient_add  = sum_valid && sum_gradient && !flush;
   assign ring_base_i   = (gradient_add && sum_first) ? '0 : ring_i[0];
   assign ring_base_q   = (gradient_add && sum_first) ? '0 : ring_q[0];
   assign ring_addend_i = gradient_add ? sum_i : '0;

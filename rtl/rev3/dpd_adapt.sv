@@ -694,14 +694,40 @@ module dpd_adapt #(
     end
   end
 
+  // term flags
+  // Software can read TERM_FLAGS while an update runs, so we shift each flag in as its term is
+  // tested (the last term first) and load the register and the low-power event once, at term 0.
+  logic [TERMS-2:0] flags_tested;
+  logic [TERMS-1:0] flags_decided;
+  logic             flags_load;
+  logic             flags_clk;
+
+  assign flags_decided = {flags_tested, below_floor};
+  assign flags_load    = update_test && (op_tap == 2'd0) && (op_order == 2'd0);
+
+  dpd_clock_gate u_flags_gate (
+    .clk         (gated_clk),
+    .enable      (update_test),
+    .test_enable (scan_enable),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_tested <= '0;
+    end else begin
+      flags_tested <= flags_decided[TERMS-2:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_flags      <= '0;
       low_power_event <= 1'b0;
     end else begin
-      low_power_event <= update_test && below_floor;
-      if (update_test) begin
-        term_flags[4'(term_index)] <= below_floor;
+      low_power_event <= flags_load && (flags_decided != '0);
+      if (flags_load) begin
+        term_flags <= 12'(flags_decided);
       end
     end
   end
@@ -746,6 +772,9 @@ module dpd_adapt #(
   end
 
   // table rebuild
+  logic rebuild_start;
+
+  assign rebuild_start    = entering && (state == STATE_REBUILD);
   assign rebuild_op       = (state == STATE_REBUILD) && !entering && rebuild_issue;
   assign rebuild_finished = (state == STATE_REBUILD) && tap_done && (op_tap == 2'd0);
   assign rebuild_next_tap = (state == STATE_REBUILD) && tap_done && (op_tap != 2'd0);
@@ -753,7 +782,7 @@ module dpd_adapt #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rebuild_issue <= 1'b0;
-    end else if (entering && (state == STATE_REBUILD)) begin
+    end else if (rebuild_start) begin
       rebuild_issue <= 1'b1;
     end else if (rebuild_op && (op_order == 2'd0)) begin
       rebuild_issue <= 1'b0;
@@ -766,6 +795,7 @@ module dpd_adapt #(
     .clk           (gated_clk),
     .rst_n         (rst_n),
     .test_enable   (scan_enable),
+    .clear         (rebuild_start),
     .product_valid (estimate_done && (state == STATE_REBUILD)),
     .product       ({estimate_q[32:0], estimate_i[32:0]}),
     .word_taken    (table_ack),

@@ -7,6 +7,7 @@
 module dpd_table_rebuild (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             test_enable,
   input  logic             product_valid,
   input  logic [1:0][32:0] product,
@@ -51,7 +52,11 @@ module dpd_table_rebuild (
       tap_done      <= 1'b0;
     end else begin
       tap_done <= word_taken && (entry == 5'd31);
-      if (product_valid) begin
+      // The count restarts with each rebuild, so that a stray product can't move the terms of
+      // every later rebuild by one place.
+      if (clear) begin
+        product_count <= '0;
+      end else if (product_valid) begin
         if (product_count == 2'd2) begin
           product_count <= '0;
           running       <= 1'b1;
