@@ -109,15 +109,22 @@ module helenium_dpd_engine_tb;
     end
   end
 
-  // The fabric clock runs at half the core rate with a fixed phase
+  // The fabric clock runs at half the core rate with a fixed phase. A stretch request holds it for
+  // one more core period, which moves its edges by one core cycle against the core's.
+  bit fabric_stretch = 0;
+  longint fabric_edge_count = 0;
+
   initial begin
     wait (clocks_started);
     forever begin
       @(posedge core_clk);
       #(fabric_offset);
-      fabric_clk = ~fabric_clk;
+      if (fabric_stretch) fabric_stretch = 0;
+      else fabric_clk = ~fabric_clk;
     end
   end
+
+  always @(posedge fabric_clk) fabric_edge_count++;
 
   // Watchdog
   initial begin
@@ -268,6 +275,8 @@ module helenium_dpd_engine_tb;
   // AHB-Lite master
 
   longint accept_edge = 0;
+  longint address_fabric_edge = 0;
+  int wait_cycles = 0;
   logic [31:0] status_value = '0;
 
   task automatic ahb_transfer(bit write, logic [15:0] address, logic [31:0] write_data,
@@ -282,6 +291,8 @@ module helenium_dpd_engine_tb;
     while (ahb_hready !== 1'b1) @(negedge fabric_clk);
     @(negedge fabric_clk);
     accept_edge = edge_count;
+    address_fabric_edge = fabric_edge_count;
+    wait_cycles = 0;
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
     ahb_haddr = 16'(random32());
@@ -290,6 +301,7 @@ module helenium_dpd_engine_tb;
       if (ahb_hreadyout === 1'b1) break;
       if (ahb_hreadyout !== 1'b0) fail($sformatf("hreadyout is %b", ahb_hreadyout));
       if (ahb_hresp === 1'b1) error_first = 1;
+      wait_cycles++;
       @(negedge fabric_clk);
     end
     read_data = ahb_hrdata;
@@ -610,6 +622,9 @@ module helenium_dpd_engine_tb;
       "continuous": run_continuous();
       "small_signal": run_small_signal();
       "fifth_order": run_fifth_order();
+      "stop_rebuild": run_stop_rebuild();
+      "term_flags": run_term_flags();
+      "reset_first_edge": run_reset_first_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(40);
@@ -955,6 +970,418 @@ module helenium_dpd_engine_tb;
       note($sformatf("%s: term flags %h, fifth-order basis %0.1f counts rms, COEF 2 %0d,%0d", label,
                      expected.term_flags, $sqrt(real'(expected.power[2]) / CAPTURE_SIZE),
                      expected.coef.re[2], expected.coef.im[2]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Helpers of the STOP, read-back and reset runs
+
+  // Returns at the first falling fabric edge at or after core edge core_edge
+  task automatic wait_fabric_until(longint core_edge);
+    while (edge_count < core_edge) @(negedge fabric_clk);
+  endtask
+
+  // Only while the bus is idle
+  task automatic shift_fabric_phase();
+    @(negedge fabric_clk);
+    fabric_stretch = 1;
+    wait (fabric_stretch == 0);
+    @(negedge fabric_clk);
+  endtask
+
+  // Core reset alone, released at a fixed phase of the fabric clock, then the reset sequence
+  task automatic core_reset(output longint release_edge);
+    logic [31:0] data;
+    int response;
+    int polls = 0;
+    @(posedge fabric_clk);
+    #(1.0);
+    core_rst_n = 0;
+    repeat (20) @(posedge fabric_clk);
+    #(1.0);
+    core_rst_n = 1;
+    release_edge = edge_count;
+    do begin
+      ahb_transfer(0, REG_STATUS, '0, data, response);
+      polls++;
+    end while (!(response == RESP_OKAY && data === 32'h0000_0018) && polls < 3000);
+    if (polls >= 3000) fail($sformatf("core not ready after its reset, STATUS %h", data));
+    status_value = data;
+  endtask
+
+  // Both copies of every tap against one expected set, with the first differing words named
+  task automatic check_tables(table_set expected, string label);
+    table_set seen [2];
+    int count = 0;
+    seen[0] = new(taps);
+    seen[1] = new(taps);
+    read_tables(seen[0], seen[1]);
+    for (int c = 0; c < 2; c++)
+      for (int m = 0; m < taps; m++)
+        for (int e = 0; e < 32; e++)
+          if (seen[c].word[m][e] !== expected.word[m][e]) begin
+            if (count < 2)
+              fail($sformatf("%s: TABLE tap %0d copy %0d entry %0d (%h) read %h, expected %h", label, m, c, e,
+                             REG_TABLE + 16'(m * 'h200 + 8 * (32 * c + e)), seen[c].word[m][e],
+                             expected.word[m][e]));
+            count++;
+          end
+    if (count > 2) fail($sformatf("%s: %0d table words differ in all", label, count));
+  endtask
+
+  // Mean power of the DAC samples logged after core edge first up to edge last
+  function automatic real dac_power(longint first, longint last);
+    real sum = 0.0;
+    int count = 0;
+    for (int k = first_after(dac_log_edge, first); k < dac_log_edge.size() && dac_log_edge[k] <= last; k++) begin
+      sum += real'(dac_log_i[k]) * dac_log_i[k] + real'(dac_log_q[k]) * dac_log_q[k];
+      count++;
+    end
+    return count == 0 ? 0.0 : sum / count;
+  endfunction
+
+  task automatic check_dac_power(real expected, longint first, longint last, string label);
+    real seen = dac_power(first, last);
+    if (expected <= 0.0 || seen < 0.5 * expected || seen > 2.0 * expected)
+      fail($sformatf("%s: DAC power %0.0f (rms %0.0f), expected %0.0f (rms %0.0f) as in the fit", label, seen,
+                     $sqrt(seen), expected, $sqrt(expected)));
+  endtask
+
+  // Core edge of the last of three logged samples equal to values, after edge "after"
+  function automatic longint last_sample_edge(bit feedback, longint after, int value_i [3], int value_q [3]);
+    if (feedback) begin
+      for (int k = first_after(fb_log_edge, after); k + 2 < fb_log_edge.size(); k++)
+        if (fb_log_i[k] == value_i[0] && fb_log_q[k] == value_q[0] && fb_log_i[k + 1] == value_i[1]
+            && fb_log_q[k + 1] == value_q[1] && fb_log_i[k + 2] == value_i[2] && fb_log_q[k + 2] == value_q[2])
+          return fb_log_edge[k + 2];
+    end else begin
+      for (int k = first_after(dac_log_edge, after); k + 2 < dac_log_edge.size(); k++)
+        if (dac_log_i[k] == value_i[0] && dac_log_q[k] == value_q[0] && dac_log_i[k + 1] == value_i[1]
+            && dac_log_q[k + 1] == value_q[1] && dac_log_i[k + 2] == value_i[2] && dac_log_q[k + 2] == value_q[2])
+          return dac_log_edge[k + 2];
+    end
+    return -1;
+  endfunction
+
+  // Core edge of the capture's last sample, the later of words 1023 of the two streams
+  task automatic capture_end_edge(longint after, output longint end_edge);
+    int value_i [2][3];
+    int value_q [2][3];
+    longint stream_end [2];
+    logic [31:0] data;
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int k = 0; k < 3; k++) begin
+        reg_read((stream == 0 ? REG_CAPTURE_REF : REG_CAPTURE_FB) + 16'(4 * (CAPTURE_SIZE - 3 + k)), data);
+        value_i[stream][k] = int'($signed(data[31:16]));
+        value_q[stream][k] = int'($signed(data[15:0]));
+      end
+      stream_end[stream] = last_sample_edge(stream == 1, after, value_i[stream], value_q[stream]);
+    end
+    if (stream_end[0] < 0 || stream_end[1] < 0)
+      fail($sformatf("capture words 1021 to 1023 not found in the logs (reference %0d, feedback %0d)",
+                     stream_end[0], stream_end[1]));
+    end_edge = stream_end[0] > stream_end[1] ? stream_end[0] : stream_end[1];
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // STOP in each cycle of one pair period of the fit
+
+  // Each try starts with a core reset and repeats the same timing, so that only its STOP moves, by
+  // one core cycle per try. The fabric clock moves by one core cycle before an odd try's STOP and
+  // back after it, since its edges fall on every other core edge. After the STOP, REBUILD and then
+  // INITIALIZE must each leave both copies at the identity's rebuild, with the DAC power unchanged.
+  // The STOP's cycle in the pair period is counted from the capture's last sample.
+  task automatic run_stop_rebuild();
+    localparam int UPDATE_AFTER_RESET = 1600;
+    localparam int STOP_AFTER_UPDATE = 3060;
+    coef_set identity = new();
+    table_set identity_tables;
+    int period;
+    bit covered [int];
+
+    fb_on = 1;
+    loop_delay = 46;
+    noise_amplitude[0] = 1500;
+    noise_amplitude[1] = 1500;
+    chan_start(0, 1, 6);
+    chan_start(1, 1, 6);
+    power_up();
+    period = 6 * taps;
+    deadline_ns = $time + longint'(period) * 400_000;
+    identity_tables = rebuild_tables(identity, taps);
+
+    for (int step = 0; step < period; step++) begin
+      string label = $sformatf("stop_rebuild, STOP %0d of %0d", step + 1, period);
+      longint reset_edge, update_edge, stop_edge, capture_end;
+      longint fit_cycle;
+      longint mark;
+      real fit_power;
+
+      core_reset(reset_edge);
+      if (edge_count >= reset_edge + UPDATE_AFTER_RESET) fail($sformatf("%s: reset sequence too long", label));
+      wait_fabric_until(reset_edge + UPDATE_AFTER_RESET);
+      command(CMD_UPDATE);
+      update_edge = accept_edge;
+      if (step % 2 == 1) begin
+        wait_fabric_until(update_edge + 2400);
+        shift_fabric_phase();
+      end
+
+      // STOP in the fit
+      stop_edge = update_edge + STOP_AFTER_UPDATE + step;
+      wait_fabric_until(stop_edge - 4);
+      command(CMD_STOP);
+      if (accept_edge != stop_edge)
+        fail($sformatf("%s: STOP accepted at edge %0d, planned %0d", label, accept_edge, stop_edge));
+      wait_idle(40);
+      if (status_value !== 32'h0000_0018) fail($sformatf("%s: STATUS %h after STOP, expected 00000018", label, status_value));
+      sticky_expect(3'b100, $sformatf("%s, after STOP", label));
+      reg_expect(REG_UPDATE_COUNT, 32'd0, $sformatf("%s, after STOP", label));
+      compare_coefficients(identity, $sformatf("%s, after STOP", label));
+      capture_end_edge(update_edge, capture_end);
+      fit_cycle = stop_edge - capture_end;
+      if (fit_cycle < 200 || fit_cycle > FIT_CYCLES_PER_TAP * taps - 1000)
+        fail($sformatf("%s: STOP %0d cycles after the capture's last sample, outside the fit", label, fit_cycle));
+      covered[int'(fit_cycle % period)] = 1;
+      fit_power = dac_power(capture_end + 100, stop_edge);
+
+      // REBUILD, coefficients unchanged
+      reg_write(REG_STICKY, 32'h0000_01C0);
+      command(CMD_REBUILD);
+      wait_idle(400);
+      if (status_value !== 32'h0000_0008) fail($sformatf("%s: STATUS %h after REBUILD, expected 00000008", label, status_value));
+      mark = edge_count;
+      check_tables(identity_tables, $sformatf("%s, after REBUILD", label));
+      check_dac_power(fit_power, mark, edge_count, $sformatf("%s, after REBUILD", label));
+
+      // INITIALIZE
+      command(CMD_INITIALIZE);
+      wait_idle(400);
+      if (status_value !== 32'h0000_0018) fail($sformatf("%s: STATUS %h after INITIALIZE, expected 00000018", label, status_value));
+      mark = edge_count;
+      compare_coefficients(identity, $sformatf("%s, after INITIALIZE", label));
+      check_tables(identity_tables, $sformatf("%s, after INITIALIZE", label));
+      check_dac_power(fit_power, mark, edge_count, $sformatf("%s, after INITIALIZE", label));
+
+      note($sformatf("%s: %0d cycles after the capture's last sample (cycle %0d of the pair period), DAC rms %0.0f",
+                     label, fit_cycle, fit_cycle % period, $sqrt(fit_power)));
+      if (step % 2 == 1) shift_fabric_phase();
+    end
+    if (covered.num() != period)
+      fail($sformatf("stop_rebuild: the STOPs met %0d of the %0d cycles of a pair period", covered.num(), period));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Registers read back to back across the end of an update
+
+  logic [15:0] read_address [$];
+  logic [31:0] read_data [$];
+  longint read_edge [$];
+
+  // From core edge first_edge until STATUS reads idle, the addresses in turn
+  task automatic read_until_idle(logic [15:0] addresses [$], longint first_edge, string label);
+    logic [31:0] data;
+    int k = 0;
+    read_address.delete();
+    read_data.delete();
+    read_edge.delete();
+    if (edge_count > first_edge) fail($sformatf("%s: reads began %0d cycles late", label, edge_count - first_edge));
+    wait_fabric_until(first_edge);
+    forever begin
+      logic [15:0] address = addresses[k % addresses.size()];
+      reg_read(address, data);
+      read_address.push_back(address);
+      read_data.push_back(data);
+      read_edge.push_back(accept_edge);
+      k++;
+      if (address == REG_STATUS && data[STATUS_ENGINE_BUSY] === 1'b0 && data[STATUS_CAPTURE_BUSY] === 1'b0) break;
+      if (k >= 4000) begin
+        fail($sformatf("%s: engine still busy after %0d reads", label, k));
+        break;
+      end
+    end
+  endtask
+
+  // The masked field of one register must read old_value, then new_value, and change once
+  function automatic int check_field(logic [15:0] address, string name, logic [31:0] mask, logic [31:0] old_value,
+                                     logic [31:0] new_value, string label);
+    bit changed = 0;
+    int old_reads = 0;
+    int bad = 0;
+    foreach (read_address[k]) begin
+      logic [31:0] value;
+      if (read_address[k] != address) continue;
+      value = read_data[k] & mask;
+      if (value === (new_value & mask) && value !== (old_value & mask)) changed = 1;
+      else if (value === (old_value & mask) && !changed) old_reads++;
+      else if (value !== (new_value & mask)) begin
+        if (bad < 2)
+          fail($sformatf("%s: read %0d of %s (%h) at edge %0d gave %h in mask %h, expected %h before the change and %h after it",
+                         label, k, name, address, read_edge[k], read_data[k], mask, old_value & mask, new_value & mask));
+        bad++;
+      end
+    end
+    return old_reads;
+  endfunction
+
+  // After a read that shows the update counted, every TERM_FLAGS read must show its flags
+  function automatic void check_counted_order(logic [31:0] new_count, logic [31:0] new_flags, string label);
+    bit counted = 0;
+    foreach (read_address[k]) begin
+      if (read_address[k] == REG_TERM_FLAGS && counted && read_data[k] !== new_flags) begin
+        fail($sformatf("%s: read %0d of TERM_FLAGS at edge %0d gave %h after the update was counted, expected %h",
+                       label, k, read_edge[k], read_data[k], new_flags));
+        return;
+      end
+      if ((read_address[k] == REG_UPDATE_COUNT && read_data[k] === new_count)
+          || (read_address[k] == REG_STICKY && read_data[k][STICKY_UPDATE_DONE] === 1'b1)) counted = 1;
+      if (read_address[k] == REG_STATUS && read_data[k][STATUS_ENGINE_BUSY] === 1'b0) counted = 1;
+    end
+  endfunction
+
+  // One UPDATE with the registers read across its end. Returns the values read at idle.
+  task automatic watched_update(logic [31:0] floor_value, logic [15:0] addresses [$], logic [31:0] old_flags,
+                                logic [31:0] new_flags, logic [31:0] old_count, logic [31:0] old_status,
+                                string label);
+    localparam int READ_AHEAD = 1500;
+    logic [31:0] data;
+    logic [31:0] new_status = old_status ^ (32'(1) << STATUS_ACTIVE_COPY);
+    logic [31:0] new_sticky;
+    int old_reads;
+
+    reg_write(REG_POWER_FLOOR, floor_value);
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_UPDATE);
+    read_until_idle(addresses, accept_edge + 2100 + FIT_CYCLES_PER_TAP * taps - READ_AHEAD, label);
+
+    // values at idle
+    reg_expect(REG_TERM_FLAGS, new_flags, $sformatf("%s, at idle", label));
+    reg_expect(REG_UPDATE_COUNT, old_count + 1, $sformatf("%s, at idle", label));
+    reg_expect(REG_STATUS, new_status, $sformatf("%s, at idle", label));
+    reg_read(REG_STICKY, data);
+    new_sticky = {23'd0, 1'b0, new_flags != 0, 1'b1, data[5:0]};
+    if (data[8:6] !== new_sticky[8:6])
+      fail($sformatf("%s, at idle: STICKY %h, expected bits 8:6 at %b", label, data, new_sticky[8:6]));
+
+    // every read the old or the new value
+    old_reads = check_field(REG_TERM_FLAGS, "TERM_FLAGS", 32'hFFFF_FFFF, old_flags, new_flags, label);
+    if (old_reads < 3)
+      fail($sformatf("%s: only %0d TERM_FLAGS reads before the change, so the reads began too late", label, old_reads));
+    void'(check_field(REG_UPDATE_COUNT, "UPDATE_COUNT", 32'hFFFF_FFFF, old_count, old_count + 1, label));
+    void'(check_field(REG_STATUS, "STATUS active copy", 32'(1) << STATUS_ACTIVE_COPY, old_status | 32'h2,
+                      new_status, label));
+    void'(check_field(REG_STATUS, "STATUS engine busy", 32'(1) << STATUS_ENGINE_BUSY, old_status | 32'h2,
+                      new_status, label));
+    void'(check_field(REG_STATUS, "STATUS bits 3, 2, 0", 32'h0000_000D, old_status, new_status, label));
+    for (int b = STICKY_UPDATE_DONE; b <= STICKY_UPDATE_STOPPED; b++)
+      void'(check_field(REG_STICKY, $sformatf("STICKY bit %0d", b), 32'(1) << b, 32'd0, new_sticky, label));
+    foreach (read_address[k])
+      if (read_address[k] == REG_STATUS && read_data[k][STATUS_ENGINE_BUSY] === 1'b0
+          && read_data[k][STATUS_ACTIVE_COPY] !== new_status[STATUS_ACTIVE_COPY])
+        fail($sformatf("%s: read %0d of STATUS gave %h, idle before the swap", label, k, read_data[k]));
+    check_counted_order(old_count + 1, new_flags, label);
+    note($sformatf("%s: %0d reads from edge %0d to %0d, TERM_FLAGS %h before the change in %0d of them",
+                   label, read_address.size(), read_edge[0], read_edge[read_edge.size() - 1], old_flags, old_reads));
+  endtask
+
+  // A floor that flags every term, then one that passes every term with TERM_FLAGS read back to back
+  // across the end of the update, then the first floor again with STATUS, STICKY and UPDATE_COUNT
+  // read in turn, each followed by TERM_FLAGS.
+  task automatic run_term_flags();
+    localparam logic [31:0] HIGH_FLOOR = 32'hFFFF_FFFF;
+    logic [31:0] all_flags;
+    logic [15:0] flags_only [$];
+    logic [15:0] engine_registers [$];
+
+    fb_on = 1;
+    loop_delay = 46;
+    noise_amplitude[0] = 1500;
+    noise_amplitude[1] = 1500;
+    chan_start(0, 1, 6);
+    chan_start(1, 1, 6);
+    power_up();
+    all_flags = (32'd1 << (3 * taps)) - 1;
+    deadline_ns = $time + 3 * 300_000 * taps / 2;
+    wait_core(2400);
+
+    // every term below the floor
+    reg_write(REG_POWER_FLOOR, HIGH_FLOOR);
+    command(CMD_UPDATE);
+    wait_idle(8000);
+    reg_expect(REG_TERM_FLAGS, all_flags, "term_flags, floor FFFFFFFF");
+    reg_expect(REG_UPDATE_COUNT, 32'd1, "term_flags, floor FFFFFFFF");
+    reg_expect(REG_STATUS, 32'h0000_0008, "term_flags, floor FFFFFFFF");
+
+    // every term above it
+    for (int k = 0; k < 8; k++) flags_only.push_back(REG_TERM_FLAGS);
+    flags_only.push_back(REG_STATUS);
+    watched_update(32'd1, flags_only, all_flags, 32'd0, 32'd1, 32'h0000_0008, "term_flags, floor 1");
+
+    // every register that changes with the update
+    engine_registers = '{REG_STATUS, REG_TERM_FLAGS, REG_STICKY, REG_TERM_FLAGS, REG_UPDATE_COUNT, REG_TERM_FLAGS};
+    watched_update(HIGH_FLOOR, engine_registers, 32'd0, all_flags, 32'd2, 32'h0000_0018, "term_flags, floor FFFFFFFF again");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Both resets, a transfer at the first fabric edge after the release
+
+  task automatic expect_served(logic [15:0] address, logic [31:0] expected, string name, string label);
+    logic [31:0] data;
+    int response;
+    string response_name = "OKAY";
+    ahb_transfer(0, address, '0, data, response);
+    if (response != RESP_OKAY) response_name = "ERROR";
+    if (response != RESP_OKAY || data !== expected || wait_cycles < 7 || wait_cycles > 8)
+      fail($sformatf("%s: read %s (%h) gave %h with %s after %0d wait cycles, expected %h with OKAY after 7 to 8",
+                     label, name, address, data, response_name, wait_cycles, expected));
+  endtask
+
+  // Both resets for 16 fabric cycles, the fabric's released just after a fabric_clk edge and the
+  // core's a swept delay later within the same fabric cycle. The read of STEP sampled at the first
+  // edge after the release must end with ERROR, and each read after it must be served with its own
+  // value. The delays keep clear of the core clock's edges, 6.2 and 14.6 ns after the fabric edge.
+  task automatic run_reset_first_edge();
+    real core_delays [10] = '{0.2, 1.5, 3.0, 4.5, 5.5, 7.0, 9.0, 11.0, 13.0, 15.0};
+    logic [31:0] id_value;
+
+    power_up();
+    reg_read(REG_ID, id_value);
+    deadline_ns = $time + 200_000;
+
+    foreach (core_delays[d]) begin
+      string label = $sformatf("reset_first_edge, core release %0.1f ns after the fabric's", core_delays[d]);
+      real delay = core_delays[d];
+      longint release_fabric_edge;
+      logic [31:0] data;
+      int response;
+
+      @(posedge fabric_clk);
+      #(0.3);
+      core_rst_n = 0;
+      fabric_rst_n = 0;
+      repeat (16) @(posedge fabric_clk);
+      #(0.3);
+      fabric_rst_n = 1;
+      release_fabric_edge = fabric_edge_count;
+      fork
+        begin
+          #(delay);
+          core_rst_n = 1;
+        end
+      join_none
+
+      // address phase at the first edge after the release
+      ahb_transfer(0, REG_STEP, '0, data, response);
+      if (address_fabric_edge != release_fabric_edge + 1)
+        fail($sformatf("%s: STEP address phase sampled at edge %0d after the release, planned 1", label,
+                       address_fabric_edge - release_fabric_edge));
+      if (response != RESP_ERROR)
+        fail($sformatf("%s: read STEP (%h) at the first edge gave %h with OKAY, expected ERROR", label, REG_STEP, data));
+
+      expect_served(REG_FB_GAIN, RESET_FB_GAIN, "FB_GAIN", label);
+      expect_served(REG_ID, id_value, "ID", label);
+      expect_served(REG_STEP, RESET_STEP, "STEP", label);
+      note($sformatf("%s: reads done", label));
     end
   endtask
 
