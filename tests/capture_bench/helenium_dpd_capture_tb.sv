@@ -9,9 +9,6 @@ module helenium_dpd_capture_tb;
   localparam int MAX_ERRORS = 40;
   localparam int SHOWN_WORDS = 4;
 
-  // Until a capture completes, a stopped capture's samples read back in whole blocks
-  localparam int BLOCK_SIZE = 32;
-
   // Streams, in the order of their windows
   localparam int REF = 0;
   localparam int FB = 1;
@@ -132,12 +129,19 @@ module helenium_dpd_capture_tb;
 
   // The fabric clock runs at half the core rate with a fixed phase, so every bus command reaches
   // the core at a fixed cycle and the sample streams can be counted against the bus edges.
+  // Skipping one toggle moves every later fabric edge by one core cycle.
+  int fabric_skips = 0;
+
   initial begin
     wait (clocks_started);
     forever begin
       @(posedge core_clk);
-      #(fabric_offset);
-      fabric_clk = ~fabric_clk;
+      if (fabric_skips > 0) begin
+        fabric_skips--;
+      end else begin
+        #(fabric_offset);
+        fabric_clk = ~fabric_clk;
+      end
     end
   end
 
@@ -178,6 +182,10 @@ module helenium_dpd_capture_tb;
   int fb_mode = FB_OFF;
   int fb_left = 0;
 
+  // Feedback data from a running count instead of random, so that every sample is distinct
+  bit fb_serial_data = 0;
+  int unsigned fb_serial = 0;
+
   // Both channels on a fixed 16-cycle grid. Channel 1 holds a constant that keeps the DAC's I
   // away from zero, so a captured reference word never reads 0.
   always @(negedge core_clk) begin
@@ -205,8 +213,14 @@ module helenium_dpd_capture_tb;
     fb_valid = pulse;
     if (pulse) begin
       // bit 0 of I set, so a captured feedback word never reads 0
-      fb_i = {11'(random32()), 1'b1};
-      fb_q = 12'(random32());
+      if (fb_serial_data) begin
+        fb_serial++;
+        fb_i = {fb_serial[10:0], 1'b1};
+        fb_q = fb_serial[22:11];
+      end else begin
+        fb_i = {11'(random32()), 1'b1};
+        fb_q = 12'(random32());
+      end
       fb_edge.push_back(core_edges + 1);
       fb_word.push_back({{4{fb_i[11]}}, fb_i, {4{fb_q[11]}}, fb_q});
     end else begin
@@ -348,14 +362,14 @@ module helenium_dpd_capture_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Windows as the interface description defines them
-  // A word reads its SRAM word once a capture has completed since the core reset, or when its
-  // index is below the count that the last capture reached in its stream, rounded down to a
-  // multiple of 32. A count of 1024 returns every word.
+  // Windows
+  // Word k holds sample k of the last capture that reached it. It reads back while k is below
+  // the largest count that any capture wrote into its stream since the core reset, and reads 0
+  // from there up, so a completed capture makes every word readable.
 
   logic [31:0] model_word [2][CAPTURE_SIZE];
   int model_count [2] = '{0, 0};
-  bit model_complete = 0;
+  int model_largest [2] = '{0, 0};
   int last_first [2] = '{0, 0};
 
   logic [31:0] seen [2][CAPTURE_SIZE];
@@ -363,12 +377,12 @@ module helenium_dpd_capture_tb;
   function automatic void model_capture(int stream, int first, int count);
     for (int k = 0; k < count; k++) model_word[stream][k] = log_word(stream, first + k);
     model_count[stream] = count;
+    if (count > model_largest[stream]) model_largest[stream] = count;
     last_first[stream] = first;
   endfunction
 
   function automatic int readable(int stream);
-    if (model_complete) return CAPTURE_SIZE;
-    return model_count[stream] / BLOCK_SIZE * BLOCK_SIZE;
+    return model_largest[stream];
   endfunction
 
   function automatic logic [31:0] model_read(int stream, int k);
@@ -376,9 +390,10 @@ module helenium_dpd_capture_tb;
   endfunction
 
   function automatic void model_reset();
-    model_complete = 0;
-    model_count[REF] = 0;
-    model_count[FB] = 0;
+    for (int stream = REF; stream <= FB; stream++) begin
+      model_count[stream] = 0;
+      model_largest[stream] = 0;
+    end
   endfunction
 
   // The feedback window is read from its last word down, so that each read follows one of a
@@ -420,12 +435,9 @@ module helenium_dpd_capture_tb;
       read_window(stream, 0, CAPTURE_SIZE - 1);
       wrong += compare_window(stream, 0, CAPTURE_SIZE - 1, label);
     end
-    if (wrong == 0) begin
-      string completed = "";
-      if (model_complete) completed = ", one completed since the reset";
-      note($sformatf("%s: both windows as expected (%0d and %0d samples of the last capture, %0d and %0d words readable%s)",
-                     label, model_count[REF], model_count[FB], readable(REF), readable(FB), completed));
-    end
+    if (wrong == 0)
+      note($sformatf("%s: both windows as expected (%0d and %0d samples of the last capture, %0d and %0d words readable)",
+                     label, model_count[REF], model_count[FB], readable(REF), readable(FB)));
   endtask
 
   // Leading samples of the last capture
@@ -438,23 +450,22 @@ module helenium_dpd_capture_tb;
 
   // Windows after a stopped capture
   // Besides the model's comparison, the leading words are counted from the sample logs alone.
-  // Without a completed capture they must stop at the last whole block of 32, and the words the
-  // capture wrote beyond it must read 0.
+  // They must hold every sample that the stopped capture wrote, and the words from the largest
+  // count since the core reset up must read 0.
   task automatic check_stopped(string label);
     check_windows(label);
     for (int stream = REF; stream <= FB; stream++) begin
       int count = model_count[stream];
       int leading = reached(stream);
-      int expected = model_complete ? count : count / BLOCK_SIZE * BLOCK_SIZE;
-      int unmasked = 0;
-      if (leading != expected)
-        fail($sformatf("%s: %s holds the first %0d samples of the stopped capture, expected %0d of %0d", label,
-                       window_name(stream), leading, expected, count));
-      for (int k = expected; k < count; k++)
-        if (seen[stream][k] !== 32'h0) unmasked++;
-      if (unmasked > 0)
-        fail($sformatf("%s: %0d of %s words %0d to %0d, written in a part block, don't read 0", label,
-                       unmasked, window_name(stream), expected, count - 1));
+      int unwritten = 0;
+      if (leading != count)
+        fail($sformatf("%s: %s holds the first %0d samples of the stopped capture, expected %0d", label,
+                       window_name(stream), leading, count));
+      for (int k = model_largest[stream]; k < CAPTURE_SIZE; k++)
+        if (seen[stream][k] !== 32'h0) unwritten++;
+      if (unwritten > 0)
+        fail($sformatf("%s: %0d of %s words %0d to %0d, unwritten since the core reset, don't read 0", label,
+                       unwritten, window_name(stream), model_largest[stream], CAPTURE_SIZE - 1));
     end
   endtask
 
@@ -549,7 +560,6 @@ module helenium_dpd_capture_tb;
     sticky_expect(3'b000, label);
     model_capture(REF, first_at(REF, capture_core_edge + ref_latency), CAPTURE_SIZE);
     model_capture(FB, first_at(FB, capture_core_edge + fb_latency) + fb_offset, CAPTURE_SIZE);
-    model_complete = 1;
   endtask
 
   // CAPTURE, then exactly `pulses` feedback samples, then STOP. The STOP's address phase is
@@ -641,7 +651,6 @@ module helenium_dpd_capture_tb;
     fb_latency = log_edge(FB, fb_first) - capture_core_edge;
     model_capture(REF, ref_first, CAPTURE_SIZE);
     model_capture(FB, fb_first, CAPTURE_SIZE);
-    model_complete = 1;
     for (int k = 0; k < CAPTURE_SIZE; k++) old_ref[k] = model_word[REF][k];
 
     stop_after(PULSES, GAP, "calibration");
@@ -676,14 +685,15 @@ module helenium_dpd_capture_tb;
       "core_reset": run_core_reset();
       "update_after_stop": run_update_after_stop();
       "stopped_twice": run_stopped_twice();
+      "pairing": run_pairing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
     finish_run();
   end
 
-  // Core reset, CAPTURE, about 100 samples of each stream, STOP. Revisions 1 to 3 read every word
-  // as 0 here, because no capture has completed since the reset.
+  // Core reset, CAPTURE, about 100 samples of each stream, STOP. Words 0 to 99 return the
+  // samples and the rest read 0.
   task automatic run_stopped_capture();
     string label = "stopped capture";
     power_up(1);
@@ -738,7 +748,7 @@ module helenium_dpd_capture_tb;
   endtask
 
   // A capture stopped after +count=N feedback samples, and one stopped after N reference samples,
-  // each after its own core reset. Only words below N rounded down to a multiple of 32 read back.
+  // each after its own core reset. Words 0 to N - 1 read back and the rest read 0.
   // The feedback stream is counted at the port. The reference stream is placed by the STOP's
   // fabric edge, since the DAC sends one sample every other core cycle, and the earliest STOP
   // comes about ten samples after the start.
@@ -783,7 +793,7 @@ module helenium_dpd_capture_tb;
   endtask
 
   // After a completed capture and a core reset every word reads 0 again, and a stopped capture
-  // then shows its own samples in whole blocks of 32 and 0 beyond them
+  // then shows exactly its own samples and 0 beyond them
   task automatic run_core_reset();
     power_up(1);
     calibrate();
@@ -839,15 +849,14 @@ module helenium_dpd_capture_tb;
     note($sformatf("%s: capture starts %0d core cycles after UPDATE", label, log_edge(REF, ref_first) - command_core_edge));
     model_capture(REF, ref_first, CAPTURE_SIZE);
     model_capture(FB, fb_first + OFFSET, CAPTURE_SIZE);
-    model_complete = 1;
     void'(compare_window(REF, 0, CAPTURE_SIZE - 1, label));
     void'(compare_window(FB, 0, CAPTURE_SIZE - 1, label));
     if (reached(REF) == CAPTURE_SIZE && reached(FB) == CAPTURE_SIZE)
       note($sformatf("%s: both windows hold the update's capture in full", label));
   endtask
 
-  // Two stopped captures after a reset, the second shorter. Words beyond the whole blocks that the
-  // second reached read 0, since the counts are its own and no capture has completed.
+  // Two stopped captures after a reset, the second shorter. Words that only the first reached keep
+  // its samples, and words beyond the first's count read 0.
   task automatic run_stopped_twice();
     power_up(1);
     calibrate();
@@ -855,6 +864,208 @@ module helenium_dpd_capture_tb;
     check_stopped("first stopped capture");
     stopped_capture(80, 100 - ref_shift, "second stopped capture");
     check_stopped("second stopped capture");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Pairing of the two streams
+
+  localparam int PAIRED_WORDS [9] = '{0, 1, 2, 3, 31, 100, 511, 512, 1023};
+  localparam int SHOWN_PAIRED = 2;
+
+  localparam int KIND_CAPTURE = 0;
+  localparam int KIND_UPDATE = 1;
+  localparam int KIND_CONTINUOUS = 2;
+
+  int taps = 0;
+  int tries [3][2];
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_CAPTURE: return "CAPTURE";
+      KIND_UPDATE: return "UPDATE";
+      default: return "CONTINUOUS";
+    endcase
+  endfunction
+
+  // Slot phase of a core cycle from the DAC log: 1 for a dac_valid cycle, 0 for the cycle before
+  // one, -1 for neither
+  function automatic int slot_phase(longint cycle);
+    int j = first_at(REF, cycle);
+    if (j < log_size(REF) && log_edge(REF, j) == cycle) return 1;
+    if (j < log_size(REF) && log_edge(REF, j) == cycle + 1) return 0;
+    return -1;
+  endfunction
+
+  // A command written after the fabric edges moved by one core cycle, so that successive tries
+  // put cycle W on alternate cycles of the slot. Edge 1 of the write timing follows A+1, two core
+  // cycles after A, and W begins at edge 5.
+  task automatic paired_command(int kind, int offset, output string label, output longint write_cycle);
+    int phase;
+    set_offset(offset);
+    fabric_skips = 1;
+    wait_core(4);
+    case (kind)
+      KIND_CAPTURE: command(CMD_CAPTURE);
+      KIND_UPDATE: command(CMD_UPDATE);
+      default: command(CMD_CONTINUOUS);
+    endcase
+    write_cycle = address_core_edge + 7;
+    phase = slot_phase(write_cycle);
+    if (phase < 0) begin
+      fail($sformatf("%s at cycle %0d: no dac_valid in cycle W or W + 1", kind_name(kind), write_cycle));
+      phase = 0;
+    end
+    tries[kind][phase]++;
+    label = $sformatf("pairing, %s with W in a %s cycle, offset %0d", kind_name(kind),
+                      phase == 1 ? string'("strobe") : string'("phase-0"), offset);
+  endtask
+
+  // STOP in the fit, which keeps the completed capture. `updates` is UPDATE_COUNT at that time.
+  task automatic stop_in_fit(string label, int offset, int updates);
+    logic [31:0] data;
+    wait_core(2 * (CAPTURE_SIZE + offset) + 300);
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_CAPTURE_BUSY] !== 1'b0 || data[STATUS_ENGINE_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %h before STOP, expected the capture done and the fit running", label, data));
+    reg_expect(REG_UPDATE_COUNT, 32'(updates), label);
+    command(CMD_STOP);
+    reg_read(REG_STATUS, data);
+    if (data[2:0] !== 3'b000) fail($sformatf("%s: STATUS %h after STOP, expected the block idle", label, data));
+    reg_read(REG_STICKY, data);
+    if (data[STICKY_UPDATE_STOPPED] !== 1'b1 || data[STICKY_UPDATE_DONE] !== (updates > 0))
+      fail($sformatf("%s: STICKY %h, expected bit 8 set and bit 6 %s", label, data, updates > 0 ? string'("set") : string'("clear")));
+    reg_write(REG_STICKY, 32'h0000_01C0);
+  endtask
+
+  // CAPTURE_REF 0 is found by its data among the DAC samples after cycle `after`. CAPTURE_FB 0
+  // must then be the feedback sample `offset` places after the first one whose fb_valid cycle
+  // follows the DAC cycle of CAPTURE_REF 0.
+  task automatic check_pairing(string label, longint after, int window, int offset, string origin = "");
+    logic [31:0] data;
+    int ref_first;
+    int fb_first;
+    longint ref_cycle;
+    int wrong [2] = '{0, 0};
+
+    foreach (PAIRED_WORDS[i]) begin
+      reg_read(REG_CAPTURE_REF + 16'(4 * PAIRED_WORDS[i]), data);
+      seen[REF][PAIRED_WORDS[i]] = data;
+      reg_read(REG_CAPTURE_FB + 16'(4 * PAIRED_WORDS[i]), data);
+      seen[FB][PAIRED_WORDS[i]] = data;
+    end
+
+    ref_first = find_start(REF, after, window, 0);
+    if (ref_first < 0) begin
+      fail($sformatf("%s: CAPTURE_REF 0 to 3 (%08h %08h %08h %08h) are no DAC samples of cycles %0d to %0d", label,
+                     seen[REF][0], seen[REF][1], seen[REF][2], seen[REF][3], after + 1, after + window));
+      return;
+    end
+    ref_cycle = log_edge(REF, ref_first);
+    fb_first = first_at(FB, ref_cycle + 2) + offset;
+
+    for (int stream = REF; stream <= FB; stream++) begin
+      foreach (PAIRED_WORDS[i]) begin
+        int k = PAIRED_WORDS[i];
+        logic [31:0] expected = log_word(stream, (stream == REF ? ref_first : fb_first) + k);
+        if (seen[stream][k] !== expected) begin
+          if (wrong[stream] < SHOWN_PAIRED)
+            fail($sformatf("%s: %s %0d read %08h, expected %08h", label, window_name(stream), k, seen[stream][k], expected));
+          wrong[stream]++;
+        end
+      end
+      if (wrong[stream] > SHOWN_PAIRED)
+        fail($sformatf("%s: %0d of the %0d %s words checked are wrong", label, wrong[stream], $size(PAIRED_WORDS),
+                       window_name(stream)));
+    end
+
+    // where the feedback window really starts
+    if (seen[FB][0] !== log_word(FB, fb_first)) begin
+      for (int j = first_at(FB, ref_cycle - 64); j < log_size(FB) && log_edge(FB, j) < ref_cycle + 2 * offset + 64; j++)
+        if (fb_word[j] === seen[FB][0]) begin
+          fail($sformatf("%s: CAPTURE_FB 0 is the feedback of cycle %0d, expected that of cycle %0d (CAPTURE_REF 0 left in cycle %0d)",
+                         label, log_edge(FB, j) - 1, log_edge(FB, fb_first) - 1, ref_cycle));
+          break;
+        end
+    end
+
+    if (wrong[REF] + wrong[FB] == 0) begin
+      string relative = origin == "" ? "" : $sformatf(" (%s + %0d)", origin, ref_cycle - after);
+      note($sformatf("%s: CAPTURE_REF 0 left in cycle %0d%s, CAPTURE_FB 0 is the feedback of cycle %0d, the %0d words checked as paired",
+                     label, ref_cycle, relative, log_edge(FB, fb_first) - 1, $size(PAIRED_WORDS)));
+    end
+  endtask
+
+  // Captures with the feedback valid in the phase-0 cycle before every strobe, started by
+  // CAPTURE, UPDATE and CONTINUOUS with W on both cycles of the slot, and the second capture of a
+  // CONTINUOUS run. The step is 0, so the updates leave the coefficients and the DAC samples alone.
+  task automatic run_pairing();
+    localparam int CAPTURE_OFFSETS [6] = '{0, 0, 3, 3, 40, 40};
+    localparam int UPDATE_OFFSET = 7;
+    localparam int CONTINUOUS_OFFSET = 0;
+    localparam int LATER_OFFSET = 40;
+    logic [31:0] data;
+    string label;
+    longint write_cycle;
+    longint previous;
+    int polls;
+
+    power_up(1);
+    reg_read(REG_ID, data);
+    taps = int'(data[7:0]);
+    reg_write(REG_STEP, 32'h0);
+    fb_serial_data = 1;
+    fb_mode = FB_CONTINUOUS;
+    wait_core(16);
+
+    foreach (CAPTURE_OFFSETS[i]) begin
+      paired_command(KIND_CAPTURE, CAPTURE_OFFSETS[i], label, write_cycle);
+      wait_core(2 * (CAPTURE_SIZE + CAPTURE_OFFSETS[i]));
+      wait_idle(label, 200);
+      sticky_expect(3'b000, label);
+      check_pairing(label, write_cycle, CAPTURE_START_WINDOW, CAPTURE_OFFSETS[i], "W");
+    end
+
+    repeat (2) begin
+      paired_command(KIND_UPDATE, UPDATE_OFFSET, label, write_cycle);
+      stop_in_fit(label, UPDATE_OFFSET, 0);
+      check_pairing(label, write_cycle, UPDATE_START_WINDOW, UPDATE_OFFSET, "W");
+    end
+
+    repeat (2) begin
+      paired_command(KIND_CONTINUOUS, CONTINUOUS_OFFSET, label, write_cycle);
+      label = {label, ", first capture"};
+      stop_in_fit(label, CONTINUOUS_OFFSET, 0);
+      check_pairing(label, write_cycle, UPDATE_START_WINDOW, CONTINUOUS_OFFSET, "W");
+    end
+
+    // The second capture starts after the first swap, which UPDATE_COUNT shows
+    set_offset(LATER_OFFSET);
+    command(CMD_CONTINUOUS);
+    label = $sformatf("pairing, CONTINUOUS, second capture, offset %0d", LATER_OFFSET);
+    wait_core(2 * (CAPTURE_SIZE + LATER_OFFSET) + 6 * taps * CAPTURE_SIZE);
+    polls = 0;
+    do begin
+      previous = address_core_edge;
+      reg_read(REG_UPDATE_COUNT, data);
+      polls++;
+    end while (data !== 32'd1 && polls < 2000);
+    if (data !== 32'd1) begin
+      fail($sformatf("%s: UPDATE_COUNT %h after %0d polls, expected 1", label, data, polls));
+      return;
+    end
+    note($sformatf("%s: first swap between cycles %0d and %0d", label, previous, address_core_edge));
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_CONTINUOUS] !== 1'b1) fail($sformatf("%s: STATUS %h, expected CONTINUOUS in force", label, data));
+    stop_in_fit(label, LATER_OFFSET, 1);
+    check_pairing(label, previous - 2 * UPDATE_START_WINDOW, 4 * UPDATE_START_WINDOW, LATER_OFFSET);
+
+    for (int kind = KIND_CAPTURE; kind <= KIND_CONTINUOUS; kind++) begin
+      note($sformatf("pairing: %s tries with W in a strobe cycle %0d, in a phase-0 cycle %0d",
+                     kind_name(kind), tries[kind][1], tries[kind][0]));
+      if (tries[kind][1] == 0 || tries[kind][0] == 0)
+        fail($sformatf("pairing: %s tries put W on one cycle of the slot only", kind_name(kind)));
+    end
+    fb_mode = FB_OFF;
   endtask
 
 endmodule

@@ -23,9 +23,10 @@ if [ ${#runs[@]} -eq 0 ]; then
     runs=("+test=stopped_capture" "+test=feedback_absent"
           "+test=stop_count +count=0" "+test=stop_count +count=1"
           "+test=stop_count +count=31" "+test=stop_count +count=32" "+test=stop_count +count=33"
-          "+test=stop_count +count=95" "+test=stop_count +count=96"
+          "+test=stop_count +count=95" "+test=stop_count +count=96" "+test=stop_count +count=100"
           "+test=stop_count +count=511" "+test=stop_count +count=512" "+test=stop_count +count=1023"
-          "+test=completed_then_stopped" "+test=core_reset" "+test=update_after_stop" "+test=stopped_twice")
+          "+test=completed_then_stopped" "+test=core_reset" "+test=update_after_stop" "+test=stopped_twice"
+          "+test=pairing")
 fi
 
 # A missing setting or file fails the check instead of skipping a simulator
