@@ -1,8 +1,10 @@
 // Capture of 1024 reference (DAC) samples and 1024 feedback samples for the adaptation. After
-// start, the reference stream records the next 1024 ref_valid samples and the feedback stream
-// skips `offset` samples before it records 1024; done pulses when both are full. Samples 0 to 511
-// of a stream go to its first SRAM and 512 to 1023 to its second. The SRAMs are read back by the
-// engine (both streams at one index) or the bus while the capture is idle.
+// start, the reference stream records the next 1024 ref_valid samples. The feedback stream counts
+// fb_valid samples from the cycle after the first reference sample, skips `offset` of them and
+// records 1024. done pulses when both are full. Samples 0 to 511 of a stream go to its first SRAM
+// and 512 to 1023 to its second. The SRAMs are read back by the engine (both streams at one index)
+// or the bus while the capture is idle, and the bus sees a word only below the stream's high-water
+// count since the core reset.
 module dpd_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,15 +38,6 @@ module dpd_capture (
   // busy and done
   logic ref_full;
   logic fb_full;
-  logic captured;
-
-  // Bus reads return zero until one capture has completed, so words left over from before reset never reach the bus
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      captured <= 1'b0;
-    else if (done)
-      captured <= 1'b1;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,12 +70,17 @@ module dpd_capture (
   logic [10:0] fb_count;
   logic [7:0]  fb_skip;
   logic        ref_write;
+  logic        fb_counting;
   logic        fb_write;
 
   assign ref_full = ref_count[10];
   assign fb_full = fb_count[10];
   assign ref_write = busy & ref_valid & ~ref_full;
-  assign fb_write = busy & fb_valid & (fb_skip == 8'd0) & ~fb_full;
+
+  // The feedback count opens in the cycle after ref[0] leaves, so that fb[0] is the next slot's
+  // sample whatever the phase of start. Both valids come straight from the ports.
+  assign fb_counting = busy & (ref_count != 11'd0);
+  assign fb_write = fb_counting & fb_valid & (fb_skip == 8'd0) & ~fb_full;
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,11 +95,30 @@ module dpd_capture (
       if (ref_write) begin
         ref_count <= ref_count + 11'd1;
       end
-      if (busy && fb_valid && fb_skip != 8'd0) begin
+      if (fb_counting && fb_valid && fb_skip != 8'd0) begin
         fb_skip <= fb_skip - 8'd1;
       end
       if (fb_write) begin
         fb_count <= fb_count + 11'd1;
+      end
+    end
+  end
+
+  // Words written since the core reset
+  // Every capture writes from word 0 up, so the largest count of a stream bounds its written words.
+  logic [10:0] ref_reached;
+  logic [10:0] fb_reached;
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_reached <= '0;
+      fb_reached <= '0;
+    end else begin
+      if (ref_write && ref_count == ref_reached) begin
+        ref_reached <= ref_count + 11'd1;
+      end
+      if (fb_write && fb_count == fb_reached) begin
+        fb_reached <= fb_count + 11'd1;
       end
     end
   end
@@ -129,6 +146,7 @@ module dpd_capture (
   logic       read_by_engine;
   logic       read_half;
   logic       read_stream;
+  logic       read_written;
 
   assign read_go = (engine_request | bus_request) & ~(|read_stage) & ~engine_ack & ~bus_ack;
   assign read_engine = engine_request;
@@ -142,6 +160,7 @@ module dpd_capture (
       read_by_engine <= 1'b0;
       read_half <= 1'b0;
       read_stream <= 1'b0;
+      read_written <= 1'b0;
       engine_ack <= 1'b0;
       bus_ack <= 1'b0;
     end else begin
@@ -150,6 +169,7 @@ module dpd_capture (
         read_by_engine <= read_engine;
         read_half <= read_index[9];
         read_stream <= bus_stream;
+        read_written <= {1'b0, bus_index} < (bus_stream ? fb_reached : ref_reached);
       end
       engine_ack <= read_stage[2] & read_by_engine;
       bus_ack <= read_stage[2] & ~read_by_engine;
@@ -254,7 +274,7 @@ module dpd_capture (
 
   assign engine_data_ref = read_half ? ref1_word : ref0_word;
   assign engine_data_fb = read_half ? fb1_word : fb0_word;
-  assign bus_data = !captured ? '0 : read_stream ? engine_data_fb : engine_data_ref;
+  assign bus_data = !read_written ? '0 : read_stream ? engine_data_fb : engine_data_ref;
 
   // usage checks
   // verilator lint_off SYNCASYNCNET
