@@ -26,6 +26,9 @@
   "rtl/helenium_dpd.sv"
  ],
  "inc": [],
+ "defines": [
+  "HELENIUM_DPD_REVISION=5"
+ ],
  "clocks": [
   {
    "port": "core_clk",

@@ -4,7 +4,9 @@
 create_clock -name core_clk -period 8.333 [get_ports core_clk]
 create_clock -name fabric_clk -period 16.666 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# Every part is a production part, with the production hold margin and, below, the
+# production data-net transition limit (specification, section ECO).
+set_clock_uncertainty -hold 0.06 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -19,7 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Slew limits
-set_max_transition 1.0 [current_design]
+set_max_transition 0.6 [current_design]
 set_max_transition 0.4 -clock_path [all_clocks]
 
 # Drivers and loads

@@ -8,7 +8,9 @@
 create_clock -name scan_clk -period 40.0 [get_ports core_clk]
 create_clock -name scan_fabric_clk -period 40.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# Every part is a production part, with the production hold margin and, below, the
+# production data-net transition limit (specification, section ECO).
+set_clock_uncertainty -hold 0.06 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -23,7 +25,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Slew limits
-set_max_transition 1.0 [current_design]
+set_max_transition 0.6 [current_design]
 set_max_transition 0.4 -clock_path [all_clocks]
 
 # Drivers and loads

@@ -10,7 +10,7 @@ proc setting_from_env {name default} {
 }
 
 # Inputs and results
-# Release 1.0 and the three-tap derivative share every setting but the outline.
+# The two-tap and three-tap parts share every setting but the outline.
 set configuration [setting_from_env CONFIG $design_name]
 set results_dir [setting_from_env RESULTS_DIR build/$configuration]
 set netlist_file [setting_from_env NETLIST $results_dir/synth/$design_name.v]
@@ -48,12 +48,11 @@ proc read_libraries {} {
 
 # Floorplan
 # A 2:1 die whose core holds the first pass's cells after the tree and repair and the SRAMs at
-# 52% utilization: 894,100 um2 and eight SRAMs (579,300 um2) at two taps, 1,061,400 um2 and
-# nine SRAMs (629,800 um2) at three.
+# 52% utilization: 894,100 um2 and eight SRAMs (579,300 um2) at two taps. The three-tap part's
+# outline holds its clock-gated cells and nine SRAMs (629,800 um2) at the same utilization.
 set outlines {
-  helenium_dpd {2440.0 1220.0}
-  helenium_dpd_taps3 {2610.0 1305.0}
-  helenium_dpd_taps3_rev3 {2570.0 1285.0}
+  helenium_dpd_rev5 {2440.0 1220.0}
+  helenium_dpd_taps3_rev5 {2570.0 1285.0}
 }
 lassign [dict get $outlines $configuration] die_width die_height
 set core_margin 20.0

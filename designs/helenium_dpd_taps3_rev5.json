@@ -13,7 +13,7 @@
   "rtl/dpd_combiner.sv",
   "rtl/rev3/dpd_gain_tap.sv",
   "rtl/rev3/dpd_precorrector.sv",
-  "build/helenium_dpd_taps3_rev4/rtl/dpd_capture.sv",
+  "rtl/rev3/dpd_capture.sv",
   "rtl/rev3/dpd_basis.sv",
   "rtl/rev3/dpd_complex_mac.sv",
   "rtl/rev3/dpd_update_divider.sv",
@@ -24,13 +24,13 @@
   "rtl/dpd_cdc_bridge.sv",
   "rtl/rev3/dpd_regs.sv",
   "rtl/rev3/dpd_revision_field.sv",
-  "build/helenium_dpd_taps3_rev4/rtl/dpd_spare_cells.sv",
-  "build/helenium_dpd_taps3_rev4/rtl/helenium_dpd.sv"
+  "rtl/rev3/dpd_spare_cells.sv",
+  "rtl/rev3/helenium_dpd.sv"
  ],
  "inc": [],
  "defines": [
   "HELENIUM_DPD_TAPS=3",
-  "HELENIUM_DPD_REVISION=4"
+  "HELENIUM_DPD_REVISION=5"
  ],
  "clocks": [
   {
@@ -91,7 +91,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/helenium_dpd_taps3_rev3/helenium_dpd.func.sdc"
+   "constraints/helenium_dpd.func.sdc"
   ]
  },
  "goal": {
