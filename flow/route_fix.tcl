@@ -48,7 +48,34 @@ if {$fix_slew} {
   hold_test_ports
 }
 unset_case_analysis [get_ports $scan_enable_port]
+
+# Functional budget in the shift round
+# Shift gives the paths between the two trees hold checks, and its repair sees only its own
+# mode. Where such a path shares nets with a functional path of little setup slack, delay cells
+# on the shared nets spend the functional budget, so the shift round leaves the nets that the
+# functional round listed alone, and its delay cells go on the branches that only shift needs.
+set protected_file $results_dir/func_protected.txt
+set protected {}
+if {$fix_sdc ne $sdc_file} {
+  set stream [open $protected_file r]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    lassign $line kind name
+    set object [expr {$kind eq "net" ? [get_nets -quiet $name] : [get_cells -quiet $name]}]
+    if {$object ne ""} {
+      lappend protected $object
+    }
+  }
+  close $stream
+  if {$protected ne {}} {
+    set_dont_touch $protected
+  }
+  puts "$fix_title: [llength $protected] nets and cells of functional paths under $fix_protected_slack ns of setup slack held"
+}
+
 repair_timing -hold -hold_margin $fix_hold_margin
+if {$protected ne {}} {
+  unset_dont_touch $protected
+}
 if {$fix_sdc eq $sdc_file} {
   set_case_analysis 0 [get_ports $scan_enable_port]
 } else {
@@ -110,6 +137,29 @@ detailed_route -output_drc $report_dir/5_${fix_title}_drc.rpt -verbose 1
 
 annotate
 report_corner_slacks "$fix_title after"
+
+# The nets and cells that drive functional paths with little setup slack, for the shift round
+if {$fix_sdc eq $sdc_file} {
+  set names {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= $fix_protected_slack} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set names [list net [get_full_name $net]] 1
+    }
+    dict set names [list cell [get_full_name [get_cells -of_objects $pin]]] 1
+  }
+  set stream [open $protected_file w]
+  puts $stream [join [dict keys $names] "\n"]
+  close $stream
+  puts "$fix_title: [dict size $names] nets and cells of functional paths under $fix_protected_slack ns of setup slack listed"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_buffers
 

@@ -183,6 +183,9 @@ set hold_margin 0.1
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set fix_slew_margin 15
 set fix_hold_margin 0.05
+# The functional round lists the nets and cells that drive its paths with less setup slack than
+# this, and the shift round leaves them alone. Its delay cells added 1.24 ns to one such path.
+set fix_protected_slack 1.5
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final_dir $results_dir/final
