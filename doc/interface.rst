@@ -174,8 +174,8 @@ domain's state.
 
 After a core reset the precorrector is in bypass until the adaptation engine
 has written both table copies (STATUS bit 3), and ``dac_valid`` pulses once
-per slot from the start of the pipeline on, with zeros until the first
-channel samples arrive.
+per slot from core cycle 19 on, the first pulse carrying the DAC sample of the
+strobe in cycle 1, with zeros until the first channel samples arrive.
 
 
 Sample streams
@@ -416,7 +416,8 @@ falls in cycle W or later therefore still leaves with the old phase step, and
 the one after it is the first to use the new word. Cycle W comes well before
 the acknowledge returns, so a sample processed within the transfer may use
 the old or the new value, and every sample after the transfer's end uses the
-new one. A read returns the value held at the core-side read.
+new one. A read of a register or COEF takes the value held in the cycle that
+begins at edge 4, the cycle in which a write makes its core-side write.
 
 
 Register map

@@ -189,6 +189,10 @@ produces one stream sample by the first rule that applies:
    entry is the stream sample (two pops), and the debt shrinks by one.
 #. Otherwise the buffer pops one sample, which is the stream sample.
 
+Both events are registered. ``underflow_event`` pulses in cycle s+1 for the
+strobe of cycle s, and ``overflow_event`` pulses in cycle t+2 for a valid
+sampled at the end of cycle t.
+
 Priming happens once after reset. It keeps small jitter from inserting a zero.
 Take valids sampled at the end of cycles 12, 30, 44 and 62, against input
 strobes at 15, 31, 47 and 63. A buffer that started empty would pop the first
@@ -775,9 +779,11 @@ without a slip.
        The DAC sample of a strobe leaves 18 cycles after that strobe.
    * - update, swap to swap, continuous, offset 255, TAPS = 2
      - 15,240 (workload run). From capture start to swap the engine takes
-       2,588 + 6,329 x TAPS cycles, which is 15,246, 21,575 and 27,905 at
-       2, 3 and 4 taps. All three are under 32,000, and the count at 2 taps
-       is also under the scaled limit of 21,333.
+       2,588 + 6,329 x TAPS cycles when every term is above the power floor,
+       which is 15,246, 21,575 and 27,905 at 2, 3 and 4 taps. A term below
+       the floor skips its division, which shortens the update by 35 cycles.
+       All three are under 32,000, and the count at 2 taps is also under the
+       scaled limit of 21,333.
    * - chosen TAPS and first synthesis count
      - TAPS = 2, 52,743 cells (section Sizing)
 

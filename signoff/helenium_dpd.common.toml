@@ -1,4 +1,4 @@
-# Sign-off settings that the base and ECO revisions of helenium_dpd share
+# Sign-off settings that both parts of helenium_dpd share
 
 # SRAMs
 
@@ -82,7 +82,7 @@ reason = "interrupt level into the fabric domain (u_irq_sync)"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.address", "u_ahb_slave.write", "u_ahb_slave.write_data"]
-reason = "held by the slave from the request toggle until the acknowledge returns, and read by the core only on access_start, which follows from the request synchronizer"
+reason = "held by the slave from the request toggle until the acknowledge returns; the capture's SRAM address registers and each gain tap's table address register load the held address in every cycle without a read or write of their own, and an SRAM takes an address only with an enable that follows access_start, which follows from the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
