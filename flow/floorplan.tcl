@@ -95,14 +95,22 @@ lappend placements [list $chan0_delay $core_lx [expr {$core_uy - $deep_height}] 
 lappend placements [list $chan1_delay $core_lx $core_ly MX]
 
 # Capture rows in the south-east: feedback on the south edge, reference above a logic channel
+# The reference row stands back from the east edge. Flush, it left the nets between the capture
+# channel and the logic north of the row only the 20 um ring margin at its east end, since the
+# SRAMs block both vertical layers, and that margin overflowed by 7 of its 34 tracks. Each um of
+# set-back adds about 2.5 vertical tracks, and 20 um pushed the row's west end into the logic
+# there, which overflowed by a track.
 set capture_east [snap [expr {$core_ux - $deep_width}] $core_lx $site_width down]
 set capture_west [snap [expr {$capture_east - $gap - $deep_width}] $core_lx $site_width down]
+set reference_east [snap [expr {$core_ux - $deep_width - round($reference_setback * $dbu)}] \
+  $core_lx $site_width down]
+set reference_west [snap [expr {$reference_east - $gap - $deep_width}] $core_lx $site_width down]
 set reference_y [snap [expr {$core_ly + $deep_height + round($capture_channel * $dbu)}] \
   $core_ly $row_height up]
 lappend placements [list $fb0 $capture_west $core_ly MX]
 lappend placements [list $fb1 $capture_east $core_ly MX]
-lappend placements [list $ref0 $capture_west $reference_y R0]
-lappend placements [list $ref1 $capture_east $reference_y R0]
+lappend placements [list $ref0 $reference_west $reference_y R0]
+lappend placements [list $ref1 $reference_east $reference_y R0]
 
 # Gain tables: the last tap on the north edge with its pins into the channel, tap 0 below the
 # channel facing the precorrector, tap 1 back to back on the reference row, a fourth beside
@@ -136,9 +144,11 @@ foreach placement $placements {
 # registers belong in it and the legalizer pushed repair buffers out of a capped channel.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The strip east of the tables is kept for wires only.
+# The strips east of the tables and of the reference row are kept for wires only.
 set strip_south [expr {$first_y - round($macro_halo * $dbu)}]
 odb::dbBlockage_create $block [expr {$table_x + $wide_width}] $strip_south $core_ux $core_uy
+odb::dbBlockage_create $block [expr {$reference_east + $deep_width}] $reference_y \
+  $core_ux [expr {$reference_y + $deep_height}]
 
 # Every net of the tables leaves by the west mouth of their channel or past the south-west corner
 # of tap 0's table, and the placer packed the precorrector's cells right there. A density cap
@@ -147,6 +157,15 @@ set mouth [expr {round($table_mouth_width * $dbu)}]
 set mouth_blockage [odb::dbBlockage_create $block [expr {$table_x - $mouth}] \
   [expr {$first_y - $mouth}] $table_x $core_uy]
 $mouth_blockage setMaxDensity $table_mouth_density
+
+# The wires between the capture channel and the logic north of the reference row pass its two
+# ends. Set back from the east edge, the row's west end met the placer's densest cells, and the
+# vertical layers there overflowed by a track, so a band beside that end takes the same cap.
+set halo [expr {round($macro_halo * $dbu)}]
+set reference_mouth [odb::dbBlockage_create $block \
+  [expr {$reference_west - round($reference_mouth_width * $dbu)}] [expr {$reference_y - $halo}] \
+  $reference_west [expr {$reference_y + $deep_height + $halo}]]
+$reference_mouth setMaxDensity $table_mouth_density
 
 # Pins
 # Each edge spreads its ports evenly over the widest stretch that no SRAM touches.

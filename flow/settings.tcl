@@ -75,8 +75,10 @@ set table_mouth_density 40.0
 set table_pin_band 40.0
 set table_pin_registers {staged_data|word|table_address|table_write|table_enable}
 set capture_channel 120.0
-# A macro this close to an edge stands on it for the pin spans, the set-back tables included.
-set flush_tolerance [expr {$table_setback + 1.0}]
+set reference_setback 10.0
+set reference_mouth_width 40.0
+# A macro this close to an edge stands on it for the pin spans, the set-back macros included.
+set flush_tolerance [expr {max($table_setback, $reference_setback) + 1.0}]
 
 # Pins, listed north to south on the west and east edges and west to east on the north and south edges
 set pin_layer_horizontal Metal3
