@@ -193,8 +193,8 @@ define engine_fault_case
 	! $(MAKE) --no-print-directory test-engine ENGINE_TEST_DIR=$(ENGINE_FAULT_DIR)/$(1)/run \
 		FAULT_COPIES="$(call fault_patched,tests/faults/$(1)$(FAULT_SUFFIX).patch,$(ENGINE_FAULT_DIR)/$(1))" \
 		> $(ENGINE_FAULT_DIR)/$(1).log 2>&1
-	test "$$$$(grep -c '^FAIL .*+test=$(2)' $(ENGINE_FAULT_DIR)/$(1).log)" -ge 2
-	test "$$$$(grep -c '^PASS .*+test=$(2)' $(ENGINE_FAULT_DIR)/$(1).log)" -eq 0
+	test "$$(grep -c '^FAIL .*+test=$(2)' $(ENGINE_FAULT_DIR)/$(1).log)" -ge 2
+	test "$$(grep -c '^PASS .*+test=$(2)' $(ENGINE_FAULT_DIR)/$(1).log)" -eq 0
 endef
 
 .PHONY: test-engine-fails

@@ -38,9 +38,9 @@ define capture_fault_case
 	! $(MAKE) --no-print-directory test-capture CAPTURE_TEST_DIR=$(CAPTURE_FAILS_DIR)/$(1)/run CAPTURE_RUNS='$(2)' \
 		FAULT_COPIES="$(call fault_patched,tests/faults/$(1)$(FAULT_SUFFIX).patch,$(CAPTURE_FAILS_DIR)/$(1))" \
 		> $(CAPTURE_FAILS_DIR)/$(1).log 2>&1
-	test "$$$$(grep -c '^FAIL \(verilator\|simulator\) +test=' $(CAPTURE_FAILS_DIR)/$(1).log)" -eq $(3)
+	test "$$(grep -c '^FAIL \(verilator\|simulator\) +test=' $(CAPTURE_FAILS_DIR)/$(1).log)" -eq $(3)
 	for log in $(CAPTURE_FAILS_DIR)/$(1)/run/run*.log; do \
-		grep -H -m 1 -E '$(4)' $$$$log && $$(CAPTURE_FAILS_ENDING) || exit 1; \
+		grep -H -m 1 -E '$(4)' $$log && $(CAPTURE_FAILS_ENDING) || exit 1; \
 	done
 endef
 
