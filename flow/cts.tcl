@@ -254,7 +254,7 @@ report_corner_slacks "after the tree"
 release_test_ports
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 hold_test_ports
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 {*}[expr {$configuration in $few_cell_tree_repair ? "-few_cells" : ""}]
 
 # Hold repair
 # scan_en is freed here, so the shift paths into SCD get their hold buffers too.

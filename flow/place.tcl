@@ -168,7 +168,21 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 }
 
 # Global placement
+set placer_transition [expr {[dict exists $placer_transitions $configuration] \
+  ? [dict get $placer_transitions $configuration] : ""}]
+if {$placer_transition ne ""} {
+  set stream [open $sdc_file r]
+  set sdc_text [read $stream]
+  close $stream
+  if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $sdc_text -> design_transition]} {
+    error "$sdc_file sets no transition limit for the design"
+  }
+  set_max_transition $placer_transition [current_design]
+}
 global_placement -timing_driven -routability_driven -density $place_density
+if {$placer_transition ne ""} {
+  set_max_transition $design_transition [current_design]
+}
 
 # Spare groups, ahead of the scan chains so that the spare flops are stitched where they stand
 if {$spare_design} {

@@ -63,6 +63,19 @@ set track_pitch_y 0.42
 # The layout fills 52% of the core once the clock tree and repairs are in, so placement
 # stays a few points below that.
 set utilization_placed_band {42.0 52.0}
+# The placer's timing-driven buffering works to the transition limit given here, where one is
+# given, and to the constraints' limit otherwise. The two-tap outline was sized from a placement
+# at 1.0 ns. At the production 0.6 ns the placer's buffers took 54,800 um2 where they had taken
+# 36,700, which put the two-tap part at 53.7% utilization. The repairs after the placer work to
+# the constraints' 0.6 ns, and the three-tap outline was sized from a placement at 0.6 ns.
+set placer_transitions {
+  helenium_dpd_rev5 1.0
+}
+# After the tree only a few endpoints miss setup, and the full repair resized about 6,800 cells
+# to mend two of them, for 0.7% more cell area and slack far beyond its margin. The two-tap
+# part's outline is release 1.0's and its cells at the production limits fill it closely, so its
+# repair there changes a few cells at a time, and the repair on the global routes follows.
+set few_cell_tree_repair {helenium_dpd_rev5}
 
 # Macros
 # Two SRAMs never abut because their Metal1 to Metal4 shapes reach within 0.06 um of the outline.
