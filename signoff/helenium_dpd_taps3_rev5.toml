@@ -43,7 +43,7 @@ sdc = ["constraints/helenium_dpd.scan_shift.sdc"]
 top = "helenium_dpd_engine_tb"
 files = ["tb/dpd_model_pkg.sv", "tests/engine_bench/helenium_dpd_engine_tb.sv"]
 plusargs = ["+test=stop_fit +stop=early", "+test=stop_fit +stop=middle", "+test=stop_fit +stop=late", "+test=continuous",
-  "+test=small_signal", "+test=fifth_order"]
+  "+test=small_signal", "+test=fifth_order", "+test=stop_rebuild", "+test=term_flags", "+test=reset_first_edge"]
 
 [[extra_bench]]
 top = "helenium_dpd_capture_tb"
@@ -51,9 +51,10 @@ files = ["tb/dpd_model_pkg.sv", "tests/capture_bench/helenium_dpd_capture_tb.sv"
 plusargs = ["+test=stopped_capture", "+test=feedback_absent",
   "+test=stop_count +count=0", "+test=stop_count +count=1",
   "+test=stop_count +count=31", "+test=stop_count +count=32", "+test=stop_count +count=33",
-  "+test=stop_count +count=95", "+test=stop_count +count=96",
+  "+test=stop_count +count=95", "+test=stop_count +count=96", "+test=stop_count +count=100",
   "+test=stop_count +count=511", "+test=stop_count +count=512", "+test=stop_count +count=1023",
-  "+test=completed_then_stopped", "+test=core_reset", "+test=update_after_stop", "+test=stopped_twice"]
+  "+test=completed_then_stopped", "+test=core_reset", "+test=update_after_stop", "+test=stopped_twice",
+  "+test=pairing"]
 
 # Faults of our own
 # The register-write latency is given in the interface description as a number, and
