@@ -6,26 +6,22 @@ Helenium-DPD goes into the chip as one hard block, ``helenium_dpd``, with its
 modulator side on the west edge, its DAC side on the east edge, the
 observation receiver on the south edge and the fabric on the north edge. It
 takes two asynchronous clocks with a reset each, and it is powered through
-TopMetal1 straps that the chip feeds from its TopMetal2 straps. The outline,
-2,440 x 1,220 um, is derived in the specification, section Floorplan, and is
-fixed at RTL freeze. Release 1.0 has two revisions, and the LEF of each
-carries the same outline and pins. Revision 2 of the two-tap part (release
-1.2) keeps them too (section Revision 2 of the two-tap part). The three-tap
-derivative (release 1.1) is a block of its own outline with the same pins in
-the same order (section Three-tap derivative). Revision 3 of the three-tap
-part (release 1.3) replaced it in production with a smaller outline and the
-same pins in the same order (section Revision 3 of the three-tap part).
-Revision 4 of the three-tap part (release 1.4) takes over production. It
-is revision 3's layout changed in metal only, with the same LEF outline, pins
-and pin order (section Revision 4 of the three-tap part). Releases 1.1 and 1.3
-stay buildable from the same checkout.
-
+TopMetal1 straps that the chip feeds from its TopMetal2 straps. Two parts are
+delivered, both at design revision 5 (release 1.5): the two-tap part, whose
+outline of 2,440 x 1,220 um is derived in the specification, section
+Floorplan, and the three-tap part, whose outline of 2,570 x 1,285 um is
+revision 3's (specification, section Revision 3 of the three-tap part). Both
+have the same pins in the same order, release 1.0's. The parts of releases
+1.0 to 1.4 are listed below with the faults that revision 5 mends.
 
 Parts
 =====
 
-Each part is built from one configuration of the same checkout, and software
-tells the design revisions apart by the ID register.
+Each part is built from one configuration, and software tells the design
+revisions apart by the ID register. The parts of revision 5 are built from
+this checkout. The earlier ones are built from commit b3823e8 (release 1.4),
+where their configurations and every make target that the sections
+Revisions to Revision 4 of the three-tap part name still run.
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +57,26 @@ tells the design revisions apart by the ID register.
      - ``helenium_dpd_taps3_rev3``
      - 3
      - 0x4844_0303
-   * - revision 4 of the three-tap part, production
+   * - revision 4 of the three-tap part
      - 1.4
      - ``helenium_dpd_taps3_rev4``
      - 4
      - 0x4844_0403
+   * - revision 5 of the two-tap part, production
+     - 1.5
+     - ``helenium_dpd_rev5``
+     - 5
+     - 0x4844_0502
+   * - revision 5 of the three-tap part, production
+     - 1.5
+     - ``helenium_dpd_taps3_rev5``
+     - 5
+     - 0x4844_0503
 
 The two revisions of release 1.0 read the same ID, so software cannot tell
-engineering samples from the first production parts. Production of the
-three-tap part moved from the derivative to revision 3 and now moves to
-revision 4. The derivative and revision 3 stay buildable from the same
-checkout.
+engineering samples from the first production parts. Production of both
+designs moves to revision 5, and section Revision 5 lists what the earlier
+parts get wrong.
 
 
 Clocks and resets
@@ -445,11 +450,10 @@ over the same file.
 Hand-off
 ========
 
-The base revision is for engineering samples and the ECO revision for the
-first production parts. Each comes with the views below and its run records,
-in ``build/helenium_dpd/views/`` and ``build/helenium_dpd_eco/views/``.
-Revision 2 of the two-tap part has the same views in a folder of its own
-(section Revision 2 of the two-tap part).
+Each part comes with the views below and its run records, in
+``build/helenium_dpd_rev5/views/`` (two taps) and
+``build/helenium_dpd_taps3_rev5/views/`` (three taps). The parts of releases
+1.0 to 1.4 had the same set of views.
 
 .. list-table::
    :header-rows: 1
@@ -484,11 +488,12 @@ Revision 2 of the two-tap part has the same views in a folder of its own
        timing model)
    * - scan order
      - ``helenium_dpd.scan_order.txt``
-     - the base revision's scan order (section Scan)
+     - the part's scan order (section Scan)
    * - pin order
      - ``helenium_dpd.pin_order.txt``
      - the order of section Pins, as a file for the chip's floorplan, also
-       committed as ``doc/pin_order.txt``
+       committed as ``doc/pin_order.txt`` (two taps) and
+       ``doc/pin_order_taps3.txt`` (three taps)
    * - checksums
      - ``SHA256SUMS``
      - the SHA-256 sum of every view above
@@ -503,24 +508,16 @@ one, so the models' figures are estimates to that extent.
 
    * - Target
      - What it does
-   * - ``make views-base``
-     - the base revision's views, from ``build/helenium_dpd/final/``
-   * - ``make views-eco``
-     - the ECO revision's views, from ``build/helenium_dpd_eco/final/`` with
-       the ECO's constraints
    * - ``make views``
-     - both
-   * - ``make check-views-base``, ``make check-views-eco``, ``make check-views``
-     - reads each revision's views back (below)
+     - the two-tap part's views, from ``build/helenium_dpd_rev5/final/``, or
+       with ``CONFIG=helenium_dpd_taps3_rev5`` the three-tap part's
+   * - ``make check-views``
+     - reads the views back (below)
    * - ``make check-views-fails``
      - shows the read-back failing on a slow model with one setup arc 0.5 ns
        longer, on a LEF with one pin moved by 10 um, on one with a TopMetal1
        obstruction rectangle left out and on one with TopMetal1 obstructed
        over the straps too
-   * - ``make check-lef-frozen``
-     - compares the two revisions' LEF abstracts
-   * - ``make check-lef-frozen-fails``
-     - shows that comparison failing on the ECO's LEF with one pin shape moved
 
 The read-back compares the LEF's outline and pins with the final layout, and
 the pins of LEF, Liberty and netlist with each other. It checks that the
@@ -545,7 +542,8 @@ and late arrivals.
 Revisions
 ---------
 
-The ECO revision repairs hold to a 60 ps uncertainty and the transition of
+This section and the four after it describe the parts of releases 1.0 to
+1.4. The ECO revision repairs hold to a 60 ps uncertainty and the transition of
 data nets to 0.6 ns, on the routed base database and under constraints of its
 own (the base ones with those two values changed). It leaves the clock tree,
 the SRAMs, the pins, the power grid and the scan order as they are. Revision 2
@@ -877,3 +875,77 @@ FB_OFFSET 0 completes soonest. With no feedback at all, both windows read 0
 on these parts. Revision 4 needs no workaround, although it returns a stopped
 capture's words only in whole blocks of 32 samples until a capture has
 completed.
+
+
+Revision 5
+==========
+
+Revision 5 of both designs (release 1.5) is the production part of each. The
+two-tap part is a new layout of release 1.0's outline and pins, and the
+three-tap part a new layout of revision 3's, with its spare cells and
+metal-programmable revision field. Both are built under the production hold
+uncertainty of 60 ps and data transition limit of 0.6 ns from the first run,
+and neither has an ECO revision. A chip floorplanned for an earlier part of
+the same tap count takes the revision 5 part in the same place with the same
+pin connections, and must take its new views.
+
+Revision 5 mends these faults of the earlier parts (specification, section
+Revision 5). The earlier parts keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Parts
+     - Workaround on those parts
+   * - after STOP in a fit, REBUILD, INITIALIZE and every later update
+       write tables that do not follow the coefficients, until a core reset
+     - revisions 1 to 4
+     - a core reset after any STOP that may have met a fit, or UPDATE
+       after STOP before any REBUILD or INITIALIZE, since an update's
+       capture clears the fault
+   * - the feedback sample paired with CAPTURE_REF 0 depends on the cycle
+       in which the command reached the core, one sample apart at random
+     - revisions 1 to 4
+     - none in software, since the fabric clock is asynchronous. An
+       alignment that tolerates one sample of jitter in FB_OFFSET is needed.
+   * - TERM_FLAGS read during an update returns part of the old and part
+       of the new flags
+     - revisions 1 to 4
+     - read TERM_FLAGS only while the engine is idle
+   * - a transfer at the first fabric edge after both resets is served
+       while the core is in reset (section Erratum of release 1.0)
+     - revision 1
+     - four fabric cycles of wait after both resets (section First transfer
+       after a reset of the interface description)
+   * - a stopped capture's windows read 0 after a core reset (section
+       Erratum of revisions 1 to 3)
+     - revisions 1 to 3, and revision 4 outside whole blocks of 32
+     - let one capture complete after each core reset
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Two-tap part
+     - Three-tap part
+   * - ID register
+     - 0x4844_0502
+     - 0x4844_0503
+   * - outline
+     - 2,440 x 1,220 um
+     - 2,570 x 1,285 um
+   * - pin order
+     - ``doc/pin_order.txt``
+     - ``doc/pin_order_taps3.txt``, the same names, edges and sequence
+   * - views
+     - ``make views``, in ``build/helenium_dpd_rev5/views/``
+     - ``make views CONFIG=helenium_dpd_taps3_rev5``, in
+       ``build/helenium_dpd_taps3_rev5/views/``
+   * - spare cells and revision field
+     - none
+     - revision 3's, with the field at 5
+
+The sign-off figures of both parts are in the run records of release 1.5.

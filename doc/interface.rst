@@ -431,6 +431,9 @@ part (release 1.3), which reads 0x4844_0303 and otherwise answers every
 register as the derivative does. RR is 4 in revision 4 of the three-tap part
 (release 1.4), which reads 0x4844_0403 and differs from revision 3 only in
 what the capture windows return after a stopped capture (section Windows).
+RR is 5 in revision 5 of both parts, which read 0x4844_0502 and 0x4844_0503.
+Revision 5 is the one that this description gives, and the sections below
+name what earlier revisions do differently.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +478,9 @@ what the capture windows return after a stopped capture (section Windows).
      - TERM_FLAGS
      - RO
      - 0
-     - [11:0], bit t set when term t was below the floor at the last update
+     - [11:0], bit t set when term t was below the floor at the last update.
+       The register loads once per update (revisions 1 to 4: term by term,
+       so a read during the update may return part of both)
    * - 0x0020
      - CH0_DELAY
      - RW
@@ -660,6 +665,27 @@ the coefficient only. The tables follow at the next REBUILD or update.
 *TABLE.* Word w = {copy, entry} selects the copy by bit 5, whichever copy is
 active. Half h = 0 returns bits 63:32 of the word (G_I in 31:16, G_Q in
 15:0) and h = 1 returns bits 31:0 (S_I, S_Q).
+
+*CAPTURE_REF and CAPTURE_FB, revision 5.* Word k holds sample k of the last
+capture that reached it, I and Q sign-extended to 16 bits. Samples that a
+stopped capture did not reach keep their earlier value, and a word that no
+capture has written since the core reset reads 0. Every capture writes a
+stream from word 0 up, so word k returns its sample exactly when k is below
+the largest number of samples that any capture since the core reset wrote
+into that stream, and reads 0 otherwise. For example, after a core reset a
+capture stopped at n = 100 returns words 0 to 99. Two stopped captures in a
+row after a core reset, at 300 and then 100 samples, return words 0 to 99
+from the second and 100 to 299 from the first.
+
+With FB_OFFSET 0, CAPTURE_FB 0 holds the first feedback sample whose
+``fb_valid`` is high in a cycle after the one in which the sample of
+CAPTURE_REF 0 left on the DAC port, and FB_OFFSET n skips n samples counted
+from that one. With ``fb_valid`` in the cycle before each strobe, that first
+sample is the one of the cycle right after CAPTURE_REF 0's ``dac_valid``, and
+every capture pairs the samples the same way, whatever the cycle of its
+command. In revisions 1 to 4 the feedback stream opened with the start of the
+capture, so a command that reached the core in a phase-0 cycle paired
+CAPTURE_REF 0 with the feedback sample of the cycle before it instead.
 
 *CAPTURE_REF and CAPTURE_FB, revision 4.* Word k holds sample k of the last
 capture, I and Q sign-extended to 16 bits. Samples that a stopped capture did

@@ -397,11 +397,16 @@ Capture
 ``dpd_capture`` records 1,024 reference samples (the DAC samples) and 1,024
 feedback samples in four 512x32 SRAMs, a pair per stream (``u_ref0``,
 ``u_ref1``, ``u_fb0``, ``u_fb1``). On ``start`` it takes the next 1,024
-``ref_valid`` samples after the start cycle. It counts the ``fb_valid``
-samples after the start cycle, skips the first ``offset`` (0 to 255) and
-records the next 1,024. The offset takes up the loop delay through the DAC,
-the amplifier and the observation receiver. ``done`` pulses once both streams
-are complete. ``stop`` aborts the capture, which goes idle with no ``done``.
+``ref_valid`` samples after the start cycle. The feedback stream opens in the
+cycle after ref[0] is taken. It counts the ``fb_valid`` samples from there,
+skips the first ``offset`` (0 to 255) and records the next 1,024. Both valids
+come straight from the ports, so with an offset of 0, fb[0] is the feedback
+sample of the cycle right after ref[0] leaves on the DAC port, which is the
+next slot's sample, and the offset counts from it. Every capture therefore
+pairs ref[k] with the same feedback sample, whatever the cycle of its start.
+The offset takes up the loop delay through the DAC, the amplifier and the
+observation receiver. ``done`` pulses once both streams are complete.
+``stop`` aborts the capture, which goes idle with no ``done``.
 
 Sample k of a stream goes to SRAM k / 512 of its pair at word k mod 512, as
 ``{I sign-extended to 16 bits, Q sign-extended to 16 bits}``.
@@ -413,12 +418,13 @@ data is valid with the acknowledge. The write logic sits behind the capture
 clock gate, which is enabled while the capture is busy.
 
 The bus reads capture words only while the capture and the engine are idle.
-A word not written since reset must not reach the bus, so the unit returns 0
-for any word that no capture has written since reset. Revisions 1 to 3 return
-0 for every word until a capture has completed since reset, even for words
-that a stopped capture wrote. Revision 4 also returns the words that a
-stopped capture reached in whole blocks of 32 samples (section Revision 4 of
-the three-tap part).
+A word not written since reset must not reach the bus. Every capture writes a
+stream from word 0 up, so each stream keeps the largest count of samples that
+a capture has written into it since the core reset (``ref_reached``,
+``fb_reached``, 0 to 1,024), which only the core reset clears. A bus read
+returns the SRAM word when its index is below that count and 0 otherwise.
+Words that a stopped capture did not reach keep the earlier capture's
+samples. Revisions 1 to 4 differ here (section Revision 5).
 
 
 Adaptation
@@ -533,8 +539,11 @@ For each term t, if power[t] is 0 or (power[t] >> 10) is below
    a_c = sat18(a_c + sign(grad_c) * q)
 
 ``step`` is the step size times 65536, so the update moves a by the step times
-the gradient over the term's captured power. ``term_flags`` is rewritten at
-each update.
+the gradient over the term's captured power. The terms are tested from the
+last down, and each flag is shifted into a holding register as its term is
+tested. ``term_flags`` loads once, at the test of term 0, and
+``low_power_event`` is raised in that cycle if any flag is set, so a read
+returns the flags of one update.
 
 The rebuild of tap m evaluates, for e = 0 to 32 and per part, with a1, a3, a5
 = a[3m], a[3m+1], a[3m+2]::
@@ -549,6 +558,13 @@ The engine then asks for a swap and waits for ``swap_done``.
 ``update_count`` counts updates only, not the swaps of reset, INITIALIZE or
 REBUILD. The engine's datapath sits behind its clock gate, enabled while the
 engine is busy.
+
+STOP in the fit closes that gate at once, and a result that the MAC had just
+registered would stand behind it until the next command. The MAC therefore
+holds off its adds and its done pulse in the flush cycle that starts every
+state, and the rebuild's product count restarts with every rebuild, so a
+REBUILD or INITIALIZE after a stopped fit writes the tables of the
+coefficients as they are.
 
 Update cycle count
 ------------------
@@ -879,9 +895,10 @@ them on the snapped core of the first full pass.
      - south-east, bottom row on the south edge, pins north into the capture
        channel
    * - ``u_capture/u_ref0``, ``u_capture/u_ref1``
-     - (1563.84, 313.74), (1982.88, 313.74)
+     - (1553.76, 313.74), (1972.80, 313.74)
      - R0
-     - south-east, second row above the 120 um capture channel, pins south
+     - south-east, second row above the 120 um capture channel, 10 um back
+       from the east edge, pins south
 
 The tables sit inside ``u_precorrector``, one ``u_table`` wrapper per tap,
 under the generate block names that the RTL gives. The first half of each
@@ -898,6 +915,17 @@ blockage covers that strip. With the tables flush, the nets between the last
 tap's pin registers and the precorrector could pass east of the tables only
 through the 20 um ring margin, and global routing overflowed there
 (85 tracks over 22 gcell edges at TAPS = 3).
+
+The reference capture row stands 10 um back from the east edge for the same
+reason, with a placement blockage over the strip. The wires between the
+capture channel and the logic north of the row can pass only its two ends,
+and with the row flush the ring margin at its east end overflowed by 7 of its
+34 tracks at TAPS = 3 (revision 5). Each um of set-back gives about 2.5
+vertical tracks on Metal2 and Metal4. A 40 um band beside the row's west end
+takes the tables' mouth density cap of 40%, because the placer's densest
+cells met that end. Both set-backs stay within the tolerance under which a
+macro counts as standing on the edge, so the pin spans are those of flush
+macros.
 
 Counting upward on the east side, the heights add up to the snapped core
 height: 191.34 (feedback row) + 122.40 (capture channel) + 191.34 (reference
@@ -1046,8 +1074,10 @@ Timing plan
 
 Closure runs at the slow corner (1.08 V, 125 C) with scan flops, the clock
 gates, 5% OCV and the 250 ps setup uncertainty from the first placement. Hold
-is checked at the slow and fast corners with 40 ps uncertainty. The limits are
-a transition of 1.0 ns (0.4 ns on clock nets). Constraints are written per mode
+is checked at the slow and fast corners with 60 ps uncertainty. The limits are
+a transition of 0.6 ns (0.4 ns on clock nets). These are the production values
+that the ECO brought in. Release 1.0's base revision was built with 40 ps and
+1.0 ns (section ECO). Constraints are written per mode
 (``func`` and ``scan_shift``) and per clock and interface, with the port
 budgets of the integration notes (section Port timing). The two clocks are
 asynchronous. Every path between them ends in a synchronizer or on a holding
@@ -1057,6 +1087,18 @@ that held data has settled long before the toggle that qualifies it has passed
 its four stages, and they have no hold check. The path from ``core_rst_n`` into
 its synchronizer is bounded the same way. In ``scan_shift`` one 40 ns clock
 times every chain, the lock-up latches included.
+
+Shift therefore gives the paths between the two trees hold checks, into the D
+pins of scan flops too. The core tree's registers are clocked about 0.9 to 1.3
+ns after the fabric tree's at the slow corner, so short paths from the bridge's
+fabric registers into core registers need delay cells. The last repair round
+on the routed database fixes them and sees only the shift constraints. Where
+such a short path shares its first nets with a long functional crossing, for
+example the write data that feeds both the register inputs and the write
+decode, delay cells on the shared nets spend the functional budget. The
+functional round before it therefore lists the nets and cells that drive
+paths with less than 1.5 ns of setup slack, and the shift round leaves them
+alone, so its delay cells go on the branches that only the shift checks need.
 
 SRAM paths
 ----------
@@ -2253,9 +2295,130 @@ RTL) pass.
 Verification
 ------------
 
+Revision 4 was verified at release 1.4 (commit b3823e8) with the capture
+testbench of that commit, which checked the rule above on the RTL and on the
+synthesized and final netlists (runs 26 and 27). The capture testbench of
+this tree checks revision 5's rule instead (section Revision 5).
+
+
+Revision 5
+==========
+
+Revision 5 (release 1.5) takes over production of both designs, as the
+two-tap part (ID 0x4844_0502) and the three-tap part (ID 0x4844_0503). It
+mends faults of the earlier revisions that were found by driving the block at
+its ports (design review, section Revision 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Fault
+     - Revisions
+     - Mend
+   * - STOP in a fit, then REBUILD or INITIALIZE, writes tables that no
+       longer follow the coefficients, until a core reset (R5-01)
+     - 1 to 4
+     - the MAC's flush cycle and the rebuild's product count (section
+       Update and rebuild)
+   * - the feedback sample paired with ref[0] depends on the cycle of the
+       command (R5-02)
+     - 1 to 4
+     - the feedback stream opens after ref[0] (section Capture)
+   * - TERM_FLAGS read during an update returns part of two updates (R5-03)
+     - 1 to 4
+     - the register loads once per update (section Update and rebuild)
+   * - a transfer at the first fabric edge after both resets is served
+       while the core is in reset (DR-23)
+     - 1
+     - revision 2's start value of the bridge's core reset flag, which every
+       revision from 2 on has
+   * - a stopped capture's windows read 0 after a core reset (R4-01)
+     - 1 to 3, and 4 in part
+     - a high-water count per stream (section Capture)
+
+Both parts are new layouts, not changes of earlier ones. The two-tap part is
+the RTL of ``rtl/`` at TAPS = 2 in release 1.0's outline (2,440 x 1,220 um),
+floorplan and pin order. The three-tap part is built from the clock-gated
+units of ``rtl/rev3/`` with revision 3's spare cells and metal-programmable
+revision field, in revision 3's outline (2,570 x 1,285 um) and pin order, and
+its capture adds a gate for each high-water count and its engine one for the
+flags being tested. Both are production parts, built under the production
+hold uncertainty and transition limit from the first run (section Timing
+plan).
+
+Three changes of the layout came with them. The reference capture row stands
+10 um back from the east edge, with a density cap beside its west end
+(section Macros). The shift repair round on the routed layout leaves the
+nets of functional paths with little setup slack alone (section Timing
+plan). In the two-tap part the placer's timing-driven buffering works to
+1.0 ns, as in release 1.0's placement, from which its outline was sized, and
+the setup repair after the tree changes a few cells at a time. Its repairs
+from the placement's own on work to 0.6 ns. Both keep its cell area down in
+release 1.0's outline, where it comes to 53.25% utilization against the 52%
+of the outline's sizing (run 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Two-tap part
+     - Three-tap part
+   * - configuration (``CONFIG``)
+     - ``helenium_dpd_rev5``
+     - ``helenium_dpd_taps3_rev5``
+   * - design description
+     - ``design.json``
+     - ``designs/helenium_dpd_taps3_rev5.json``
+   * - RTL
+     - ``rtl/files.f``
+     - ``rtl/rev3/files.f``
+   * - constraints
+     - ``constraints/``
+     - ``constraints/``
+   * - sign-off configuration
+     - ``signoff/helenium_dpd_rev5.toml``
+     - ``signoff/helenium_dpd_taps3_rev5.toml``
+
+Verification
+------------
+
+The locked testbench passes its twelve runs and its reset sweep on both parts.
+Two testbenches of our own hold the failing cases of the faults above and
+their variants, and each of their runs goes through both simulators. The
+engine testbench (``tests/engine_bench``, top ``helenium_dpd_engine_tb``)
+has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Case
+   * - ``+test=stop_fit +stop=early``, ``middle``, ``late``
+     - STOP in a fit, then UPDATE, compared with the model
+   * - ``+test=continuous``
+     - two continuous updates, then STOP
+   * - ``+test=small_signal``, ``+test=fifth_order``
+     - updates from small basis samples
+   * - ``+test=stop_rebuild``
+     - STOP reaching the engine in each core cycle of one pair period of the
+       fit (6 x TAPS tries, each after its own core reset), each followed by
+       REBUILD and by INITIALIZE, with both table copies of every tap
+       against the rebuild of the identity and the DAC power checked
+   * - ``+test=term_flags``
+     - TERM_FLAGS read back to back through an update that clears every
+       flag, and STATUS, STICKY and UPDATE_COUNT read through one that sets
+       them, each read the old or the new value
+   * - ``+test=reset_first_edge``
+     - both resets, the core's released 0.2 to 15 ns after the fabric's
+       within one fabric cycle, a read at the first fabric edge (ERROR), then
+       FB_GAIN, ID and STEP with their own values after 7 to 8 wait cycles
+
 The capture testbench (``tests/capture_bench``, top
-``helenium_dpd_capture_tb``) holds the failing case of R4-01 and its
-variants, and each run goes through both simulators.
+``helenium_dpd_capture_tb``) has these runs, each checked against the rule of
+the interface description, section Windows.
 
 .. list-table::
    :header-rows: 1
@@ -2269,12 +2432,11 @@ variants, and each run goes through both simulators.
    * - ``+test=feedback_absent``
      - CAPTURE with no feedback at all, STOP after more than 1,024 DAC
        samples. The reference window is full and the feedback window reads 0.
-   * - ``+test=stop_count +count=N`` (N = 0, 1, 31, 32, 33, 95, 96, 511,
-       512, 1023)
+   * - ``+test=stop_count +count=N`` (N = 0, 1, 31, 32, 33, 95, 96, 100,
+       511, 512, 1023)
      - a capture stopped after exactly N feedback samples and, where a STOP
-       can come that early (N of 16 or more), one stopped after exactly N
-       reference samples, each after its own core reset. Words from
-       32 x floor(N/32) to N - 1 were written and must read 0.
+       can come that early, one stopped after exactly N reference samples,
+       each after its own core reset
    * - ``+test=completed_then_stopped``
      - a completed capture with FB_OFFSET 23, then a shorter stopped one
    * - ``+test=core_reset``
@@ -2284,14 +2446,22 @@ variants, and each run goes through both simulators.
      - a stopped CAPTURE, then an UPDATE to completion, whose capture both
        windows then hold
    * - ``+test=stopped_twice``
-     - two stopped captures after a reset, the second shorter
+     - two stopped captures after a reset, the second shorter, with the
+       words between the two counts still the first capture's
+   * - ``+test=pairing``
+     - CAPTURE at FB_OFFSET 0, 3 and 40, UPDATE at 7 and the first and a
+       later capture of CONTINUOUS, each with its command reaching the core
+       both in a strobe cycle and in a phase-0 cycle, against the pairing of
+       the interface description
 
-``make test-capture`` runs them on the RTL, and ``make test-capture-synth``
-and ``make test-capture-final`` on the synthesized and final netlists. They
-pass on all three (run 26). ``make test-capture-fails`` runs the first two on revision 3's
-RTL, where both fail in both simulators, each on its own message.
-
-Beyond that, revision 4 is checked as revision 3 is. The locked testbench
-passes its twelve runs and the reset sweep at revision 4, and the engine
-testbench, the gate-level runs, the four-state reset check and ``make
-check-spare-cells`` with its failing cases run on revision 4 as well.
+``make test-engine`` and ``make test-capture`` run them on the RTL, and
+``make test-capture-synth`` and ``make test-capture-final`` run the capture
+testbench on the synthesized and final netlists. Each new run is seen to fail
+on a copy of the RTL with its fault put back by a patch of ``tests/faults``:
+``make test-engine-fails`` runs ``stale_estimate`` (stop_rebuild),
+``torn_term_flags`` (term_flags), on the three-tap part ``engine_gate_shut``
+(the stop_fit runs), and reset_first_edge at design revision 1, and ``make
+test-capture-fails`` runs ``capture_pairing`` (pairing) and
+``capture_readback`` (stopped_capture, stop_count at 100 and stopped_twice).
+``make reset-sweep-fails`` runs the locked testbench's reset sweep at design
+revision 1, where it fails.
