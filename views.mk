@@ -1,25 +1,19 @@
-# Hand-off views of each revision
-# Each revision gets its own folder of views: GDS, netlist and SPEF of the final layout, the
-# LEF abstract, Liberty at three corners, the plain SDC of each mode, and the scan and pin
-# order. The ECO revision is built into ECO_BUILD and keeps the base revision's scan order.
-# The three-tap derivative has one revision, built as the base one of its configuration, and so
-# has revision 2 of the two-tap part, which keeps release 1.0's scan order.
-ECO_BUILD ?= build/$(DESIGN)_eco
+# Hand-off views of a part
+# Each part gets its own folder of views: GDS, netlist and SPEF of the final layout, the LEF
+# abstract, Liberty at three corners, the plain SDC of each mode, and the scan and pin order.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func scan_shift
 VIEW_SCAN_ORDER := $(SCAN_ORDER)
 VIEW_INPUTS := flow/views.tcl flow/settings.tcl scripts/model_sdc.py scripts/handoff_sdc.tcl scripts/pin_order.py \
-	scripts/obstruct_topmetal1.py scripts/lef_abstract.py $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc eco/*.sdc)
+	scripts/obstruct_topmetal1.py scripts/lef_abstract.py $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 VIEW_CHECK_SCRIPTS := scripts/check_views.py scripts/port_timing.tcl scripts/lef_abstract.py scripts/model_sdc.py
 
 base_BUILD = $(BUILD)
 base_CONSTRAINTS := $(CONSTRAINTS_DIR)
-eco_BUILD = $(ECO_BUILD)
-eco_CONSTRAINTS := eco
 
-.PHONY: views check-views check-views-fails check-lef-frozen check-lef-frozen-fails
+.PHONY: views check-views check-views-fails
 
-# $(1) is the revision. The Liberty is written in one router session a corner, from the
+# $(1) names the set of views. The Liberty is written in one router session a corner, from the
 # functional constraints without their driving cells, and the SDC in one session a mode.
 # The router's abstract obstructs TopMetal1 over the supply straps themselves, so its
 # TopMetal1 obstruction is written again, filling the outline up to the layer's spacing
@@ -31,7 +25,7 @@ $(1)_LOGS = $$($(1)_BUILD)/logs
 $(1)_MODEL_SDC = $$($(1)_BUILD)/exports/model.func.sdc
 
 $$($(1)_VIEWS)/SHA256SUMS: $$($(1)_FINAL)/$(DESIGN).gds $(VIEW_INPUTS) $(VIEW_SCAN_ORDER)
-	@echo "== views of the $(1) revision"
+	@echo "== views"
 	@for file in odb def v spef; do \
 		test -f $$($(1)_FINAL)/$(DESIGN).$$$$file || { echo "$$($(1)_FINAL)/$(DESIGN).$$$$file is missing"; exit 1; }; \
 	done
@@ -66,15 +60,10 @@ check-views-$(1): $$($(1)_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
 		2>&1 | tee $$($(1)_BUILD)/checks/views/check.log
 endef
 
-$(foreach revision,base eco,$(eval $(call revision_views,$(revision))))
+$(eval $(call revision_views,base))
 
-ifeq ($(CONFIG),$(DESIGN))
-views: views-base views-eco
-check-views: check-views-base check-views-eco
-else
 views: views-base
 check-views: check-views-base
-endif
 
 # The read-back must fail on a slow model with one setup arc 0.5 ns longer, on a LEF with
 # one pin 10 um off its place in the layout, on one with a TopMetal1 obstruction rectangle
@@ -132,19 +121,3 @@ check-views-fails: $(base_VIEWS)/SHA256SUMS $(VIEW_CHECK_SCRIPTS)
 		--scan-order $(VIEW_SCAN_ORDER) --work $(VIEW_BAD)/sdc_work --corners "" --sdc-corners fast \
 		--threads $(THREADS) > $(VIEW_BAD)/sdc.log 2>&1
 	grep -F "VIEWS FAIL func fast: worst min slack of core_clk/hold" $(VIEW_BAD)/sdc.log
-
-# The ECO froze outline, pins and supply pins, so both abstracts must agree on them. The
-# same check must fail on the ECO's abstract with one pin shape moved by 10 um.
-LEF_FROZEN_DIR := $(BUILD)/checks/lef_frozen
-
-check-lef-frozen: $(base_VIEWS)/SHA256SUMS $(eco_VIEWS)/SHA256SUMS scripts/check_lef_frozen.py scripts/lef_abstract.py
-	python3 scripts/check_lef_frozen.py $(base_VIEWS)/$(DESIGN).lef $(eco_VIEWS)/$(DESIGN).lef
-
-check-lef-frozen-fails: $(base_VIEWS)/SHA256SUMS $(eco_VIEWS)/SHA256SUMS scripts/check_lef_frozen.py scripts/lef_abstract.py
-	@mkdir -p $(LEF_FROZEN_DIR)
-	awk '/^  PIN chan0_i\[3\]$$/ { inside = 1 } inside && $$1 == "RECT" && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
-		/^  END chan0_i\[3\]$$/ { inside = 0 } { print }' $(eco_VIEWS)/$(DESIGN).lef > $(LEF_FROZEN_DIR)/moved.lef
-	! cmp -s $(eco_VIEWS)/$(DESIGN).lef $(LEF_FROZEN_DIR)/moved.lef
-	! python3 scripts/check_lef_frozen.py $(base_VIEWS)/$(DESIGN).lef $(LEF_FROZEN_DIR)/moved.lef \
-		> $(LEF_FROZEN_DIR)/moved.log 2>&1
-	grep -F "LEF FROZEN FAIL pin chan0_i[3]" $(LEF_FROZEN_DIR)/moved.log
