@@ -162,9 +162,10 @@ if {$spare_design} {
 # reset among them, and its net spanned the die. The timer takes a constant net as settled and
 # repairs nothing on it, so it reached 1.4 ns of slew. Each pin gets a tie cell of its own, before
 # timed placement buffers the net, and the placer puts each tie beside its pin.
+set separation [expr {$configuration in $merged_tie_configs ? 0 : $tie_separation}]
 foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+  repair_tie_fanout -separation $separation $library/$cell/$port
 }
 
 # Global placement

@@ -171,6 +171,10 @@ set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_out_buffer sg13g2_buf_2
 set tie_separation 2.0
+# With no separation the placement's repair merges tie cells that lie close together. In the
+# two-tap part that leaves 1,260 of its 2,068 ties, and about 4,400 um2 of cells that release
+# 1.0's outline can't spare.
+set merged_tie_configs {helenium_dpd_rev5}
 set clock_ports {core_clk fabric_clk}
 set scan_order_file $results_dir/scan_order.txt
 

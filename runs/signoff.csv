@@ -71,20 +71,20 @@ helenium_dpd_rev5,bench_passthrough_cycles,2
 helenium_dpd_rev5,bench_revision,5
 helenium_dpd_rev5,bench_taps,2
 helenium_dpd_rev5,bench_update_cycles,15240
-helenium_dpd_rev5,cell_area_um2,922748
+helenium_dpd_rev5,cell_area_um2,915189
 helenium_dpd_rev5,core_area_um2,2.82083e+06
 helenium_dpd_rev5,die_area_um2,2.9768e+06
 helenium_dpd_rev5,excepted_endpoints,1072
 helenium_dpd_rev5,exceptions,10
-helenium_dpd_rev5,hold_slack_ns,0.09882
+helenium_dpd_rev5,hold_slack_ns,0.073624
 helenium_dpd_rev5,max_delays_ns,8.333
 helenium_dpd_rev5,period_ns,8.333
-helenium_dpd_rev5,power_mw,64.2967
-helenium_dpd_rev5,setup_slack_ns,0.809335
+helenium_dpd_rev5,power_mw,63.9329
+helenium_dpd_rev5,setup_slack_ns,0.73846
 helenium_dpd_rev5,synth_cells,54617
 helenium_dpd_rev5,timed_endpoints,35693
 helenium_dpd_rev5,update_cycles_at_three_taps,22860
-helenium_dpd_rev5,wire_length_um,3.07949e+06
+helenium_dpd_rev5,wire_length_um,3.09151e+06
 helenium_dpd_taps3,bench_both_resets_error_edges_max,3
 helenium_dpd_taps3,bench_both_resets_error_edges_min,2
 helenium_dpd_taps3,bench_cycles_per_sample,2
