@@ -1183,8 +1183,9 @@ still pass, and the result is proved equivalent to the unchanged RTL. The
 base layout therefore leaves placement room beside the SRAM inputs and the
 pass-through registers, where the ECO's buffers will go.
 
-The ECO revision is built from the base revision's final database by
-``make eco``, with the ECO's own constraints for ``func`` and ``scan_shift``.
+The ECO revision is built from the base revision's final database by ``make
+eco`` at commit b3823e8 and earlier, with the ECO's own constraints for
+``func`` and ``scan_shift``.
 These are the base constraints with the two new limits and nothing else
 changed. A hold-and-transition ECO needs no RTL or testbench change, and none
 was made.
@@ -1223,6 +1224,10 @@ The frozen items are held as follows.
 
 Derivative: three taps
 ======================
+
+This section and the sections after it up to Revision 4 of the three-tap part
+describe the parts of releases 1.1 to 1.4. Their configurations and the make
+targets that they name run at commit b3823e8 (release 1.4).
 
 Release 1.0 is built at two taps, as the sizing rule chose. The derivative is
 the planned configuration, the same RTL at TAPS = 3 with nine SRAMs (two

@@ -352,6 +352,33 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 1,021,531 (revision 4)
+   * - r28 revision 5 of both parts, layouts to closure on the development build (shift round, reference row set-back, two-tap cell area), sign-off checks by --only
+     - 33255c4 to 118e46a
+     - sign-off checks of a whole run, in parts; our checks
+     - +0.809 (two taps), +0.882 (three taps), sign-off
+     - 0
+     - +0.099, +0.092 (sign-off, 60 ps)
+     - none
+     - 0
+     - 922,750 (two taps), 1,026,800 (three taps)
+   * - r29 make signoff of both revision 5 parts from a clean checkout (two SIGNOFF PASS; the two-tap part's utilization checks failed)
+     - 8067570
+     - sign-off and our checks, both parts
+     - +0.809 (two taps), +0.882 (three taps), sign-off
+     - 0
+     - +0.099, +0.092 (sign-off, 60 ps)
+     - none
+     - 0
+     - 922,748 (two taps), 1,026,825 (three taps)
+   * - r30 the two-tap part's half of make signoff from a clean checkout, after its tie cells merge
+     - ce70d2a
+     - sign-off and our checks, two-tap part; three-tap layout rebuilt
+     - +0.738 (two taps, sign-off)
+     - 0
+     - +0.074 (sign-off, 60 ps)
+     - none
+     - 0
+     - 915,189 (two taps)
 
 CI time
 -------
@@ -418,6 +445,20 @@ machine took 10 minutes 46 seconds (646 s): revision 2's sections were done at
 335 s, release 1.0's at 432 s, the derivative's at 487 s, revision 4's
 sign-off checks at 511 s, revision 4's section at 623 s, revision 3's at
 639 s and the operator choices at 646 s, and every section passed.
+
+With revision 5, CI runs the two parts' sections side by side. Each runs the
+testbench, the engine and capture testbenches with their failing cases (five
+fault builds of the engine and capture testbenches on the three-tap part,
+four on the two-tap part), the reset sweep's failing case, the sign-off's
+lock, design, bench, coverage and mutants checks, and the flow through
+placement with its checks. The run of commit 8067570 in a fresh clone with an
+empty HOME, on 3 threads a section while run 29 used 14 more threads and the
+development build's checks a few, took 56 minutes 40 seconds (3,400 s). The
+three-tap part's sections passed. The two-tap part's failed at ``make
+check-floorplan``, whose placed utilization of 52.1% lay outside 42 to 52%,
+which commit ce70d2a mends (run 28). The testbench builds and the failing
+cases took 39 minutes of each section under that load. CI of ce70d2a was not
+run on this machine.
 
 Mutants
 -------
@@ -516,6 +557,15 @@ test=fifth_order catches it. Neither extra testbench counts at a release, so
 27 of 30 stand for the main testbench alone there, above the bar. Release
 1.4's run (run 27) drew the same mutants and gave the same verdicts: 29 of 30
 with the extra testbenches in the make run, 27 of 30 at the release bars.
+
+Revision 5 (run 29), with the main testbench alone, catches 28 of 30 and 20
+of 20 on each part. On the two-tap part the survivors are 15 and 22, the
+same capture SRAM enable and ``scan_en`` test enable as release 1.0's and
+argued as above, and no extra testbench catches them. On the three-tap part
+they are 13, the capture SRAM write enable argued for revision 3, and 24,
+bit 2 of ``u_adapt.hist_q[146]``, which the engine testbench's run
+test=fifth_order catches as it did on revision 3 (29 of 30 with the extra
+testbenches).
 
 The catches by run are: test=buffer 18, test=stop 7, test=registers 6,
 test=adapt 5, test=phase 4, test=datapath 2, test=workload 2,
