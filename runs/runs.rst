@@ -372,7 +372,7 @@ the last stage reached. A record of each run stands beside this table.
      - 922,748 (two taps), 1,026,825 (three taps)
    * - r30 the two-tap part's half of make signoff from a clean checkout, after its tie cells merge
      - ce70d2a
-     - sign-off and our checks, two-tap part; three-tap layout rebuilt
+     - sign-off and our checks, two-tap part (the make still running at the record)
      - +0.738 (two taps, sign-off)
      - 0
      - +0.074 (sign-off, 60 ps)
