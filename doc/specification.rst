@@ -2352,16 +2352,16 @@ flags being tested. Both are production parts, built under the production
 hold uncertainty and transition limit from the first run (section Timing
 plan).
 
-Three changes of the layout came with them. The reference capture row stands
-10 um back from the east edge, with a density cap beside its west end
-(section Macros). The shift repair round on the routed layout leaves the
-nets of functional paths with little setup slack alone (section Timing
-plan). In the two-tap part the placer's timing-driven buffering works to
-1.0 ns, as in release 1.0's placement, from which its outline was sized, and
-the setup repair after the tree changes a few cells at a time. Its repairs
-from the placement's own on work to 0.6 ns. Both keep its cell area down in
-release 1.0's outline, where it comes to 53.25% utilization against the 52%
-of the outline's sizing (run 28).
+Changes of the layout came with them. The reference capture row stands 10 um
+back from the east edge, with a density cap beside its west end (section
+Macros). The shift repair round on the routed layout leaves the nets of
+functional paths with little setup slack alone (section Timing plan). In the
+two-tap part the placer's timing-driven buffering works to 1.0 ns, as in
+release 1.0's placement, from which its outline was sized, the setup repair
+after the tree changes a few cells at a time, and tie cells that lie close
+together merge. Its repairs from the placement's own on work to 0.6 ns.
+These keep its cell area down in release 1.0's outline, where it comes to
+51.9% utilization after placement and 52.98% at the end (runs 28 and 30).
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ captured reference and feedback samples. A 64-bit monitor bus passes through
 in two register stages. The block is one flat level, `helenium_dpd`, in IHP
 SG13G2, with a 120 MHz core clock and a 60 MHz AHB-Lite fabric clock.
 
-Two parts are delivered, both at design revision 5 (release 1.5). The two-tap
+Two parts are offered, both at design revision 5 (release 1.5, not made yet). The two-tap
 part has about 54,600 synthesized cells and eight SRAMs on release 1.0's
 2,440 x 1,220 um die. The three-tap part is built from the clock-gated units
 first made for revision 3, with spare cells and a metal-programmable revision
@@ -201,6 +201,12 @@ and the flow platform files in `$FLOW_HOME`.
   1.0 ns, the repair after the tree changes few cells, and nearby tie cells
   merge (run 28). Any later growth of the two-tap part will need a larger
   die.
+- The two-tap part's three flow settings are three separate per-part lists
+  in `flow/settings.tcl` (`placer_transitions`, `few_cell_tree_repair`,
+  `merged_tie_configs`), where one group of settings per part would read
+  more simply, and `flow/place.tcl` takes the design's transition limit back
+  by parsing the constraints file with a pattern. Both were left as run,
+  since changing them now would redo the layouts that runs 29 and 30 judged.
 - The planned size of about 33,000 cells is not met. Both parts have about
   54,600 to 54,900 synthesized cells, most of the excess in the adaptation
   engine. The locked sign-off limits plan 66,000 cells, twice the
