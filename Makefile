@@ -181,11 +181,12 @@ test-engine:
 # The engine testbench must fail each run on the fault that it was written for: its STOP runs on
 # a copy of the engine whose fetch flag stays set when a fit starts, as behind a gate that stays
 # shut (three-tap part), stop_rebuild with the MAC's held result taken by the next rebuild,
-# term_flags with TERM_FLAGS loaded at each term's test, and reset_first_edge at design
-# revision 1. Each run fails in both simulators. The main testbench's runs pass on these faults.
+# stop_sweep with the basis result's valid flag kept when a fit starts, term_flags with
+# TERM_FLAGS loaded at each term's test, and reset_first_edge at design revision 1. Each run
+# fails in both simulators. The main testbench's runs pass on these faults.
 ENGINE_FAULT_DIR := $(BUILD)/checks/engine_faults
 FAULT_SUFFIX := $(if $(filter $(DESIGN)_taps3_rev5,$(CONFIG)),_rev3)
-ENGINE_FAULTS := stale_estimate:stop_rebuild torn_term_flags:term_flags \
+ENGINE_FAULTS := stale_estimate:stop_rebuild torn_term_flags:term_flags stale_basis_valid:stop_sweep \
 	$(if $(FAULT_SUFFIX),engine_gate_shut:stop_fit)
 
 define engine_fault_case

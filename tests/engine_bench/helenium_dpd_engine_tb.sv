@@ -545,25 +545,27 @@ module helenium_dpd_engine_tb;
     return adapt_update(start, taps, window.ref_i, window.ref_q, window.fb_i, window.fb_q, gain, step_value, floor_value);
   endfunction
 
-  // A floor between the highest order-5 power and the lowest order-3 power of the recent feedback
+  // A floor between the highest order-5 power and the lowest order-3 power of one fit
+  function automatic logic [31:0] floor_of_powers(fit_result result);
+    longint low5 = result.power[2];
+    longint high3 = result.power[1];
+    for (int m = 0; m < taps; m++) begin
+      if (result.power[3 * m + 2] > low5) low5 = result.power[3 * m + 2];
+      if (result.power[3 * m + 1] < high3) high3 = result.power[3 * m + 1];
+    end
+    if (low5 >= high3) fail($sformatf("order-5 power %0d is not below order-3 power %0d", low5, high3));
+    return 32'($rtoi($sqrt(real'(low5) * real'(high3))) >> 10);
+  endfunction
+
+  // The same floor for the recent feedback
   function automatic logic [31:0] floor_between_orders(logic [31:0] gain);
     capture_window window = window_from_logs(fb_log_edge[fb_log_edge.size() - CAPTURE_SIZE - 40], 0);
     coef_set identity = new();
-    fit_result probe;
-    longint low5, high3;
     if (window == null) begin
       fail("too little feedback logged to place the power floor");
       return 32'd1;
     end
-    probe = fit(identity, window, gain, 16'h0800, 32'd1);
-    low5 = probe.power[2];
-    high3 = probe.power[1];
-    for (int m = 0; m < taps; m++) begin
-      if (probe.power[3 * m + 2] > low5) low5 = probe.power[3 * m + 2];
-      if (probe.power[3 * m + 1] < high3) high3 = probe.power[3 * m + 1];
-    end
-    if (low5 >= high3) fail($sformatf("order-5 power %0d is not below order-3 power %0d", low5, high3));
-    return 32'($rtoi($sqrt(real'(low5) * real'(high3))) >> 10);
+    return floor_of_powers(fit(identity, window, gain, 16'h0800, 32'd1));
   endfunction
 
   // The floor must flag some terms and pass others
@@ -623,6 +625,7 @@ module helenium_dpd_engine_tb;
       "small_signal": run_small_signal();
       "fifth_order": run_fifth_order();
       "stop_rebuild": run_stop_rebuild();
+      "stop_sweep": run_stop_sweep();
       "term_flags": run_term_flags();
       "reset_first_edge": run_reset_first_edge();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1047,27 +1050,26 @@ module helenium_dpd_engine_tb;
                      $sqrt(seen), expected, $sqrt(expected)));
   endtask
 
-  // Core edge of the last of three logged samples equal to values, after edge "after"
-  function automatic longint last_sample_edge(bit feedback, longint after, int value_i [3], int value_q [3]);
+  // Log index of the last of three logged samples equal to values, after edge "after"
+  function automatic int last_sample_index(bit feedback, longint after, int value_i [3], int value_q [3]);
     if (feedback) begin
       for (int k = first_after(fb_log_edge, after); k + 2 < fb_log_edge.size(); k++)
         if (fb_log_i[k] == value_i[0] && fb_log_q[k] == value_q[0] && fb_log_i[k + 1] == value_i[1]
             && fb_log_q[k + 1] == value_q[1] && fb_log_i[k + 2] == value_i[2] && fb_log_q[k + 2] == value_q[2])
-          return fb_log_edge[k + 2];
+          return k + 2;
     end else begin
       for (int k = first_after(dac_log_edge, after); k + 2 < dac_log_edge.size(); k++)
         if (dac_log_i[k] == value_i[0] && dac_log_q[k] == value_q[0] && dac_log_i[k + 1] == value_i[1]
             && dac_log_q[k + 1] == value_q[1] && dac_log_i[k + 2] == value_i[2] && dac_log_q[k + 2] == value_q[2])
-          return dac_log_edge[k + 2];
+          return k + 2;
     end
     return -1;
   endfunction
 
-  // Core edge of the capture's last sample, the later of words 1023 of the two streams
-  task automatic capture_end_edge(longint after, output longint end_edge);
+  // Log indices of the capture's last reference and feedback samples, found by words 1021 to 1023
+  task automatic capture_last_samples(longint after, output int ref_last, output int fb_last);
     int value_i [2][3];
     int value_q [2][3];
-    longint stream_end [2];
     logic [31:0] data;
     for (int stream = 0; stream < 2; stream++) begin
       for (int k = 0; k < 3; k++) begin
@@ -1075,8 +1077,19 @@ module helenium_dpd_engine_tb;
         value_i[stream][k] = int'($signed(data[31:16]));
         value_q[stream][k] = int'($signed(data[15:0]));
       end
-      stream_end[stream] = last_sample_edge(stream == 1, after, value_i[stream], value_q[stream]);
     end
+    ref_last = last_sample_index(0, after, value_i[0], value_q[0]);
+    fb_last = last_sample_index(1, after, value_i[1], value_q[1]);
+  endtask
+
+  // Core edge of the capture's last sample, the later of words 1023 of the two streams
+  task automatic capture_end_edge(longint after, output longint end_edge);
+    int ref_last;
+    int fb_last;
+    longint stream_end [2];
+    capture_last_samples(after, ref_last, fb_last);
+    stream_end[0] = ref_last < 0 ? -1 : dac_log_edge[ref_last];
+    stream_end[1] = fb_last < 0 ? -1 : fb_log_edge[fb_last];
     if (stream_end[0] < 0 || stream_end[1] < 0)
       fail($sformatf("capture words 1021 to 1023 not found in the logs (reference %0d, feedback %0d)",
                      stream_end[0], stream_end[1]));
@@ -1169,6 +1182,310 @@ module helenium_dpd_engine_tb;
     end
     if (covered.num() != period)
       fail($sformatf("stop_rebuild: the STOPs met %0d of the %0d cycles of a pair period", covered.num(), period));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // STOP swept over an update, from the fit's first pair periods until the engine is idle
+
+  localparam int SWEPT_IN_FIT = 0;
+  localparam int SWEPT_IN_UPDATE = 1;
+  localparam int SWEPT_AT_IDLE = 2;
+
+  // What the engine must hold between commands
+  coef_set sweep_coef;
+  table_set sweep_copies [2];
+  int sweep_active = 1;
+  int sweep_count = 0;
+  logic [11:0] sweep_flags = '0;
+  logic [31:0] sweep_gain;
+  logic [15:0] sweep_step;
+  logic [31:0] sweep_floor;
+  longint sweep_capture_length;
+
+  // Only the samples after the next command are needed, and a long run would otherwise keep them all
+  function automatic void clear_logs();
+    dac_log_edge.delete();
+    dac_log_i.delete();
+    dac_log_q.delete();
+    fb_log_edge.delete();
+    fb_log_i.delete();
+    fb_log_q.delete();
+  endfunction
+
+  // STATUS at idle, UPDATE_COUNT, TERM_FLAGS, STICKY bits 8:6, the coefficients and both copies
+  task automatic check_sweep_state(logic [2:0] engine_bits, string label);
+    coef_set seen = new();
+    reg_expect(REG_STATUS, 32'h0000_0008 | (32'(sweep_active) << STATUS_ACTIVE_COPY), label);
+    reg_expect(REG_UPDATE_COUNT, 32'(sweep_count), label);
+    reg_expect(REG_TERM_FLAGS, {20'd0, sweep_flags}, label);
+    sticky_expect(engine_bits, label);
+    read_coefficients(seen);
+    report_coefficients(seen, sweep_coef, label);
+    compare_tables(sweep_copies[0], sweep_copies[1], label);
+    sweep_coef = seen;
+  endtask
+
+  // A start away from the identity, so that the estimate uses every term
+  task automatic load_sweep_coefficients();
+    sweep_coef = new();
+    for (int t = 0; t < 3 * taps; t++) begin
+      sweep_coef.re[t] = random_range(-1500, 1500);
+      sweep_coef.im[t] = random_range(-1500, 1500);
+    end
+    sweep_coef.re[0] = 15800;
+    sweep_coef.im[0] = 900;
+    for (int t = 0; t < 3 * taps; t++) begin
+      reg_write(REG_COEF + 16'(8 * t), 32'(sweep_coef.re[t]));
+      reg_write(REG_COEF + 16'(8 * t + 4), 32'(sweep_coef.im[t]));
+    end
+  endtask
+
+  task automatic sweep_rebuild(string label);
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_REBUILD);
+    wait_idle(400);
+    sweep_copies[1 - sweep_active] = rebuild_tables(sweep_coef, taps);
+    sweep_active = 1 - sweep_active;
+    check_sweep_state(3'b000, {label, ", after REBUILD"});
+  endtask
+
+  // An update that ran to its swap, against the model's fit from the coefficients before it. The
+  // capture is taken from the logs up to its last samples, and its first words are read back to
+  // confirm where it starts.
+  task automatic check_swept_update(longint command_edge, bit stopped, string label, output longint end_edge);
+    capture_window window = new();
+    fit_result expected;
+    int ref_last;
+    int fb_last;
+    logic [31:0] data;
+
+    end_edge = -1;
+    capture_last_samples(command_edge, ref_last, fb_last);
+    if (ref_last < CAPTURE_SIZE - 1 || fb_last < CAPTURE_SIZE - 1) begin
+      fail($sformatf("%s: capture words 1021 to 1023 not found in the logs (reference %0d, feedback %0d)",
+                     label, ref_last, fb_last));
+      return;
+    end
+    end_edge = dac_log_edge[ref_last] > fb_log_edge[fb_last] ? dac_log_edge[ref_last] : fb_log_edge[fb_last];
+    for (int k = 0; k < CAPTURE_SIZE; k++) begin
+      window.ref_i[k] = dac_log_i[ref_last - CAPTURE_SIZE + 1 + k];
+      window.ref_q[k] = dac_log_q[ref_last - CAPTURE_SIZE + 1 + k];
+      window.fb_i[k] = fb_log_i[fb_last - CAPTURE_SIZE + 1 + k];
+      window.fb_q[k] = fb_log_q[fb_last - CAPTURE_SIZE + 1 + k];
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_read(REG_CAPTURE_REF + 16'(4 * k), data);
+      if (int'($signed(data[31:16])) != window.ref_i[k] || int'($signed(data[15:0])) != window.ref_q[k])
+        fail($sformatf("%s: reference word %0d reads %h, not the logged sample", label, k, data));
+      reg_read(REG_CAPTURE_FB + 16'(4 * k), data);
+      if (int'($signed(data[31:16])) != window.fb_i[k] || int'($signed(data[15:0])) != window.fb_q[k])
+        fail($sformatf("%s: feedback word %0d reads %h, not the logged sample", label, k, data));
+    end
+
+    expected = fit(sweep_coef, window, sweep_gain, sweep_step, sweep_floor);
+    sweep_coef = expected.coef;
+    sweep_flags = expected.term_flags;
+    sweep_copies[1 - sweep_active] = rebuild_tables(sweep_coef, taps);
+    sweep_active = 1 - sweep_active;
+    sweep_count++;
+    check_sweep_state({stopped, |expected.term_flags, 1'b1}, label);
+
+    // The order-5 power follows the DAC level as the coefficients adapt, so each floor is placed
+    // between the orders of the update before. A term that moved across it would move the end of
+    // the update step by the 36 cycles of a division.
+    sweep_floor = floor_of_powers(expected);
+    reg_write(REG_POWER_FLOOR, sweep_floor);
+  endtask
+
+  task automatic sweep_update(string label);
+    longint command_edge;
+    longint end_edge;
+    clear_logs();
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_UPDATE);
+    command_edge = accept_edge;
+    wait_idle(8000);
+    check_swept_update(command_edge, 0, label, end_edge);
+  endtask
+
+  // One UPDATE with its STOP accepted "cycle" core cycles after the capture's last sample. A STOP in
+  // the fit must leave everything as it was, and a later one must let the update end with its swap.
+  // REBUILD follows, and after a STOP in the fit an UPDATE that runs to its end, or with initialize
+  // set, INITIALIZE and a new start before that UPDATE. After a STOP past the fit the stopped update
+  // is itself the modelled one. The fabric clock moves by one core cycle before an odd STOP and back
+  // after it, as in stop_rebuild.
+  task automatic sweep_point(int cycle, int number, bit initialize, output int outcome);
+    string label = $sformatf("stop_sweep, STOP %0d at %0d cycles after the capture", number, cycle);
+    longint update_edge;
+    longint stop_edge;
+    longint end_edge;
+    longint offset = sweep_capture_length + cycle;
+    bit shifted = (offset % 2) != 0;
+    logic [31:0] data;
+
+    clear_logs();
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_UPDATE);
+    update_edge = accept_edge;
+    stop_edge = update_edge + offset;
+    if (shifted) shift_fabric_phase();
+    wait_fabric_until(stop_edge - 4);
+    command(CMD_STOP);
+    if (accept_edge != stop_edge)
+      fail($sformatf("%s: STOP accepted at edge %0d, planned %0d", label, accept_edge, stop_edge));
+    wait_idle(100);
+    if (shifted) shift_fabric_phase();
+
+    reg_read(REG_UPDATE_COUNT, data);
+    if (data === 32'(sweep_count)) begin
+      outcome = SWEPT_IN_FIT;
+      check_sweep_state(3'b100, {label, ", after STOP"});
+      capture_end_edge(update_edge, end_edge);
+    end else begin
+      reg_read(REG_STICKY, data);
+      outcome = data[STICKY_UPDATE_STOPPED] ? SWEPT_IN_UPDATE : SWEPT_AT_IDLE;
+      check_swept_update(update_edge, data[STICKY_UPDATE_STOPPED], {label, ", after STOP"}, end_edge);
+    end
+    if (stop_edge - end_edge != cycle)
+      fail($sformatf("%s: the capture ended %0d cycles before the STOP", label, stop_edge - end_edge));
+
+    sweep_rebuild(label);
+    if (outcome == SWEPT_IN_FIT) begin
+      if (initialize) begin
+        command(CMD_INITIALIZE);
+        wait_idle(400);
+        sweep_coef = new();
+        sweep_copies[0] = rebuild_tables(sweep_coef, taps);
+        sweep_copies[1] = rebuild_tables(sweep_coef, taps);
+        sweep_active = 1 - sweep_active;
+        check_sweep_state(3'b000, {label, ", after INITIALIZE"});
+        load_sweep_coefficients();
+      end
+      sweep_update({label, ", update after STOP"});
+    end
+    note($sformatf("%s: %s, term flags %h, COEF 0 %0d,%0d", label,
+                   outcome == SWEPT_IN_FIT ? "stopped before the update"
+                   : outcome == SWEPT_IN_UPDATE ? "update ended, then stopped" : "engine already idle",
+                   sweep_flags, sweep_coef.re[0], sweep_coef.im[0]));
+  endtask
+
+  // STOP in every cycle of the first pair periods after the capture, of one pair period in the
+  // middle of the fit (each also followed by INITIALIZE) and from the fit's last pair periods until
+  // the engine goes idle by itself. Every STOP before one cycle must find the fit and every STOP
+  // from it on the update, and that cycle must lie past the start of the fit's last pair period.
+  task automatic run_stop_sweep();
+    localparam logic [31:0] GAIN = 32'h4000_0000;
+    localparam logic [15:0] STEP_VALUE = 16'h2000;
+    localparam int OFFSET = 23;
+    localparam int FILL_START = -6;
+    localparam int FILL_PERIODS = 5;
+    localparam int END_LIMIT = 4000;
+    int period;
+    int number = 0;
+    int outcome;
+    int fill_end;
+    int middle;
+    int last_start;
+    int update_start = -1;
+    int idle_start = -1;
+    logic [11:0] end_flags;
+    longint command_edge;
+    longint end_edge;
+
+    fb_on = 1;
+    loop_delay = 46;
+    tone_amplitude[0] = 1200.0;
+    tone_step[0] = 0.23;
+    noise_amplitude[1] = 900;
+    chan_start(0, 0, 6);
+    chan_start(1, 1, 6);
+    power_up();
+    period = 6 * taps;
+    deadline_ns = $time + longint'(taps) * 250_000_000;
+    sweep_gain = GAIN;
+    sweep_step = STEP_VALUE;
+
+    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
+    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
+    reg_write(REG_FB_OFFSET, 32'(OFFSET));
+    reg_write(REG_STEP, 32'(STEP_VALUE));
+    reg_write(REG_FB_GAIN, GAIN);
+    wait_core(2400);
+    sweep_floor = floor_between_orders(GAIN);
+    reg_write(REG_POWER_FLOOR, sweep_floor);
+    note($sformatf("power floor %0d", sweep_floor));
+
+    // reset leaves both copies at the identity and copy 1 active
+    sweep_coef = new();
+    sweep_copies[0] = rebuild_tables(sweep_coef, taps);
+    sweep_copies[1] = rebuild_tables(sweep_coef, taps);
+    sweep_active = 1;
+    sweep_count = 0;
+    sweep_flags = '0;
+    load_sweep_coefficients();
+    sweep_rebuild("stop_sweep, loaded set");
+
+    // a whole update gives the capture's length from the command
+    clear_logs();
+    reg_write(REG_STICKY, 32'h0000_01C0);
+    command(CMD_UPDATE);
+    command_edge = accept_edge;
+    wait_idle(8000);
+    check_swept_update(command_edge, 0, "stop_sweep, first update", end_edge);
+    sweep_capture_length = end_edge - command_edge;
+    if (!flags_split(sweep_flags))
+      fail($sformatf("stop_sweep: term flags %h, the floor does not split the terms", sweep_flags));
+    note($sformatf("stop_sweep: the capture ends %0d cycles after the command, term flags %h",
+                   sweep_capture_length, sweep_flags));
+
+    // the capture's last cycles and the pipelines filling
+    fill_end = FILL_PERIODS * period + 24;
+    for (int cycle = FILL_START; cycle < fill_end; cycle++) begin
+      number++;
+      sweep_point(cycle, number, 0, outcome);
+      if (outcome != SWEPT_IN_FIT) fail($sformatf("stop_sweep: STOP at %0d cycles did not find the fit", cycle));
+    end
+
+    // one pair period in the middle
+    middle = 512 * period;
+    for (int cycle = middle; cycle < middle + period; cycle++) begin
+      number++;
+      sweep_point(cycle, number, 1, outcome);
+      if (outcome != SWEPT_IN_FIT) fail($sformatf("stop_sweep: STOP at %0d cycles did not find the fit", cycle));
+    end
+
+    // the fit's end, the coefficient update, the rebuild and the swap
+    last_start = 1023 * period;
+    for (int cycle = last_start; idle_start < 0; cycle++) begin
+      if (cycle >= last_start + END_LIMIT) begin
+        fail($sformatf("stop_sweep: the engine still busy %0d cycles after the capture", cycle));
+        break;
+      end
+      number++;
+      sweep_point(cycle, number, 0, outcome);
+      if (outcome == SWEPT_IN_FIT && update_start >= 0)
+        fail($sformatf("stop_sweep: STOP at %0d cycles found the fit after STOP at %0d found the update",
+                       cycle, update_start));
+      if (outcome != SWEPT_IN_FIT && update_start < 0) begin
+        update_start = cycle;
+        end_flags = sweep_flags;
+        if (!flags_split(end_flags))
+          fail($sformatf("stop_sweep: term flags %h, the floor does not split the terms", end_flags));
+      end
+      if (outcome != SWEPT_IN_FIT && sweep_flags != end_flags)
+        fail($sformatf("stop_sweep: STOP at %0d cycles met an update with term flags %h, not %h as before",
+                       cycle, sweep_flags, end_flags));
+      if (outcome == SWEPT_AT_IDLE) idle_start = cycle;
+    end
+    if (update_start >= 0 && update_start < last_start + period)
+      fail($sformatf("stop_sweep: the fit ended %0d cycles after the capture, before its last pair period",
+                     update_start));
+    if (update_start == idle_start)
+      fail("stop_sweep: no STOP found the coefficient update or the rebuild");
+    note($sformatf("stop_sweep: %0d STOPs, at %0d to %0d, %0d to %0d and %0d to %0d cycles after the capture",
+                   number, FILL_START, fill_end - 1, middle, middle + period - 1, last_start, idle_start));
+    note($sformatf("stop_sweep: the update was under way from %0d cycles and the engine idle from %0d",
+                   update_start, idle_start));
   endtask
 
   // ---------------------------------------------------------------------------------------------

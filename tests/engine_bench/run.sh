@@ -21,7 +21,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
     runs=("+test=stop_fit +stop=early" "+test=stop_fit +stop=middle" "+test=stop_fit +stop=late"
           "+test=continuous" "+test=small_signal" "+test=fifth_order"
-          "+test=stop_rebuild" "+test=term_flags" "+test=reset_first_edge")
+          "+test=stop_rebuild" "+test=stop_sweep" "+test=term_flags" "+test=reset_first_edge")
 fi
 
 # A missing command fails the check instead of skipping a simulator

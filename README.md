@@ -161,7 +161,7 @@ side by side. Other targets:
 | `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the checks that CI runs on the placed layout |
 | `make views`, `make check-views` | the hand-off views of a part in `build/CONFIG/views/`, and their read-back |
 | `make picture` | a part's picture for this README, from its final layout |
-| `make test-engine`, `make test-capture` (`test-capture-synth`, `test-capture-final` on the netlists) | the engine testbench (STOP in a fit, continuous updates, small basis samples, STOP in each cycle of a pair period then REBUILD and INITIALIZE, TERM_FLAGS through an update, the first transfer after both resets) and the capture testbench (read-back after stopped captures, pairing of the streams) |
+| `make test-engine`, `make test-capture` (`test-capture-synth`, `test-capture-final` on the netlists) | the engine testbench (STOP in a fit, continuous updates, small basis samples, STOP in each cycle of a pair period then REBUILD and INITIALIZE, STOP in every cycle of the fit's first pair periods, of one in its middle and from its last through the coefficient update and the rebuild, each followed by REBUILD and a modelled UPDATE, TERM_FLAGS through an update, the first transfer after both resets) and the capture testbench (read-back after stopped captures, pairing of the streams) |
 | `make test-engine-fails`, `make test-capture-fails`, `make reset-sweep-fails` | each new run failing on the RTL with its fault put back by a patch of `tests/faults`, and the reset sweep failing at design revision 1 |
 | `make check-pin-order`, `make reset-sweep`, `make check-spare-cells` | a part's pin order against release 1.0's, the locked testbench's reset sweep, and the three-tap part's spare cells and revision field |
 | `make signoff` | everything from a clean checkout: both parts' layouts side by side, their views, the sign-off command on each and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
