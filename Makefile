@@ -183,15 +183,20 @@ test-engine:
 # shut (three-tap part), stop_rebuild with the MAC's held result taken by the next rebuild,
 # stop_sweep with the basis result's valid flag kept when a fit starts, term_flags with
 # TERM_FLAGS loaded at each term's test, and reset_first_edge at design revision 1. Each run
-# fails in both simulators. The main testbench's runs pass on these faults.
+# fails in both simulators. The main testbench's runs pass on these faults. Each fault runs
+# only the runs that it is written for, to keep the sweep out of the other cases.
 ENGINE_FAULT_DIR := $(BUILD)/checks/engine_faults
 FAULT_SUFFIX := $(if $(filter $(DESIGN)_taps3_rev5,$(CONFIG)),_rev3)
 ENGINE_FAULTS := stale_estimate:stop_rebuild torn_term_flags:term_flags stale_basis_valid:stop_sweep \
 	$(if $(FAULT_SUFFIX),engine_gate_shut:stop_fit)
 
+engine_fault_runs = $(if $(filter stop_fit,$(1)),"+test=stop_fit +stop=early" "+test=stop_fit +stop=middle" \
+	"+test=stop_fit +stop=late","+test=$(1)")
+
 define engine_fault_case
 	$(call fault_tree,tests/faults/$(1)$(FAULT_SUFFIX).patch,$(ENGINE_FAULT_DIR)/$(1))
 	! $(MAKE) --no-print-directory test-engine ENGINE_TEST_DIR=$(ENGINE_FAULT_DIR)/$(1)/run \
+		ENGINE_RUNS='$(call engine_fault_runs,$(2))' \
 		FAULT_COPIES="$(call fault_patched,tests/faults/$(1)$(FAULT_SUFFIX).patch,$(ENGINE_FAULT_DIR)/$(1))" \
 		> $(ENGINE_FAULT_DIR)/$(1).log 2>&1
 	test "$$(grep -c '^FAIL .*+test=$(2)' $(ENGINE_FAULT_DIR)/$(1).log)" -ge 2
