@@ -7,7 +7,7 @@ modulator side on the west edge, its DAC side on the east edge, the
 observation receiver on the south edge and the fabric on the north edge. It
 takes two asynchronous clocks with a reset each, and it is powered through
 TopMetal1 straps that the chip feeds from its TopMetal2 straps. Two parts are
-offered, both at design revision 5 (release 1.5, not made yet): the two-tap part, whose
+offered, both at design revision 5 (release 1.5): the two-tap part, whose
 outline of 2,440 x 1,220 um is derived in the specification, section
 Floorplan, and the three-tap part, whose outline of 2,570 x 1,285 um is
 revision 3's (specification, section Revision 3 of the three-tap part). Both

@@ -379,6 +379,24 @@ the last stage reached. A record of each run stands beside this table.
      - none
      - 0
      - 915,189 (two taps)
+   * - r31 release 1.5's make signoff of both revision 5 parts from a clean checkout (two SIGNOFF PASS, every own check passed), then --release on each (two PASS)
+     - 098ee3f
+     - sign-off and our checks, both parts
+     - +0.738 (two taps), +0.882 (three taps), sign-off
+     - 0
+     - +0.074, +0.092 (sign-off, 60 ps)
+     - none
+     - 0
+     - 915,189 (two taps), 1,026,825 (three taps)
+   * - r32 the engine testbench's STOP sweep on both parts' RTL, and its failing case
+     - 95f20a1
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not laid out
 
 CI time
 -------

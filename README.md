@@ -9,7 +9,7 @@ captured reference and feedback samples. A 64-bit monitor bus passes through
 in two register stages. The block is one flat level, `helenium_dpd`, in IHP
 SG13G2, with a 120 MHz core clock and a 60 MHz AHB-Lite fabric clock.
 
-Two parts are offered, both at design revision 5 (release 1.5, not made yet). The two-tap
+Two parts are offered, both at design revision 5 (release 1.5). The two-tap
 part has about 54,600 synthesized cells and eight SRAMs on release 1.0's
 2,440 x 1,220 um die. The three-tap part is built from the clock-gated units
 first made for revision 3, with spare cells and a metal-programmable revision
@@ -23,8 +23,9 @@ listed below with the faults that revision 5 mends.
 
 The pictures are the routed layouts of both parts at revision 5, the two-tap
 part's from run 30 (commit ce70d2a) and the three-tap part's from run 29
-(commit 8067570, the same layout at ce70d2a), drawn by `flow/finish.tcl` and
-scaled down to 640 pixels as `make picture` does.
+(commit 8067570). Release 1.5 builds both layouts again unchanged (run 31).
+They are drawn by `flow/finish.tcl` and scaled down to 640 pixels as `make
+picture` does.
 
 ## Status
 
@@ -40,31 +41,22 @@ parts are new layouts from synthesis on, under the production hold
 uncertainty of 60 ps and transition limit of 0.6 ns from the first stage
 (specification, section Revision 5).
 
-Release 1.5 is not made yet, and commit ce70d2a is its candidate. Run 29,
-`make signoff THREADS=7 SIGNOFF_JOBS=7` from a clean checkout of commit
-8067570, gave `SIGNOFF PASS helenium_dpd_rev5: 32 passed` and `SIGNOFF PASS
-helenium_dpd_taps3_rev5: 32 passed`. On the three-tap part every check of our
-own passed and every failing case failed. On the two-tap part all did but two,
-our utilization targets after placement (52.1% against 42 to 52%) and at the
-end (53.25% against 52 +- 1), so the make ended with status 2. Commit
-ce70d2a merges the two-tap part's nearby tie cells, which takes its utilization to 51.9% placed
-and 52.98% final, and leaves the three-tap part as it was. Run 30 ran the
-two-tap part's half of `make signoff` (`make signoff-part
-CONFIG=helenium_dpd_rev5`) from a clean checkout of ce70d2a. It gave `SIGNOFF
-PASS helenium_dpd_rev5: 32 passed`, with the record check against the figures
-that ce70d2a commits, and our checks after the sign-off passed, utilization
-included, as did the testbench, engine and capture testbenches on the RTL
-and the capture testbench on the synthesized netlist. When these documents
-were written the make was still running: the capture testbench on the final
-netlist, the final netlist's equivalence proof, the views' read-back, the
-floorplan and pin-order checks, the failing cases and the reset sweep of
-ce70d2a's two-tap part had not finished (run 30). Run 29 ran all of them on
-the two-tap part's RTL and flow with the tie cells separate, and all passed
-but the floorplan targets, which pass at ce70d2a on the development build.
-The three-tap layout built at ce70d2a on the development build equals run
-29's (final DEF `8713fdb9498b4851`), so run 29's sign-off of it stands for
-ce70d2a. One `make signoff` of ce70d2a with both parts, and then `signoff run
---release` on each, are still to be run.
+Release 1.5 is commit 098ee3f. Run 31, `make signoff THREADS=7
+SIGNOFF_JOBS=7` from a clean checkout of that commit, built both parts from
+synthesis to the GDS and their views, and ended with status 0 after 1 hour
+58 minutes. It gave `SIGNOFF PASS helenium_dpd_rev5: 32 passed` and
+`SIGNOFF PASS helenium_dpd_taps3_rev5: 32 passed`, every check of our own
+passed on both parts, and every failing case failed. `signoff run --release`
+then gave SIGNOFF PASS on each part. The two-tap part's final DEF equals
+run 30's, after the tie-cell merge that mended its utilization in run 29,
+and the three-tap part's equals run 29's.
+
+After the release, the engine testbench gained test=stop_sweep, a STOP in
+each cycle of the fit's first pair periods, of one in its middle and from
+its last through the coefficient update and the rebuild until the engine is
+idle, each followed by REBUILD and a modelled UPDATE (run 32). It passes on
+both parts' RTL, which the later commits leave as release 1.5 has it, and
+the sign-off's extra testbench lists do not include it yet.
 
 | Release | Commit | Parts | Release run |
 |---|---|---|---|
@@ -73,7 +65,7 @@ ce70d2a. One `make signoff` of ce70d2a with both parts, and then `signoff run
 | 1.2 | 8cbec19 | revision 2 of the two-tap part | run 17 |
 | 1.3 | 12595ea | revision 3 of the three-tap part | run 24 |
 | 1.4 | b3823e8 | revision 4 of the three-tap part | run 27 |
-| 1.5, not made | candidate ce70d2a | revision 5 of both parts | runs 29 and 30, one whole make signoff still to run |
+| 1.5 | 098ee3f | revision 5 of both parts | run 31 |
 
 Each part and its design revision. Only the two parts of revision 5 are
 offered for delivery. The others are built from their release commits, and
@@ -95,11 +87,9 @@ for those parts).
 The integration notes give each fault's workaround on the earlier parts
 (section Revision 5).
 
-Figures of the two-tap part come from run 30 on a clean checkout of commit
-ce70d2a (final DEF `a712b166b506ec9b`), and those of the three-tap part from
-run 29 on a clean checkout of commit 8067570 (final DEF `8713fdb9498b4851`,
-which ce70d2a builds again unchanged). Coverage and mutants are the RTL's and
-come from run 29 for both parts.
+Figures of both parts come from run 31 on a clean checkout of commit 098ee3f
+(final DEFs `a712b166b506ec9b` for two taps and `8713fdb9498b4851` for three
+taps). Coverage and mutants are the RTL's, from the same run.
 
 | Target | Limit | Two taps, revision 5 | Three taps, revision 5 | Source |
 |---|---|---|---|---|
@@ -117,7 +107,7 @@ come from run 29 for both parts.
 | Coefficient update | ≤ 32,000 cycles (and 32,000 x TAPS / 3) | 15,240 cycles (22,860 scaled to three taps) | 21,560 cycles | bench figure `update_cycles` |
 | Tap count | 2 to 4 | 2 | 3 | bench figure `taps` |
 | Outline 2:1, utilization | 52% | 2,440 x 1,220 um, 52.98% (51.9% placed) | 2,570 x 1,285 um, 52.82% | sign-off, placement and goals; `make utilization` |
-| Equivalence to the RTL | proved | proved by the sign-off (run 30); `make equiv-final` in run 29 | proved | sign-off, equiv and rtl; `make equiv-final` |
+| Equivalence to the RTL | proved | proved by the sign-off and `make equiv-final` | proved | sign-off, equiv and rtl; `make equiv-final` |
 | Signal layers / grid / TopMetal2 | Metal1-5 / Metal5, TopMetal1 / none | Metal2-5 / as planned / no shape | the same | sign-off, routing; `make tm2-spacing` |
 | Static IR drop per rail | 2% | 0.08% VDD, 0.07% VSS | 0.07% VDD, 0.08% VSS | sign-off, ir |
 | DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
@@ -125,8 +115,7 @@ come from run 29 for both parts.
 | Synthesized cells (three-tap part, locked goal) | ≤ 55,485 | | 54,938 | sign-off, goals |
 | Workload power (three-tap part, locked goal) | ≤ 66.8 mW | 63.93 mW | 59.87 mW | sign-off, power |
 
-Our checks as run 29 and run 30 ran them pass on the three-tap part and, at
-commit ce70d2a, on the two-tap part as far as run 30 had come (its status).
+Our checks as run 31 ran them pass on both parts.
 Test coverage is 99.6% of lines and
 98.9% of branches (two taps) and 99.0% (three taps) on the locked testbench
 alone. The mutant checks catch 28 of 30 and 20 of 20 on each part with the
@@ -161,7 +150,7 @@ side by side. Other targets:
 | `make ci-flow`, `make equiv`, `make early`, `make check-floorplan` | the checks that CI runs on the placed layout |
 | `make views`, `make check-views` | the hand-off views of a part in `build/CONFIG/views/`, and their read-back |
 | `make picture` | a part's picture for this README, from its final layout |
-| `make test-engine`, `make test-capture` (`test-capture-synth`, `test-capture-final` on the netlists) | the engine testbench (STOP in a fit, continuous updates, small basis samples, STOP in each cycle of a pair period then REBUILD and INITIALIZE, STOP in every cycle of the fit's first pair periods, of one in its middle and from its last through the coefficient update and the rebuild, each followed by REBUILD and a modelled UPDATE, TERM_FLAGS through an update, the first transfer after both resets) and the capture testbench (read-back after stopped captures, pairing of the streams) |
+| `make test-engine`, `make test-capture` (`test-capture-synth`, `test-capture-final` on the netlists) | the engine testbench (STOP in a fit, continuous updates, small basis samples, STOP in each cycle of a pair period then REBUILD and INITIALIZE, the STOP sweep over an update, TERM_FLAGS through an update, the first transfer after both resets) and the capture testbench (read-back after stopped captures, pairing of the streams) |
 | `make test-engine-fails`, `make test-capture-fails`, `make reset-sweep-fails` | each new run failing on the RTL with its fault put back by a patch of `tests/faults`, and the reset sweep failing at design revision 1 |
 | `make check-pin-order`, `make reset-sweep`, `make check-spare-cells` | a part's pin order against release 1.0's, the locked testbench's reset sweep, and the three-tap part's spare cells and revision field |
 | `make signoff` | everything from a clean checkout: both parts' layouts side by side, their views, the sign-off command on each and our own checks (`SIGNOFF_JOBS` sets the sign-off's job count, `THREADS` the layout's, at which the layouts repeat exactly) |
@@ -206,7 +195,7 @@ and the flow platform files in `$FLOW_HOME`.
   `merged_tie_configs`), where one group of settings per part would read
   more simply, and `flow/place.tcl` takes the design's transition limit back
   by parsing the constraints file with a pattern. Both were left as run,
-  since changing them now would redo the layouts that runs 29 and 30 judged.
+  since changing them now would redo the layouts that release 1.5 signed off.
 - The planned size of about 33,000 cells is not met. Both parts have about
   54,600 to 54,900 synthesized cells, most of the excess in the adaptation
   engine. The locked sign-off limits plan 66,000 cells, twice the
@@ -214,10 +203,19 @@ and the flow platform files in `$FLOW_HOME`.
   requirements' figure would fail it. This stands as a row of our own in
   `signoff/pending`.
 - The search for strobes that a closed clock gate holds (design review,
-  R5-01) was made by reading the engine's units. One case was found, the
-  MAC's done pulse that the rebuild's count took, and it is mended in both
-  places and tested. The divider, the basis and the bank gates were judged
-  safe by reading, not by a proof or a test of their own.
+  R5-01) found one case, the MAC's done pulse that the rebuild's count
+  took, which is mended in both trees. test=stop_sweep (run 32) STOPs in
+  every cycle of the fit's first five pair periods, of one pair period in
+  its middle and from its last pair period until the engine is idle, 438
+  STOPs at two taps and 630 at three, and checks REBUILD and an UPDATE
+  after each. It passes on both parts. It samples the fit rather than
+  covering each of its 1,024 pair periods, and no formal proof was made, so
+  a held strobe that only some other cycle of the fit could leave would go
+  unseen. A STOP in an update's coefficient step, rebuild or swap waits for
+  the swap, so the divider and the update's rebuild always run to their
+  end.
+- test=stop_sweep runs in `make test-engine` and in CI, but not in the
+  sign-off's extra testbench lists, which stay as release 1.5 ran them.
 - The shift repair round leaves the nets and cells of functional paths under
   1.5 ns of setup slack alone. A shift hold miss whose every path ran through
   such nets would stay unrepaired. None did on either part, and the sign-off
