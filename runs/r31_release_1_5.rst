@@ -5,7 +5,7 @@ Run 31: release 1.5's make signoff of both revision 5 parts from a clean checkou
 commit 098ee3f with an empty build folder, beside the locked limits
 (``signoff lock``: LOCK PASS before the start). Commit 098ee3f changes only
 documents after ce70d2a, the candidate of runs 29 and 30, so it builds the
-same layouts. The make started at 12:22 and ended at 14:20, 1 hour 58
+same layouts. The make started at 12:21 and ended at 14:20, 1 hour 58
 minutes 21 seconds (7,101 s) of wall-clock time, with exit status 0: no make
 step failed on either part. It built both parts side by side from synthesis
 to the GDS with their views, and ran the sign-off command, our own checks,
