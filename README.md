@@ -48,8 +48,9 @@ synthesis to the GDS and their views, and ended with status 0 after 1 hour
 `SIGNOFF PASS helenium_dpd_taps3_rev5: 32 passed`, every check of our own
 passed on both parts, and every failing case failed. `signoff run --release`
 then gave SIGNOFF PASS on each part. The two-tap part's final DEF equals
-run 30's, after the tie-cell merge that mended its utilization in run 29,
-and the three-tap part's equals run 29's.
+run 30's, which has the tie-cell merge of commit ce70d2a that brought it
+inside our utilization targets after run 29, and the three-tap part's
+equals run 29's.
 
 After the release, the engine testbench gained test=stop_sweep, a STOP in
 each cycle of the fit's first pair periods, of one in its middle and from
