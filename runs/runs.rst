@@ -476,7 +476,18 @@ three-tap part's sections passed. The two-tap part's failed at ``make
 check-floorplan``, whose placed utilization of 52.1% lay outside 42 to 52%,
 which commit ce70d2a mends (run 28). The testbench builds and the failing
 cases took 39 minutes of each section under that load. CI of ce70d2a was not
-run on this machine.
+run on this machine. The landing CI of commit 098ee3f passed in 3,104 s.
+
+With the STOP sweep (run 32), each part's engine failing cases run only the
+runs that each fault is written for. The run of commit 95f20a1 in a fresh
+clone with an empty HOME, on 3 threads a section, passed in 1 hour 43
+minutes 48 seconds (6,228 s). For its first 48 minutes it ran beside run
+32's two test jobs of 4 threads each. The two-tap part's sections were done
+at 5,624 s and the three-tap part's at 6,228 s. The testbenches and their
+failing cases took 68 minutes (two taps) and 77 minutes (three taps) of
+that, against 39 in the run of 8067570. The sweep itself takes 1 to 2
+minutes a part in each of its two runs there. A CI run with nothing beside
+it was not made, so its time without that load is not known.
 
 Mutants
 -------
