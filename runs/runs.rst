@@ -485,8 +485,10 @@ minutes 48 seconds (6,228 s). For its first 48 minutes it ran beside run
 32's two test jobs of 4 threads each. The two-tap part's sections were done
 at 5,624 s and the three-tap part's at 6,228 s. The testbenches and their
 failing cases took 68 minutes (two taps) and 77 minutes (three taps) of
-that, against 39 in the run of 8067570. The sweep itself takes 1 to 2
-minutes a part in each of its two runs there. A CI run with nothing beside
+that, against 39 in the run of 8067570. The sweep runs three times a part
+there (the engine testbench, its failing case and design revision 1), each
+time about 42 s (two taps) and 2 minutes (three taps) in the two simulators
+together, as run 32 measured. A CI run with nothing beside
 it was not made, so its time without that load is not known.
 
 Mutants
