@@ -637,6 +637,45 @@ module helenium_dpd_engine_tb;
     $finish;
   end
 
+  // Tone on channel 0, noise on channel 1, feedback 46 samples behind
+  task automatic start_stop_stimulus();
+    fb_on = 1;
+    loop_delay = 46;
+    tone_amplitude[0] = 1200.0;
+    tone_step[0] = 0.23;
+    noise_amplitude[1] = 900;
+    chan_start(0, 0, 6);
+    chan_start(1, 1, 6);
+    power_up();
+  endtask
+
+  task automatic stop_settings(int offset, logic [15:0] step_value, logic [31:0] gain,
+                               output logic [31:0] floor_value);
+    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
+    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
+    reg_write(REG_FB_OFFSET, 32'(offset));
+    reg_write(REG_STEP, 32'(step_value));
+    reg_write(REG_FB_GAIN, gain);
+    wait_core(2400);
+    floor_value = floor_between_orders(gain);
+    reg_write(REG_POWER_FLOOR, floor_value);
+    note($sformatf("power floor %0d", floor_value));
+  endtask
+
+  // A start away from the identity, so that the estimate uses every term
+  task automatic load_random_start(coef_set start);
+    for (int t = 0; t < 3 * taps; t++) begin
+      start.re[t] = random_range(-1500, 1500);
+      start.im[t] = random_range(-1500, 1500);
+    end
+    start.re[0] = 15800;
+    start.im[0] = 900;
+    for (int t = 0; t < 3 * taps; t++) begin
+      reg_write(REG_COEF + 16'(8 * t), 32'(start.re[t]));
+      reg_write(REG_COEF + 16'(8 * t + 4), 32'(start.im[t]));
+    end
+  endtask
+
   // STOP at a chosen point of a fit, then an UPDATE, which must fit exactly as one started from idle
   // with the coefficients that the STOP left. +stop=early, middle or late picks the point, and
   // +stop_cycles=N gives it in core cycles after the capture was seen to end.
@@ -661,14 +700,7 @@ module helenium_dpd_engine_tb;
     int polls;
 
     deadline_ns = 2_500_000;
-    fb_on = 1;
-    loop_delay = 46;
-    tone_amplitude[0] = 1200.0;
-    tone_step[0] = 0.23;
-    noise_amplitude[1] = 900;
-    chan_start(0, 0, 6);
-    chan_start(1, 1, 6);
-    power_up();
+    start_stop_stimulus();
     fit_cycles = FIT_CYCLES_PER_TAP * taps;
     if (!$value$plusargs("stop=%s", stop_name)) stop_name = "middle";
     if (!$value$plusargs("stop_cycles=%d", stop_cycles)) begin
@@ -683,27 +715,9 @@ module helenium_dpd_engine_tb;
       endcase
     end
 
-    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
-    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
-    reg_write(REG_FB_OFFSET, 32'(FIRST_OFFSET));
-    reg_write(REG_STEP, 32'(FIRST_STEP));
-    reg_write(REG_FB_GAIN, GAIN);
-    wait_core(2400);
-    floor_value = floor_between_orders(GAIN);
-    reg_write(REG_POWER_FLOOR, floor_value);
-    note($sformatf("power floor %0d", floor_value));
+    stop_settings(FIRST_OFFSET, FIRST_STEP, GAIN, floor_value);
 
-    // a start away from the identity, so that the estimate uses every term
-    for (int t = 0; t < 3 * taps; t++) begin
-      loaded.re[t] = random_range(-1500, 1500);
-      loaded.im[t] = random_range(-1500, 1500);
-    end
-    loaded.re[0] = 15800;
-    loaded.im[0] = 900;
-    for (int t = 0; t < 3 * taps; t++) begin
-      reg_write(REG_COEF + 16'(8 * t), 32'(loaded.re[t]));
-      reg_write(REG_COEF + 16'(8 * t + 4), 32'(loaded.im[t]));
-    end
+    load_random_start(loaded);
     compare_coefficients(loaded, "loaded");
     command(CMD_REBUILD);
     wait_idle(400);
@@ -1225,19 +1239,9 @@ module helenium_dpd_engine_tb;
     sweep_coef = seen;
   endtask
 
-  // A start away from the identity, so that the estimate uses every term
   task automatic load_sweep_coefficients();
     sweep_coef = new();
-    for (int t = 0; t < 3 * taps; t++) begin
-      sweep_coef.re[t] = random_range(-1500, 1500);
-      sweep_coef.im[t] = random_range(-1500, 1500);
-    end
-    sweep_coef.re[0] = 15800;
-    sweep_coef.im[0] = 900;
-    for (int t = 0; t < 3 * taps; t++) begin
-      reg_write(REG_COEF + 16'(8 * t), 32'(sweep_coef.re[t]));
-      reg_write(REG_COEF + 16'(8 * t + 4), 32'(sweep_coef.im[t]));
-    end
+    load_random_start(sweep_coef);
   endtask
 
   task automatic sweep_rebuild(string label);
@@ -1392,28 +1396,13 @@ module helenium_dpd_engine_tb;
     longint command_edge;
     longint end_edge;
 
-    fb_on = 1;
-    loop_delay = 46;
-    tone_amplitude[0] = 1200.0;
-    tone_step[0] = 0.23;
-    noise_amplitude[1] = 900;
-    chan_start(0, 0, 6);
-    chan_start(1, 1, 6);
-    power_up();
+    start_stop_stimulus();
     period = 6 * taps;
     deadline_ns = $time + longint'(taps) * 250_000_000;
     sweep_gain = GAIN;
     sweep_step = STEP_VALUE;
 
-    reg_write(REG_CH0_FREQUENCY, 32'd300000000);
-    reg_write(REG_CH1_FREQUENCY, -32'sd200000000);
-    reg_write(REG_FB_OFFSET, 32'(OFFSET));
-    reg_write(REG_STEP, 32'(STEP_VALUE));
-    reg_write(REG_FB_GAIN, GAIN);
-    wait_core(2400);
-    sweep_floor = floor_between_orders(GAIN);
-    reg_write(REG_POWER_FLOOR, sweep_floor);
-    note($sformatf("power floor %0d", sweep_floor));
+    stop_settings(OFFSET, STEP_VALUE, GAIN, sweep_floor);
 
     // reset leaves both copies at the identity and copy 1 active
     sweep_coef = new();
