@@ -7,13 +7,15 @@ the gate is shut and is taken once it opens again. Until now the basis, the
 update divider, the table rebuild and the three-tap part's bank gates had
 been judged safe by reading alone. test=stop_sweep of the engine testbench
 now tries a STOP in every cycle of the stretches of an update where such
-state can be left, on the RTL that release 1.5 has (commits 8fbf9b7 and
-95f20a1 change only the testbench and the Makefile).
+state can be left, on the RTL that release 1.5 has (commits 8fbf9b7,
+95f20a1 and the testbench's later tidying change only the testbench and the
+Makefile).
 
 Schedule and what a STOP leaves
 -------------------------------
 
-We measured the update's phases after the capture on the RTL. The fit takes
+We measured the update's phases after the capture on the RTL with a probe
+of the engine's state that is not kept in the tree. The fit takes
 1,024 pair periods and a few cycles of fetch, basis fill and MAC drain. A
 term above POWER_FLOOR takes 36 cycles in the update step (its test, 35 in
 the divider, the apply), and one below takes one. The rebuild takes about
@@ -41,7 +43,8 @@ the divider, the apply), and one below takes one. The rebuild takes about
 A STOP ends the capture and the fit at once. In the update step, the
 rebuild and the swap it waits for the swap, as the interface description's
 section Where requests meet says, so the divider and the rebuild always run
-to their end. The registers that a STOP in the fit can leave set are the
+to their end. By reading the RTL, the registers that a STOP in the fit can
+leave set are the
 fetch flag, the basis result's valid flag, the MAC's valid flags and the
 basis's own sequence. The first three are cleared or flushed in the first
 cycle of the next fit or state, and the basis's half-done pair runs out
@@ -106,6 +109,14 @@ part's. Each of the other runs took 2 s or less. Each failing case now runs
 only the runs that its fault is written for, so the sweep runs once in the
 failing cases, on its own fault, and again at design revision 1, where only
 reset_first_edge fails, as before.
+
+After commit 7e6899d, which lets stop_fit and stop_sweep share their
+stimulus, settings and random start, the same command ran again on both
+parts with ``THREADS=6``. The 10 runs passed in both simulators on both
+parts (stop_sweep 23 s and 9 s at two taps, 97 s and 18 s at three taps),
+and ``make test-engine test-engine-fails`` ended with status 0 on each part
+(3,671 s and 4,361 s). The new fault fails stop_sweep at the same STOP and
+with the same COEF values as before.
 
 Each part's failing case, ``tests/faults/stale_basis_valid`` (and its
 ``_rev3`` copy), removes the clear of the basis result's valid flag at the

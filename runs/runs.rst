@@ -389,7 +389,7 @@ the last stage reached. A record of each run stands beside this table.
      - 0
      - 915,189 (two taps), 1,026,825 (three taps)
    * - r32 the engine testbench's STOP sweep on both parts' RTL, and its failing case
-     - 95f20a1
+     - 95f20a1, 7e6899d
      - RTL simulation
      - not timed
      - not timed

@@ -52,12 +52,10 @@ run 30's, which has the tie-cell merge of commit ce70d2a that brought it
 inside our utilization targets after run 29, and the three-tap part's
 equals run 29's.
 
-After the release, the engine testbench gained test=stop_sweep, a STOP in
-each cycle of the fit's first pair periods, of one in its middle and from
-its last through the coefficient update and the rebuild until the engine is
-idle, each followed by REBUILD and a modelled UPDATE (run 32). It passes on
-both parts' RTL, which the later commits leave as release 1.5 has it, and
-the sign-off's extra testbench lists do not include it yet.
+After the release, the engine testbench gained test=stop_sweep, a STOP swept
+over an update (run 32 and the open points). The later commits change only
+the testbenches, the Makefile and documents, so the RTL, constraints, flow
+and sign-off configurations are release 1.5's.
 
 | Release | Commit | Parts | Release run |
 |---|---|---|---|
